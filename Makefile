@@ -1,0 +1,159 @@
+# ALOFI-RXEQ physical flow: synthesis and OpenROAD up to placement, for the tile and the top.
+#
+#   make                 everything: both levels placed, the tile's views, the floorplan checks
+#   make synth           both netlists (build/tile/1_synth.v, build/top/1_synth.v)
+#   make tile-place      tile: 1_synth.v -> 2_floorplan.odb -> 3_pdn.odb -> 4_place.odb
+#   make tile-views      tile abstract LEF and timing models (from 4_place.odb)
+#   make top-place       top: ... -> 4_place.odb (needs tile-views)
+#   make tile-check top-check   flow/check_floorplan.tcl on the placed databases
+#
+# build/ persists across sessions while the checkout is recreated, so every stage depends on a
+# stamp (build/<level>/<N>_<stage>.stamp) that holds a hash of its inputs' CONTENT (scripts, RTL,
+# SDC, settings and the previous stage's stamp); the stamp is rewritten only when that changes.
+#
+# Variables: NUM_THREADS (default 8), BUILD, SRC (root of design.json and the RTL; a stub tree
+# elsewhere for flow tests), and the settings in flow/config.mk.
+
+SHELL       := /bin/bash
+NUM_THREADS ?= 8
+SRC         ?= $(CURDIR)
+BUILD       ?= $(CURDIR)/build
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON      ?= python3
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+TILE_JSON   ?= $(SRC)/designs/rxeq_tile.json
+TOP_JSON    ?= $(SRC)/design.json
+
+include flow/config.mk
+
+FLOW     := $(CURDIR)/flow
+CONS     := $(CURDIR)/constraints
+T        := $(BUILD)/tile
+P        := $(BUILD)/top
+LIBDIR   := $(BUILD)/lib
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+TILE_FILES := $(shell $(PYTHON) $(FLOW)/design_files.py $(TILE_JSON) files)
+TILE_INCS  := $(shell $(PYTHON) $(FLOW)/design_files.py $(TILE_JSON) inc)
+TOP_FILES  := $(shell $(PYTHON) $(FLOW)/design_files.py $(TOP_JSON) files)
+TOP_INCS   := $(shell $(PYTHON) $(FLOW)/design_files.py $(TOP_JSON) inc)
+PKG        := $(firstword $(filter %/rxeq_pkg.sv,$(TOP_FILES)))
+# NTAPS comes from the RTL package
+NTAPS      := $(shell sed -n 's/.*localparam *int *NTAPS *= *\([0-9][0-9]*\).*/\1/p' $(PKG))
+
+TOOLS := "yosys=$(shell $(YOSYS) -V 2>/dev/null | head -1)" \
+         "openroad=$(shell $(OPENROAD) -version 2>/dev/null | head -1)"
+
+STAMP := $(PYTHON) $(FLOW)/stamp.py --root build=$(BUILD) --root src=$(SRC) --root repo=$(CURDIR) --out
+OR    := $(OPENROAD) -no_init -exit
+COMMON_SCRIPTS := $(FLOW)/common.tcl $(FLOW)/stamp.py
+
+LIB_SRC := $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_*_nldm_*.lib*))
+
+.PHONY: all synth tile-synth top-synth tile-floorplan tile-pdn tile-place tile-views \
+        top-floorplan top-pdn top-place place check tile-check top-check libs clean-stamps info FORCE
+.DELETE_ON_ERROR:
+
+all: place check
+synth: tile-synth top-synth
+place: tile-place top-place
+check: tile-check top-check
+
+info:
+	@echo "NTAPS=$(NTAPS) NUM_THREADS=$(NUM_THREADS) BUILD=$(BUILD)"
+	@echo "tile files: $(TILE_FILES)"
+	@echo "top files:  $(TOP_FILES)"
+
+$(T) $(P) $(LIBDIR):
+	mkdir -p $@
+
+# ------------------------------------------------------------------ Liberty (decompressed copies, outside the repository)
+libs: $(LIBDIR)/libs.done
+$(LIBDIR)/libs.stamp: FORCE | $(LIBDIR)
+	@$(STAMP) $@ --meta $(LIB_SRC)
+$(LIBDIR)/libs.done: $(LIBDIR)/libs.stamp
+	cd $(LIBDIR) && for f in $(LIB_SRC); do b=$$(basename $$f .gz); \
+	  case $$f in *.gz) zcat $$f > $$b ;; *) cp $$f $$b ;; esac; done
+	touch $@
+
+# ------------------------------------------------------------------ synthesis
+define synth_rule
+# $(1) build folder, $(2) top module, $(3) files, $(4) includes, $(5) black boxes, $(6) level
+$(1)/1_synth.stamp: $(LIBDIR)/libs.stamp FORCE | $(1)
+	@$$(STAMP) $$@ --file $(FLOW)/synth.tcl $(FLOW)/cellcount.py $(FLOW)/config.mk $(LIBDIR)/libs.stamp $(3) \
+	  --var top=$(2) "bb=$(5)" period=$(PERIOD_PS) "vt=$(LOGIC_VT)" $(TOOLS)
+$(1)/1_synth.v: $(1)/1_synth.stamp | $(LIBDIR)/libs.done
+	cd $(SRC) && TMPDIR=/tmp RXEQ_TOP=$(2) RXEQ_FILES="$(3)" RXEQ_INCS="$(4)" RXEQ_BLACKBOX="$(5)" \
+	  RXEQ_OUT=$(1) RXEQ_PERIOD_PS=$(PERIOD_PS) RXEQ_LIBDIR=$(LIBDIR) RXEQ_LOGIC_VT="$(LOGIC_VT)" \
+	  FLOW_HOME=$(FLOW_HOME) $(YOSYS) -c $(FLOW)/synth.tcl > $(1)/1_synth.log 2>&1 \
+	  || { tail -20 $(1)/1_synth.log; exit 1; }
+	$(PYTHON) $(FLOW)/cellcount.py $(1)/1_synth.v $(LIBDIR) $(1)/synth_cells $(6)
+endef
+$(eval $(call synth_rule,$(T),rxeq_tile,$(TILE_FILES),$(TILE_INCS),,tile))
+$(eval $(call synth_rule,$(P),rxeq_top,$(TOP_FILES),$(TOP_INCS),rxeq_tile,top))
+tile-synth: $(T)/1_synth.v
+top-synth: $(P)/1_synth.v
+
+# ------------------------------------------------------------------ OpenROAD stages
+# $(1) level, $(2) build folder, $(3) N_stage, $(4) script, $(5) previous stamp, $(6) previous output,
+# $(7) more input files, $(8) settings
+define or_stage
+$(2)/$(3).stamp: $(5) FORCE
+	@$$(STAMP) $$@ --file $(FLOW)/$(4) $(COMMON_SCRIPTS) $(5) $(7) --var $(8) $(TOOLS)
+$(2)/$(3).odb: $(2)/$(3).stamp | $(6)
+	cd $(CURDIR) && RXEQ_LEVEL=$(1) RXEQ_BUILD=$(2) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) \
+	  NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) $(ENV_$(1)) \
+	  $(OR) $(FLOW)/$(4) > $(2)/$(3).log 2>&1 || { tail -30 $(2)/$(3).log; exit 1; }
+endef
+
+ENV_tile := RXEQ_TILE_UTIL=$(TILE_UTIL) RXEQ_PLACE_DENSITY=$(TILE_DENSITY) RXEQ_PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING)
+ENV_top  := RXEQ_TOP_WEST=$(TOP_WEST) RXEQ_TOP_CHANNEL=$(TOP_CHANNEL) RXEQ_TOP_EAST=$(TOP_EAST) \
+            RXEQ_TOP_SPINE=$(TOP_SPINE) RXEQ_TOP_BAND=$(TOP_BAND) RXEQ_TILE_HALO=$(TOP_HALO) \
+            RXEQ_PLACE_DENSITY=$(TOP_DENSITY) RXEQ_PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING)
+VARS_tile := "env=$(ENV_tile)"
+VARS_top  := "env=$(ENV_top)"
+
+$(eval $(call or_stage,tile,$(T),2_floorplan,floorplan.tcl,$(T)/1_synth.stamp,$(T)/1_synth.v,$(FLOW)/scan_swap.tcl,$(VARS_tile)))
+$(eval $(call or_stage,tile,$(T),3_pdn,pdn.tcl,$(T)/2_floorplan.stamp,$(T)/2_floorplan.odb,,$(VARS_tile)))
+$(eval $(call or_stage,tile,$(T),4_place,place.tcl,$(T)/3_pdn.stamp,$(T)/3_pdn.odb,$(CONS)/rxeq_tile.func.sdc,$(VARS_tile)))
+tile-floorplan: $(T)/2_floorplan.odb
+tile-pdn: $(T)/3_pdn.odb
+tile-place: $(T)/4_place.odb
+
+# tile views for the top: abstract LEF and one timing model per corner (one session each)
+$(T)/5_views.stamp: $(T)/4_place.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) $(T)/4_place.stamp $(CONS)/rxeq_tile.func.sdc \
+	  --var "corners=$(TILE_MODEL_CORNERS)" $(TOOLS)
+$(T)/5_views.done: $(T)/5_views.stamp | $(T)/4_place.odb
+	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) RXEQ_WRITE_LEF=1 $(OR) $(FLOW)/abstract.tcl > $(T)/5_views_lef.log 2>&1 \
+	  || { tail -30 $(T)/5_views_lef.log; exit 1; }
+	for c in $(TILE_MODEL_CORNERS); do \
+	  cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) RXEQ_CORNER=$$c $(OR) $(FLOW)/abstract.tcl > $(T)/5_views_$$c.log 2>&1 \
+	  || { tail -30 $(T)/5_views_$$c.log; exit 1; }; done
+	touch $@
+tile-views: $(T)/5_views.done
+
+$(eval $(call or_stage,top,$(P),2_floorplan,floorplan.tcl,$(P)/1_synth.stamp $(T)/5_views.stamp,$(P)/1_synth.v $(T)/5_views.done,$(FLOW)/scan_swap.tcl,$(VARS_top)))
+$(eval $(call or_stage,top,$(P),3_pdn,pdn.tcl,$(P)/2_floorplan.stamp,$(P)/2_floorplan.odb,,$(VARS_top)))
+$(eval $(call or_stage,top,$(P),4_place,place.tcl,$(P)/3_pdn.stamp,$(P)/3_pdn.odb,$(CONS)/rxeq_top.func.sdc,$(VARS_top)))
+top-floorplan: $(P)/2_floorplan.odb
+top-pdn: $(P)/3_pdn.odb
+top-place: $(P)/4_place.odb
+
+# ------------------------------------------------------------------ floorplan checks (fail on a violation)
+tile-check: $(T)/4_place.odb
+	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) RXEQ_TILE_UTIL=$(TILE_UTIL) RXEQ_CHECK_DB=$(T)/4_place.odb \
+	  $(OR) $(FLOW)/check_floorplan.tcl 2>&1 | tee $(T)/check_floorplan.log; exit $${PIPESTATUS[0]}
+top-check: $(P)/4_place.odb
+	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) RXEQ_TOP_CHANNEL=$(TOP_CHANNEL) RXEQ_CHECK_DB=$(P)/4_place.odb \
+	  $(OR) $(FLOW)/check_floorplan.tcl 2>&1 | tee $(P)/check_floorplan.log; exit $${PIPESTATUS[0]}
+
+clean-stamps:
+	rm -f $(T)/*.stamp $(P)/*.stamp
+
+FORCE:

@@ -1,0 +1,143 @@
+# Shared set-up for the OpenROAD stages of ALOFI-RXEQ (ASAP7, slow corner unless told otherwise).
+# Environment (set by the Makefile):
+#   RXEQ_LEVEL     tile | top
+#   RXEQ_BUILD     build folder of this level (build/<level>)
+#   RXEQ_LIBDIR    decompressed Liberty files
+#   RXEQ_TILE_DIR  the tile's build folder (top only: abstract LEF and timing model)
+#   NUM_THREADS    thread count (default 8)
+#   FLOW_HOME      OpenROAD-flow-scripts' flow folder (platform files are used where they lie)
+
+proc rxeq_env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default eq "" } { error "environment variable $name is not set" }
+  return $default
+}
+
+set rxeq_flow_dir  [file dirname [file normalize [info script]]]
+set rxeq_root      [file dirname $rxeq_flow_dir]
+set rxeq_level     [rxeq_env RXEQ_LEVEL]
+set rxeq_build     [rxeq_env RXEQ_BUILD]
+set rxeq_libdir    [rxeq_env RXEQ_LIBDIR]
+set rxeq_platform  [rxeq_env FLOW_HOME /opt/orfs/flow]/platforms/asap7
+set rxeq_threads   [rxeq_env NUM_THREADS 8]
+set rxeq_top       [expr {$rxeq_level eq "tile" ? "rxeq_tile" : "rxeq_top"}]
+set rxeq_sdc       [rxeq_env RXEQ_SDC $rxeq_root/constraints/$rxeq_top.func.sdc]
+
+# Flow settings that the floorplan check holds the design to.
+set rxeq_max_layer [expr {$rxeq_level eq "tile" ? "M5" : "M7"}]
+set rxeq_min_layer M2
+
+# Tile power straps on M5 (pdn.tcl); the tile's pins avoid them (floorplan.tcl).
+set rxeq_tile_m5 {offset 0.432 width 0.120 spacing 0.072 pitch 5.184}
+
+set_thread_count $rxeq_threads
+
+# Liberty of one corner (and, with lefs = 1, the LEFs: only before a netlist is read; an odb
+# carries its own).
+proc rxeq_read_libs {{corner SS} {lefs 1}} {
+  global rxeq_libdir rxeq_platform rxeq_level
+  if {$lefs} {
+    read_lef $rxeq_platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L SL R} { read_lef $rxeq_platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+  }
+  set files {}
+  foreach v {LVT SLVT} {
+    lappend files {*}[glob $rxeq_libdir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${v}_${corner}_nldm_*.lib]
+  }
+  # RVT: only the SEQ library, for the clock gate ICGx1_ASAP7_75t_R that the RTL instantiates.
+  lappend files {*}[glob $rxeq_libdir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib]
+  foreach f [lsort $files] { read_liberty $f }
+  if {$rxeq_level eq "top"} {
+    set tdir [rxeq_env RXEQ_TILE_DIR]
+    if {$lefs} { read_lef $tdir/rxeq_tile.lef }
+    read_liberty $tdir/rxeq_tile_${corner}.lib
+  }
+}
+
+proc rxeq_set_rc {} {
+  global rxeq_platform
+  source $rxeq_platform/setRC.tcl
+  # The platform leaves M8 and M9 without resistance ('signoff help closing'); use the
+  # extraction rules' values so that the top's mesh can be analysed.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+}
+
+# Cells that repair and placement must not introduce:
+#   weak *xp*/*x1p* cells (platform default), DFFHQx4/DFFLQx4 (no scan twin),
+#   every RVT cell (only the RTL's ICGx1_ASAP7_75t_R is RVT),
+#   SLVT sequential and clock cells (flops, latches, clock gates, scan flops stay LVT).
+proc rxeq_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+                DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+}
+}
+
+proc rxeq_routing_layers {} {
+  global rxeq_min_layer rxeq_max_layer
+  set_routing_layers -signal $rxeq_min_layer-$rxeq_max_layer -clock M4-$rxeq_max_layer
+  # Record the layers in the database so that later stages and the check can read them back.
+  set block [ord::get_db_block]
+  foreach {k v} [list rxeq_min_routing_layer $rxeq_min_layer rxeq_max_routing_layer $rxeq_max_layer] {
+    set p [odb::dbStringProperty_find $block $k]
+    if {$p eq "NULL"} { odb::dbStringProperty_create $block $k $v } else { $p setValue $v }
+  }
+}
+
+proc rxeq_load {odb} {
+  global rxeq_sdc
+  rxeq_read_libs SS 0
+  read_db $odb
+  read_sdc $rxeq_sdc
+  rxeq_set_rc
+  rxeq_dont_use
+  rxeq_routing_layers
+}
+
+# Supply connections of every instance, new repair buffers too.
+proc rxeq_global_connect {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Write an odb atomically (a failed stage leaves no output behind).
+proc rxeq_write_db {path} {
+  write_db $path.tmp
+  file rename -force $path.tmp $path
+}
+
+# Layout picture of the current stage (headless).
+proc rxeq_image {path} {
+  # Qt renders without a display on its offscreen platform.
+  if {![info exists ::env(QT_QPA_PLATFORM)]} { set ::env(QT_QPA_PLATFORM) offscreen }
+  if {[catch {save_image -resolution [rxeq_image_res] $path} err]} {
+    puts "WARNING: save_image failed ($err)"
+  } else {
+    puts "image: $path"
+  }
+}
+
+proc rxeq_image_res {} {
+  # um per pixel so that the long side is about 2000 pixels
+  set die [[ord::get_db_block] getDieArea]
+  set w [expr {max([$die dx], [$die dy]) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  return [expr {$w / 2000.0}]
+}
+
+proc rxeq_um {dbu} { return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}] }
+proc rxeq_dbu {um} { return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}] }
+
+# Timing summary at the current placement (SS, func SDC: 5% derate and uncertainty are in the SDC).
+proc rxeq_timing_report {path} {
+  estimate_parasitics -placement
+  set fh [open $path w]
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set hwns [sta::worst_slack_cmd min]
+  puts $fh "corner SS, SDC [file tail $::rxeq_sdc], parasitics: placement estimate"
+  puts $fh [format "setup WNS %.1f ps  TNS %.1f ps" [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+  puts $fh [format "hold  WNS %.1f ps (ideal clocks, before hold repair)" [sta::time_sta_ui $hwns]]
+  close $fh
+  puts [format "TIMING %s: setup WNS %.1f ps TNS %.1f ps" $::rxeq_level [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+}

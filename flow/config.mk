@@ -1,0 +1,19 @@
+# Flow settings of ALOFI-RXEQ (read by the Makefile; each is part of the stage stamps).
+PERIOD_PS        ?= 853.333
+# Vt flavours for logic in synthesis (flops and clock cells are LVT)
+LOGIC_VT         ?= L SL
+# tile: core utilization at the floorplan
+TILE_UTIL        ?= 0.58
+TILE_DENSITY     ?= 0.68
+# top floorplan (um): west end, channel between tile columns, east margin, spine, north/south bands
+TOP_WEST         ?= 30
+TOP_CHANNEL      ?= 8
+TOP_EAST         ?= 5
+TOP_SPINE        ?= 20
+TOP_BAND         ?= 6
+TOP_HALO         ?= 1.08
+TOP_DENSITY      ?= 0.60
+# setup repair after placement (0: repair_design only)
+PLACE_REPAIR_TIMING ?= 0
+# corners of the tile's timing model
+TILE_MODEL_CORNERS ?= SS TT FF
