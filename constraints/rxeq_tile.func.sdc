@@ -60,10 +60,16 @@ set_output_delay {*}$outside -max 550 [get_ports dec_code*]
 set_output_delay {*}$outside -min 0 [get_ports dec_code*]
 
 # ---------------------------------------------------------------- scan ports (functional view)
-# scan_en is quasi-static (0 in functional mode) but timed here at the core clock: 300 ps from the
-# top leaves ~527 ps for the tile's scan-enable tree to every scan flop and clock gate.
-# scan_in/scan_out chain to the top's own flops or the next tile: 300 ps each way.
+# scan_en is quasi-static (0 in functional mode); scan_in/scan_out chain to the top's own flops or
+# the other tile of the column: 300 ps each way.
 set_input_delay {*}$outside -max 300 [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 300 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+# Reason: scan_en changes only between shift and capture, under the 10 ns scan clock, and is held
+# at 0 in functional mode; its tree to every scan flop and clock gate need not settle within one
+# 853 ps cycle. 11 cycles (9.39 ns) still fit in one scan clock period. The -hold 10 keeps hold on
+# the usual edge, so the flow still repairs hold on scan_en.
+set_multicycle_path -setup 11 -from [get_ports scan_en]
+# Reason: keeps scan_en's hold check on the launch edge (the setup multicycle above would move it).
+set_multicycle_path -hold 10 -from [get_ports scan_en]

@@ -57,8 +57,6 @@ with_output_to_variable setup_out { check_setup -verbose }
 set setup_out [string trim $setup_out]
 result constrained [expr {$setup_out eq ""}] \
   [expr {$setup_out eq "" ? "check_setup clean (unconstrained endpoints, clocks, input delays, loops)" : "check_setup:\n$setup_out"}]
-with_output_to_variable unc { report_checks -unconstrained -path_delay max -format end -group_path_count 1000000 }
-set n_unc [regexp -all {\(unconstrained\)|unconstrained} $unc]
 
 # ---------------------------------------------------------------- macros
 set die [$block getDieArea]
@@ -133,7 +131,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[rxeq_um [$core dx]] * [rxeq_um [$core dy]]}]
 set macro_area 0.0
-foreach m $macros { set bb [$m getBBox]; set macro_area [expr {$macro_area + [rxeq_um [$bb dx]] * [rxeq_um [$bb dy]]}] }
+foreach m $macros { set bb [$m getBBox]; set macro_area [expr {$macro_area + [rxeq_um [$bb getDX]] * [rxeq_um [$bb getDY]]}] }
 
 proc pin_boxes {bterm} {
   set out {}
@@ -252,7 +250,6 @@ if {$rxeq_level eq "tile"} {
   puts [format "INFO   utilization of the area outside the tiles: %.3f (std cell area %.1f um2)" $util $std_area]
 }
 
-puts [format "INFO   unconstrained paths reported: %d" $n_unc]
 if {$failures} {
   puts "check_floorplan: $failures FAILED"
   exit 1
