@@ -106,4 +106,35 @@ tee -o $out/synth_stat.txt stat {*}$stat_libs
 check -assert -mapped
 
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v.tmp
+
+# Black-box instances carry the RTL module's parameters from read_slang; the hardened block
+# has none, and OpenSTA's Verilog reader takes no instance parameters: drop them.
+if {[llength $bboxes]} {
+  set fh [open $out/1_synth.v.tmp]
+  set lines [split [read $fh] "\n"]
+  close $fh
+  set kept {}
+  set skip ""
+  set n 0
+  foreach line $lines {
+    if {$skip ne ""} {
+      # the parameter list ends with "  ) INSTANCE (" on its own line
+      if {[regexp {^(\s*)\) (.*)$} $line -> indent rest]} {
+        lappend kept "$indent$skip $rest"
+        set skip ""
+        incr n
+      }
+      continue
+    }
+    if {[regexp {^\s*(\S+) #\($} $line -> type] && $type in $bboxes} {
+      set skip $type
+      continue
+    }
+    lappend kept $line
+  }
+  set fh [open $out/1_synth.v.tmp w]
+  puts -nonewline $fh [join $kept "\n"]
+  close $fh
+  puts "black boxes [join $bboxes {, }]: parameters dropped on $n instances"
+}
 file rename -force $out/1_synth.v.tmp $out/1_synth.v
