@@ -57,6 +57,13 @@ LIB_SRC := $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_*_nldm_
 
 all: place check
 synth: tile-synth top-synth
+
+# CI (.ci/run calls 'make ci'): the flow's part is the tile through placement and its floorplan
+# check. Other parts of the project add their own targets to CI_TARGETS in a ci.mk of their folder.
+CI_TARGETS += tile-check
+-include $(wildcard $(CURDIR)/*/ci.mk)
+.PHONY: ci
+ci: $(CI_TARGETS)
 place: tile-place top-place
 check: tile-check top-check
 

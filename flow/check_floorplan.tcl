@@ -17,10 +17,11 @@ rxeq_read_libs SS 0
 read_db $db_path
 set block [ord::get_db_block]
 set failures 0
+set passes 0
 proc result {name ok msg} {
-  global failures
+  global failures passes
   puts [format "%-6s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $msg]
-  if {!$ok} { incr failures }
+  if {$ok} { incr passes } else { incr failures }
 }
 puts "check_floorplan: $rxeq_level, $db_path"
 
@@ -250,9 +251,5 @@ if {$rxeq_level eq "tile"} {
   puts [format "INFO   utilization of the area outside the tiles: %.3f (std cell area %.1f um2)" $util $std_area]
 }
 
-if {$failures} {
-  puts "check_floorplan: $failures FAILED"
-  exit 1
-}
-puts "check_floorplan: all passed"
-exit 0
+puts "check_floorplan: $passes passed, $failures failed"
+exit [expr {$failures ? 1 : 0}]

@@ -39,7 +39,21 @@ with_output_to_variable tns {
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+# worst endpoints: start, end, slack and the number of cells on the path (buffers included,
+# the launching flop's clock-to-Q counted as one)
+set summary {}
+foreach pe [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+  set cells 0
+  foreach p [[$pe path] pins] {
+    if {[get_property $p direction] eq "output" && ![$p is_top_level_port]} { incr cells }
+  }
+  lappend summary [format "%9.1f  %3d cells  %s -> %s" [get_property $pe slack] $cells \
+    [get_full_name [get_property $pe startpoint]] [get_full_name [get_property $pe endpoint]]]
+}
 set fh [open $rpt.timing.txt a]
+puts $fh "worst endpoints (slack ps, cells on path, start -> end):"
+foreach l $summary { puts $fh "  $l" }
+puts $fh ""
 puts $fh $tns
 puts $fh $paths
 close $fh
