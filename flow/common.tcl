@@ -107,14 +107,25 @@ proc rxeq_write_db {path} {
   file rename -force $path.tmp $path
 }
 
-# Layout picture of the current stage (headless).
-proc rxeq_image {path} {
+# Layout picture of the current stage (headless). With cells_too, a second picture
+# (<name>_cells.png) leaves out M5 and above (straps and mesh) so that the cells show.
+proc rxeq_image {path {cells_too 0}} {
   # Qt renders without a display on its offscreen platform.
   if {![info exists ::env(QT_QPA_PLATFORM)]} { set ::env(QT_QPA_PLATFORM) offscreen }
   if {[catch {save_image -resolution [rxeq_image_res] $path} err]} {
     puts "WARNING: save_image failed ($err)"
-  } else {
-    puts "image: $path"
+    return
+  }
+  puts "image: $path"
+  if {$cells_too} {
+    set cells [file rootname $path]_cells.png
+    set opts {}
+    foreach l {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} { lappend opts -display_option [list Layers/$l false] }
+    if {[catch {save_image -resolution [rxeq_image_res] {*}$opts $cells} err]} {
+      puts "WARNING: save_image failed ($err)"
+    } else {
+      puts "image: $cells"
+    }
   }
 }
 

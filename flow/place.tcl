@@ -76,4 +76,4 @@ puts [format "cells %d, SLVT %.1f%%, area %.1f um2" $std [expr {100.0 * $slvt / 
 report_design_area
 
 rxeq_write_db $rxeq_build/4_place.odb
-rxeq_image $rxeq_build/4_place.png
+rxeq_image $rxeq_build/4_place.png 1
