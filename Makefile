@@ -123,7 +123,7 @@ VARS_top  := "env=$(ENV_top)"
 
 $(eval $(call or_stage,tile,$(T),2_floorplan,floorplan.tcl,$(T)/1_synth.stamp,$(T)/1_synth.v,$(FLOW)/scan_swap.tcl,$(VARS_tile)))
 $(eval $(call or_stage,tile,$(T),3_pdn,pdn.tcl,$(T)/2_floorplan.stamp,$(T)/2_floorplan.odb,,$(VARS_tile)))
-$(eval $(call or_stage,tile,$(T),4_place,place.tcl,$(T)/3_pdn.stamp,$(T)/3_pdn.odb,$(CONS)/rxeq_tile.func.sdc,$(VARS_tile)))
+$(eval $(call or_stage,tile,$(T),4_place,place.tcl,$(T)/3_pdn.stamp,$(T)/3_pdn.odb,$(CONS)/rxeq_tile.func.sdc $(FLOW)/scan_swap.tcl,$(VARS_tile)))
 tile-floorplan: $(T)/2_floorplan.odb
 tile-pdn: $(T)/3_pdn.odb
 tile-place: $(T)/4_place.odb
@@ -145,7 +145,7 @@ tile-views: $(T)/5_views.done
 
 $(eval $(call or_stage,top,$(P),2_floorplan,floorplan.tcl,$(P)/1_synth.stamp $(T)/5_views.stamp,$(P)/1_synth.v $(T)/5_views.done,$(FLOW)/scan_swap.tcl,$(VARS_top)))
 $(eval $(call or_stage,top,$(P),3_pdn,pdn.tcl,$(P)/2_floorplan.stamp,$(P)/2_floorplan.odb,,$(VARS_top)))
-$(eval $(call or_stage,top,$(P),4_place,place.tcl,$(P)/3_pdn.stamp,$(P)/3_pdn.odb,$(CONS)/rxeq_top.func.sdc,$(VARS_top)))
+$(eval $(call or_stage,top,$(P),4_place,place.tcl,$(P)/3_pdn.stamp,$(P)/3_pdn.odb,$(CONS)/rxeq_top.func.sdc $(FLOW)/scan_swap.tcl,$(VARS_top)))
 top-floorplan: $(P)/2_floorplan.odb
 top-pdn: $(P)/3_pdn.odb
 top-place: $(P)/4_place.odb

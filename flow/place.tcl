@@ -1,8 +1,9 @@
 # Stage 4: placement. Reads 3_pdn.odb, writes 4_place.odb.
-# Timing-driven global placement, repair_design (slew, capacitance, fanout, long wires),
+# Timing-driven global placement, scan stitching (tile), repair_design (slew, capacitance, fanout, long wires),
 # optionally setup repair (RXEQ_PLACE_REPAIR_TIMING=1), detailed placement, then the timing report
 # at SS with the func SDC (5% derate and uncertainty in the SDC), parasitics estimated from placement.
 source [file join [file dirname [info script]] common.tcl]
+source $rxeq_flow_dir/scan_swap.tcl
 rxeq_load $rxeq_build/3_pdn.odb
 
 set density [rxeq_env RXEQ_PLACE_DENSITY [expr {$rxeq_level eq "tile" ? 0.68 : 0.60}]]
@@ -10,6 +11,9 @@ set gpl_args [list -density $density -timing_driven]
 if {[rxeq_env RXEQ_PLACE_ROUTABILITY 1]} { lappend gpl_args -routability_driven }
 puts "global_placement $gpl_args"
 global_placement {*}$gpl_args
+
+# scan chain through the placed flops (tile); the top's chains run through the tiles
+rxeq_scan_stitch
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -43,3 +43,58 @@ proc rxeq_scan_swap {} {
   foreach k $kept { puts "  kept: $k" }
   return $swapped
 }
+
+# Stitch the tile's one scan chain (scan_in -> every scan flop -> scan_out) once the cells have
+# positions: flops in bands of 5.4 um, serpentine west-east / east-west, so that each SI wire is
+# short. QN feeds the next SI (the chain inverts at each flop; ATPG accounts for it). Whatever
+# drove scan_out before (the RTL's placeholder tie) is removed when it drives nothing else.
+# A level with bus scan ports (the top) is left as it is: its chains run through the tiles in the RTL.
+proc rxeq_scan_stitch {} {
+  set block [ord::get_db_block]
+  set si_bt [$block findBTerm scan_in]
+  set so_bt [$block findBTerm scan_out]
+  if {$si_bt eq "NULL" || $so_bt eq "NULL"} {
+    puts "scan stitch: no single scan_in/scan_out port, chains left as in the netlist"
+    return 0
+  }
+  set band [rxeq_dbu 5.4]
+  set keyed {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set b [expr {$y / $band}]
+    set kx [expr {$b % 2 ? -$x : $x}]
+    lappend keyed [list $b $kx $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]  ;# lsort is a stable merge sort
+  set prev [$si_bt getNet]
+  if {$prev eq "NULL"} {
+    set prev [odb::dbNet_create $block scan_in]
+    $si_bt connect $prev
+  }
+  foreach k $keyed {
+    set f [lindex $k 2]
+    set si [$f findITerm SI]
+    $si disconnect
+    $si connect $prev
+    set prev [[$f findITerm QN] getNet]
+  }
+  set old [$so_bt getNet]
+  $so_bt disconnect
+  $so_bt connect $prev
+  set removed 0
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    set drivers {}
+    foreach it [$old getITerms] {
+      if {[$it isOutputSignal]} { lappend drivers [$it getInst] } else { incr loads }
+    }
+    if {$loads == 0} {
+      foreach d $drivers { odb::dbInst_destroy $d; incr removed }
+      odb::dbNet_destroy $old
+    }
+  }
+  puts "scan stitch: [llength $keyed] flops chained scan_in -> scan_out, $removed old scan_out driver(s) removed"
+  return [llength $keyed]
+}
