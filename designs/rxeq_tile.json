@@ -1,7 +1,21 @@
 {
   "top": "rxeq_tile",
   "files": [
-    "rtl/rxeq_pkg.sv"
+    "rtl/rxeq_pkg.sv",
+    "rtl/rxeq_clock_gate.sv",
+    "rtl/rxeq_prefix_adder.sv",
+    "rtl/rxeq_carry_save.sv",
+    "rtl/rxeq_odd_multiples.sv",
+    "rtl/rxeq_booth_recoder.sv",
+    "rtl/rxeq_ffe_output.sv",
+    "rtl/rxeq_slicer_lane.sv",
+    "rtl/rxeq_threshold_count.sv",
+    "rtl/rxeq_resolver.sv",
+    "rtl/rxeq_pair_coder.sv",
+    "rtl/rxeq_level_decode.sv",
+    "rtl/rxeq_symbol_error.sv",
+    "rtl/rxeq_mm_term.sv",
+    "rtl/rxeq_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -23,7 +37,10 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=tile_pam8"
+      "+test=tile_pam8",
+      "+test=tile_pam6",
+      "+test=tile_mixed",
+      "+test=tile_extremes"
     ]
   },
   "spec": "doc/spec.rst",

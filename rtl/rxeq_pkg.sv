@@ -1,7 +1,7 @@
 // Sizing and number formats shared by tile and top
 package rxeq_pkg;
 
-  localparam int NTAPS = 12;
+  localparam int NTAPS = 16;
   localparam int PRE = 3;
   localparam int POST = NTAPS - 1 - PRE;
   localparam int WIN = NTAPS + 1;
