@@ -47,7 +47,7 @@ proc rxeq_scan_swap {} {
 # Stitch the tile's one scan chain (scan_in -> every scan flop -> scan_out) once the cells have
 # positions: flops in bands of 5.4 um, serpentine west-east / east-west, so that each SI wire is
 # short. QN feeds the next SI (the chain inverts at each flop; ATPG accounts for it). Whatever
-# drove scan_out before (the RTL's placeholder tie) is removed when it drives nothing else.
+# drove scan_out before (the RTL's placeholder tie) is cut off; a buffer drives the port.
 # A level with bus scan ports (the top) is left as it is: its chains run through the tiles in the RTL.
 proc rxeq_scan_stitch {} {
   set block [ord::get_db_block]
@@ -80,21 +80,23 @@ proc rxeq_scan_stitch {} {
     $si connect $prev
     set prev [[$f findITerm QN] getNet]
   }
-  set old [$so_bt getNet]
-  $so_bt disconnect
-  $so_bt connect $prev
-  set removed 0
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set loads 0
-    set drivers {}
-    foreach it [$old getITerms] {
-      if {[$it isOutputSignal]} { lappend drivers [$it getInst] } else { incr loads }
-    }
-    if {$loads == 0} {
-      foreach d $drivers { odb::dbInst_destroy $d; incr removed }
-      odb::dbNet_destroy $old
-    }
+  # scan_out keeps its net; its old driver (the RTL's placeholder tie) is cut off and a buffer
+  # from the last flop drives it (odb edits on instance pins only, which the timer follows).
+  set out_net [$so_bt getNet]
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $block scan_out]
+    $so_bt connect $out_net
   }
-  puts "scan stitch: [llength $keyed] flops chained scan_in -> scan_out, $removed old scan_out driver(s) removed"
+  set removed 0
+  foreach it [$out_net getITerms] {
+    if {[$it isOutputSignal]} { $it disconnect; incr removed }
+  }
+  set buf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buf]
+  [$buf findITerm A] connect $prev
+  [$buf findITerm Y] connect $out_net
+  lassign [[lindex $keyed end 2] getLocation] lx ly
+  $buf setLocation $lx $ly
+  $buf setPlacementStatus PLACED
+  puts "scan stitch: [llength $keyed] flops chained scan_in -> scan_out, $removed old scan_out driver(s) cut off"
   return [llength $keyed]
 }
