@@ -94,7 +94,7 @@ set pl_ok [expr {![catch {with_output_to_variable pl_out { check_placement -verb
 set unplaced 0
 foreach inst [$block getInsts] { if {![$inst isPlaced]} { incr unplaced } }
 result placement [expr {$pl_ok && $unplaced == 0}] \
-  [expr {$pl_ok ? "check_placement clean, $unplaced unplaced instances" : "check_placement: $err; $unplaced unplaced"}]
+  [expr {$pl_ok ? "check_placement passed; $unplaced unplaced instances" : "check_placement: $err; $unplaced unplaced instances"}]
 
 # ---------------------------------------------------------------- supply pins
 set open_pins {}
@@ -179,7 +179,7 @@ if {$rxeq_level eq "tile"} {
       }
     }
   }
-  result pins [expr {![llength $bad]}] "$n signal pins, all on the north edge on M5 tracks clear of the straps[expr {[llength $bad] ? "; violations: [lrange $bad 0 9]" : ""}]"
+  result pins [expr {![llength $bad]}] "$n signal pins checked: north edge, M5 tracks, clear of the M5 straps[expr {[llength $bad] ? "; violations: [lrange $bad 0 9]" : ""}]"
   # clock pin near the middle of the edge
   set cb [lindex [pin_boxes [$block findBTerm clk]] 0]
   set cx [expr {([$cb xMin] + [$cb xMax]) / 2.0 / [$die dx]}]
