@@ -52,17 +52,15 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_rdata* apb_ready apb_slverr}]
 
 # ---------------------------------------------------------------- scan ports (functional view)
 # scan_en is quasi-static (0 in functional mode) and reaches every scan flop and clock gate, of
-# both clocks; it is referred to clk (one clock per input). Its paths to pclk flops fall under the
-# clk -> pclk bound below.
+# both clocks; it is referred to clk (one clock per input) and bounded by the max delay below.
 set_input_delay {*}$core -max 300 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 # Reason: scan_en changes only between shift and capture, under the 10 ns scan clock, and is held
-# at 0 in functional mode; its fan-out tree (top and tiles) need not settle within one 853 ps clk
-# cycle. 11 clk cycles (9.39 ns) still fit in one scan clock period. Hold stays on the usual edge
-# (the -hold 10 brings it back), so the flow still repairs hold on scan_en.
-set_multicycle_path -setup 11 -from [get_ports scan_en]
-# Reason: keeps scan_en's hold check on the launch edge (the setup multicycle above would move it).
-set_multicycle_path -hold 10 -from [get_ports scan_en]
+# at 0 in functional mode; its tree to every scan flop and clock gate of both clocks (and into the
+# tiles) need not settle within one 853 ps clk cycle. Bound it to 9 ns, within one scan clock
+# period. A max delay (not a multicycle) so that it also outranks the clk -> pclk bound below for
+# the pclk flops. Hold is unchanged, so the flow still repairs hold on scan_en.
+set_max_delay -from [get_ports scan_en] 9000
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 300 $core_scan_in
@@ -73,6 +71,14 @@ set_input_delay {*}$apb -max 300 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max 300 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
+
+# Reason: the scan chain ports serve only the shift (scan_en = 1, 10 ns clocks; timed by
+# rxeq_top.shift.sdc). In functional mode no flop selects SI, so the paths from scan_in and to
+# scan_out (across up to ~600 um to the tiles of the east columns) need not meet 853 ps: bound
+# them to 9 ns, within one scan clock period. Hold is unchanged.
+set_max_delay -from [get_ports scan_in*] 9000
+# Reason: as above, the chain outputs only matter in shift.
+set_max_delay -to [get_ports scan_out*] 9000
 
 # ---------------------------------------------------------------- asynchronous resets
 # rst_n and presetn are asynchronous (specification, Core reset / APB reset): each only clears its
