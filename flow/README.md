@@ -68,10 +68,21 @@ sparse M6 (10.8 um) and M7 (21.6 um) straps, M8/M9 mesh (1.6 um, 21.6 um) with p
 
 ## Placement
 
-Timing-driven and routability-driven global placement, repair_design, (repair_timing
+Timing-driven and routability-driven global placement, the tile's scan chain stitched through
+the placed flops (scan_in -> serpentine in 5.4 um bands -> scan_out, the RTL's placeholder tie on
+scan_out cut off and a buffer driving the port; the top's chains stay as the RTL wires them
+through the tiles), repair_design, (repair_timing
 -setup when PLACE_REPAIR_TIMING=1), detailed placement, mirroring, global_connect. The
 report (4_place.timing.txt) is at SS with the func SDC (5% derate and 26 ps uncertainty in
 the SDC) and placement parasitics, ideal clocks.
+
+## Known limits
+
+- Shift mode in OpenSTA: with scan_en = 1 by case analysis, a flop behind an ICG is left
+  unclocked (the ICG passes no edge when SE is held at 1; 'signoff help closing'), so
+  check_setup with rxeq_tile.shift.sdc reports the gated flops' endpoints as unconstrained.
+  signoff times them. The check runs the func SDC.
+- Clocks are ideal up to placement; hold is not repaired yet.
 
 ## Check
 
