@@ -115,9 +115,12 @@ $(2)/$(3).odb: $(2)/$(3).stamp | $(6)
 endef
 
 ENV_tile := RXEQ_TILE_UTIL=$(TILE_UTIL) RXEQ_PLACE_DENSITY=$(TILE_DENSITY) RXEQ_PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING)
+# setup repair after the top's placement (its LMS paths cross the spine; the tile meets timing
+# without it)
+TOP_PLACE_REPAIR_TIMING ?= 1
 ENV_top  := RXEQ_TOP_WEST=$(TOP_WEST) RXEQ_TOP_CHANNEL=$(TOP_CHANNEL) RXEQ_TOP_EAST=$(TOP_EAST) \
             RXEQ_TOP_SPINE=$(TOP_SPINE) RXEQ_TOP_BAND=$(TOP_BAND) RXEQ_TILE_HALO=$(TOP_HALO) \
-            RXEQ_PLACE_DENSITY=$(TOP_DENSITY) RXEQ_PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING)
+            RXEQ_PLACE_DENSITY=$(TOP_DENSITY) RXEQ_PLACE_REPAIR_TIMING=$(TOP_PLACE_REPAIR_TIMING)
 VARS_tile := "env=$(ENV_tile)"
 VARS_top  := "env=$(ENV_top)"
 
