@@ -71,8 +71,9 @@ sparse M6 (10.8 um) and M7 (21.6 um) straps, M8/M9 mesh (1.6 um, 21.6 um) with p
 Timing-driven and routability-driven global placement, the tile's scan chain stitched through
 the placed flops (scan_in -> serpentine in 5.4 um bands -> scan_out, the RTL's placeholder tie on
 scan_out cut off and a buffer driving the port; the top's chains stay as the RTL wires them
-through the tiles), repair_design, (repair_timing
--setup when PLACE_REPAIR_TIMING=1), detailed placement, mirroring, global_connect. The
+through the tiles), repair_design, repair_timing -setup
+(sizing, Vt swap, buffering) at the top (TOP_PLACE_REPAIR_TIMING=1 in the Makefile) and at the tile
+only with PLACE_REPAIR_TIMING=1 (flow/config.mk; the tile meets timing without it), detailed placement, mirroring, global_connect. The
 report (4_place.timing.txt) is at SS with the func SDC (5% derate and 26 ps uncertainty in
 the SDC) and placement parasitics, ideal clocks.
 
