@@ -58,12 +58,26 @@ LIB_SRC := $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_*_nldm_
 all: place check
 synth: tile-synth top-synth
 
-# CI (.ci/run calls 'make ci'): the flow's part is the tile through placement and its floorplan
-# check. Other parts of the project add their own targets to CI_TARGETS in a ci.mk of their folder.
-CI_TARGETS += tile-check
--include $(wildcard $(CURDIR)/*/ci.mk)
-.PHONY: ci
-ci: $(CI_TARGETS)
+# CI (.ci/run calls 'make ci'): model studies, the sign-off command's function checks at both
+# levels, the tile through placement with its floorplan check, and the early constraint checks.
+SIGNOFF   ?= signoff
+SIGNOFF_J ?= 6
+CI_OUT    := $(BUILD)/ci
+.PHONY: ci model-tests tile-function top-function tile-early top-early
+ci: model-tests tile-function top-function tile-check tile-early top-early
+
+model-tests:
+	$(PYTHON) -m pytest -q tests/model
+
+tile-function:
+	$(SIGNOFF) run signoff/rxeq_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/tile_function
+top-function:
+	$(SIGNOFF) run signoff/rxeq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/top_function
+
+tile-early: $(T)/4_place.odb
+	$(SIGNOFF) run signoff/rxeq_tile.toml --early $(T)/4_place.odb -j $(SIGNOFF_J) --out $(CI_OUT)/tile_early
+top-early: $(P)/1_synth.v
+	$(SIGNOFF) run signoff/rxeq_top.toml --early $(P)/1_synth.v -j $(SIGNOFF_J) --out $(CI_OUT)/top_early
 place: tile-place top-place
 check: tile-check top-check
 

@@ -5,6 +5,8 @@
     "rtl/rxeq_clock_gate.sv",
     "rtl/rxeq_prefix_adder.sv",
     "rtl/rxeq_carry_save.sv",
+    "rtl/rxeq_sum_tree.sv",
+    "rtl/rxeq_saturating_add.sv",
     "rtl/rxeq_odd_multiples.sv",
     "rtl/rxeq_booth_recoder.sv",
     "rtl/rxeq_ffe_output.sv",

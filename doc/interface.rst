@@ -161,15 +161,15 @@ port           dir   width        edge  description
 ``win_pam8``   in    1            2     word tag pam8
 ``win_adapt``  in    1            2     word tag adapt
 ``cfg_coef``   in    8 NTAPS      2     c_i at [8i+7:8i], used by this word
-``cfg_dfe``    in    8            5     b for slicing
+``cfg_dfe``    in    8            4     b for slicing
 ``cfg_thr``    in    70           5     S_j at [10j+9:10j], j = 0 .. 6
 ``la_map``     out   24           7     f_k(h) at [3h+2:3h]
 ``la_entry``   in    3            11    entry_k, registered by the top at edge
                                         10 and used without a register
 ``dec_code``   out   6            11    pair code; PAM6 code in [4:0]
-``cfg_err_dfe`` in   8            11    b for the error stage
+``cfg_err_dfe`` in   8            10    b for the error stage
 ``cfg_err_lvl`` in   72           11    L_d at [9d+8:9d]
-``cfg_err_gain`` in  7            11    G
+``cfg_err_gain`` in  7            10    G
 ``mm_sum``     out   12           13    m_2k + m_2k+1, two's complement
 ``lms_tap``    out   2 NTAPS      13    per tap, the number of the pair's two
                                         outputs whose tap error sign equals the

@@ -418,8 +418,8 @@ held for at least one ``pclk`` cycle.
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every flop is a scan flop except the first stages of the two reset
-synchronizers and the core_down flag, which have asynchronous pins. ASAP7's
+Every flop is a scan flop except the two stages of each reset synchronizer
+and the core_down flag, which have asynchronous pins. ASAP7's
 scan flop has no asynchronous reset, so the datapath and control flops reset
 synchronously from the synchronizers. Each tile has one scan chain. The top
 forms chain c (0 to 7) from its own flops and tiles 2c and 2c+1, and chain 8
@@ -483,8 +483,8 @@ Budgets
 ======================== ======================================================
 item                     budget
 ======================== ======================================================
-cells                    about 22,000 per tile at NTAPS = 16 and about 20,000
-                         in the top's own logic, 370,000 in all (first
+cells                    about 22,400 per tile at NTAPS = 16 and about 27,000
+                         in the top's own logic, 385,000 in all (first
                          synthesis; the plan had 15,000 for the top)
 setup, SS 0.63 V 100 C   about 760 ps of logic and wire in a tile stage after
                          26 ps of uncertainty, 5% derate and setup; 650 ps for

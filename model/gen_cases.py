@@ -373,8 +373,14 @@ def case_apb_reset(presets8):
     return case
 
 
+def alternating_pairs(rng):
+    """Full-scale samples in the sign pattern + + - -, at a random phase and sign."""
+    signs = np.roll(np.tile([1, 1, -1, -1], 8), rng.integers(0, 4)) * (1 if rng.integers(0, 2) else -1)
+    return np.where(signs > 0, 63, -64)
+
+
 def case_extremes():
-    case = TopCase("extremes", 3800, 71)
+    case = TopCase("extremes", 6400, 71)
     rng = case.rng
     big = [127 if i == POST else (-128 if i % 2 else 127) for i in range(NTAPS)]
     small = [-128 if i == POST else (127 if i % 2 else -128) for i in range(NTAPS)]
@@ -386,24 +392,54 @@ def case_extremes():
         ((flat, 127, [-256, -150, -50, 50, 150, 255, 255, 255]), False, 127, (7, 7, 7)),
         ((flat, -128, [255, 255, 255, 255, 255, 255, -256, -256]), False, 127, (0, 7, 7)),
     ]
+    # Held presets, no adaptation. A lone precursor or postcursor tap makes
+    # each decision follow the next or the previous sample, which drives the
+    # timing error to either limit on + + - - samples.
+    held = []
+    for cursor in (POST + 1, POST - 1):
+        coef = [0] * NTAPS
+        coef[cursor] = 127
+        held.append(((coef, 0, list(model.RESET_LEVELS)), True, 16, "alternating"))
+    # PAM8 with a small DFE tap and a wide middle level gap, then random unordered PAM6 levels
+    for pam8 in (True, False):
+        coef = [int(c) for c in rng.integers(-16, 17, size=NTAPS)]
+        coef[POST] = int(rng.integers(40, 128))
+        if pam8:
+            dfe = int(rng.integers(0, 12))
+            levels = sorted([int(v) for v in rng.integers(-256, -60, size=2)]
+                            + [int(v) for v in rng.integers(20, 256, size=6)])
+        else:
+            dfe = int(rng.integers(-128, 128))
+            levels = [int(v) for v in rng.integers(-120, 256, size=8)]
+        held.append(((coef, dfe, levels), pam8, int(rng.integers(0, 128)), "random"))
+
     starts = []
     for presets, pam8, gain, step in segments:
         starts.append(case.apply(presets, pam8=pam8, adapt=True, gain=gain, step=step).landing)
         case.wait_line(starts[-1] + 300)
+    for presets, pam8, gain, _ in held:
+        starts.append(case.apply(presets, pam8=pam8, adapt=False, gain=gain).landing)
+        case.wait_line(starts[-1] + 300)
     assert starts[-1] + 300 < case.lines, starts
+    patterns = ["mixed"] * len(segments) + [pattern for *_, pattern in held]
     bounds = starts + [case.lines]
-    for index in range(len(segments)):
+    for index, pattern in enumerate(patterns):
         for line in range(bounds[index], bounds[index + 1]):
             choice = rng.integers(0, 3)
-            if choice == 0:
-                word = rng.choice([-64, 63], size=32)
-            elif choice == 1:
-                word = np.full(32, -64 if rng.integers(0, 2) else 63)
-            else:
+            if pattern == "alternating":
+                word = alternating_pairs(rng)
+            elif pattern == "random" or choice == 2:
                 word = rng.integers(-64, 64, size=32)
+            elif choice == 0:
+                word = rng.choice([-64, 63], size=32)
+            else:
+                word = np.full(32, -64 if rng.integers(0, 2) else 63)
             case.forced[line] = word
     case.simulate()
-    hits = case.run.core.saturation
+    hits = dict(case.run.core.saturation)
+    ted = [line[4] for line in case.run.expect if line[3]]
+    hits["ted_high"] = ted.count(511)
+    hits["ted_low"] = ted.count(-512)
     missing = [key for key, count in hits.items() if count == 0]
     assert not missing, "extremes: no saturation for %s" % missing
     case.note = "saturation hits: " + ", ".join("%s %d" % item for item in hits.items())
@@ -448,10 +484,15 @@ def case_registers():
         case.read(addr)
     candidates = [0x01C, 0x03C, 0x040 + 4 * NTAPS, 0x084, 0x0C0, 0x104,
                   0x140 + 4 * NTAPS, 0x184, 0x1C0, 0x200, 0xFFC]
+    # byte addresses inside a mapped word are not mapped either
+    candidates += [ADDR_CTRL + 1, ADDR_CMD + 2, ADDR_COEF + 1, ADDR_COEF + 4 * POST + 2, ADDR_DFE + 3,
+                   ADDR_LEVEL + 2, ADDR_LEVEL + 4 * 3 + 1, ADDR_SCOEF + 4 * POST + 3, ADDR_SLEVEL + 4 * 7 + 2]
     unmapped = [addr for addr in candidates if addr not in model.MAPPED]
     for addr in unmapped:
         case.read(addr, check=False)
         case.write(addr, 0x12345678)
+    for addr in (ADDR_COEF, ADDR_COEF + 4 * POST, ADDR_DFE, ADDR_LEVEL, ADDR_LEVEL + 4 * 3):
+        case.read(addr)
     case.read(ADDR_CTRL)
     case.write(ADDR_CMD, 0)
     case.read(ADDR_CMD)
@@ -460,10 +501,19 @@ def case_registers():
     case.set_registers(True, False)
     case.set_presets(*default_presets(True))
     case.command(CMD_LOAD)
+    case.read(ADDR_SCTRL)
+    case.read(ADDR_SCOEF + 4 * POST)
     case.command(CMD_APPLY | CMD_LOAD | CMD_SNAPSHOT)
     case.read_snapshot()
     case.command(CMD_SNAPSHOT)
     case.read_snapshot()
+
+    # two applies without SNAPSHOT leave the snapshot registers as they were
+    case.set_registers(False, False)
+    case.command(CMD_APPLY)
+    case.set_registers(True, False)
+    case.command(CMD_APPLY)
+    case.read_snapshot(full=False)
     case.valid[:] = case.rng.integers(0, 4, size=case.lines) > 0
     case.simulate()
     errors = [op for op in case.ops if op.kind in (1, 2) and op.addr in unmapped and not op.slverr]
@@ -475,16 +525,26 @@ def case_registers():
 # Tile cases
 
 
-def tile_stim_line(word, err_word, slice_word, entry):
-    fields = [(7 * model.WIN, model.pack_samples(word["win"])), (1, word["valid"]), (1, word["pam8"]),
-              (1, word["adapt"])]
-    fields += [(8, model.to_unsigned(c, 8)) for c in word["coef"]]
-    fields.append((8, model.to_unsigned(slice_word["dfe"], 8)))
-    fields += [(10, model.to_unsigned(s, 10)) for s in model.thresholds(slice_word["levels"])]
-    fields.append((3, entry))
-    fields.append((8, model.to_unsigned(err_word["dfe"], 8)))
-    fields += [(9, model.to_unsigned(v, 9)) for v in err_word["levels"]]
-    fields.append((7, err_word["gain"]))
+# Edge of the word at which the tile registers each input (ALOFI-RXEQ interface,
+# Tile ports), so stim line t holds the input of word t - edge. la_entry is
+# used without a register at edge 11.
+TILE_EDGE = {"win": 2, "dfe": 4, "thr": 5, "err_dfe": 10, "gain": 10, "err_levels": 11, "entry": 11}
+
+
+def tile_stim_line(word, t):
+    def at(port):
+        return word(t - TILE_EDGE[port])
+
+    window = at("win")
+    fields = [(7 * model.WIN, model.pack_samples(window["win"])), (1, window["valid"]), (1, window["pam8"]),
+              (1, window["adapt"])]
+    fields += [(8, model.to_unsigned(c, 8)) for c in window["coef"]]
+    fields.append((8, model.to_unsigned(at("dfe")["dfe"], 8)))
+    fields += [(10, model.to_unsigned(s, 10)) for s in model.thresholds(at("thr")["levels"])]
+    fields.append((3, at("entry")["entry"]))
+    fields.append((8, model.to_unsigned(at("err_dfe")["err_dfe"], 8)))
+    fields += [(9, model.to_unsigned(v, 9)) for v in at("err_levels")["err_levels"]]
+    fields.append((7, at("gain")["gain"]))
     value, bits = model.pack_fields(fields)
     return model.hex_line(value, (bits + 3) // 4 * 4)
 
@@ -506,16 +566,25 @@ def tile_expect_line(map_word, dec_word, mm_word):
 
 
 def write_tile_case(name, words):
-    """words: per-word dicts of window, tags, parameters and la_entry."""
+    """words: per-word dicts of window, tags, parameters and la_entry.
+
+    The error stage takes err_dfe and err_levels where a word gives them, and
+    the slicing values otherwise, as the top would drive them.
+    """
     count = len(words)
+    for w in words:
+        w.setdefault("err_dfe", w["dfe"])
+        w.setdefault("err_levels", w["levels"])
     win = np.array([w["win"] for w in words], np.int64)
     pam8 = np.array([w["pam8"] for w in words], bool)
     coef = np.array([w["coef"] for w in words], np.int64)
     dfe = np.array([w["dfe"] for w in words], np.int64)
     levels = np.array([w["levels"] for w in words], np.int64)
+    err_dfe = np.array([w["err_dfe"] for w in words], np.int64)
+    err_levels = np.array([w["err_levels"] for w in words], np.int64)
     gain = np.array([w["gain"] for w in words], np.int64)
     entry = np.array([w["entry"] for w in words], np.int64)
-    front, back = model.tile_word(win, pam8, coef, dfe, levels, entry, dfe, levels, gain)
+    front, back = model.tile_word(win, pam8, coef, dfe, levels, entry, err_dfe, err_levels, gain)
     for n, w in enumerate(words):
         w["la_map"] = sum(int(front.la_map[n, h]) << (3 * h) for h in range(8))
         w["dec_code"] = int(back.dec_code[n])
@@ -525,7 +594,7 @@ def write_tile_case(name, words):
         w["lms_lvl"] = [int(v) for v in back.lms_lvl[n]]
 
     blank = {"win": [0] * model.WIN, "valid": 0, "pam8": 0, "adapt": 0, "coef": [0] * NTAPS,
-             "dfe": 0, "levels": [0] * 8, "gain": 0, "entry": 0}
+             "dfe": 0, "levels": [0] * 8, "err_dfe": 0, "err_levels": [0] * 8, "gain": 0, "entry": 0}
     lines = count + 14
 
     def word(n):
@@ -534,7 +603,7 @@ def write_tile_case(name, words):
     def result(n):
         return words[n] if 0 <= n < count else None
 
-    stim = [tile_stim_line(word(t - 2), word(t - 11), word(t - 5), word(t - 11)["entry"]) for t in range(lines)]
+    stim = [tile_stim_line(word, t) for t in range(lines)]
     expect = [tile_expect_line(result(t - 8), result(t - 12), result(t - 14)) for t in range(lines)]
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -564,7 +633,134 @@ def tile_channel_case(name, presets, pam8, seed, count=700):
     return write_tile_case(name, words)
 
 
-def tile_mixed_case(presets8, presets6, seed=102, count=800):
+def booth_digits(value):
+    bits = model.to_unsigned(value, 8) << 1
+    return [-2 * (bits >> (2 * m + 2) & 1) + (bits >> (2 * m + 1) & 1) + (bits >> (2 * m) & 1) for m in range(4)]
+
+
+# Coefficients with Booth digits of +-2 in at least two of the four places
+MANY_TWOS = [c for c in range(-128, 128) if sum(abs(d) == 2 for d in booth_digits(c)) >= 2]
+
+
+def levels_from_thresholds(rng, targets):
+    """Levels L_0 .. L_7 with L_j + L_j+1 = S_j for every S_j given, or None if none fit in 9 bits.
+
+    L_j = sign_j * L_0 + offset_j, so each level bounds L_0 and we draw it from what is left.
+    """
+    offsets = [0]
+    for target in targets:
+        offsets.append(target - offsets[-1])
+    low, high = -256, 255
+    for j, offset in enumerate(offsets):
+        if j % 2 == 0:
+            low, high = max(low, -256 - offset), min(high, 255 - offset)
+        else:
+            low, high = max(low, offset - 255), min(high, offset + 256)
+    if low > high:
+        return None
+    first = int(rng.integers(low, high + 1))
+    return [(first if j % 2 == 0 else -first) + offset for j, offset in enumerate(offsets)]
+
+
+def boundary_levels(rng, first, second, entry, count):
+    """Thresholds placed at 2z - 1, 2z or 2z + 1 of the hypotheses' z values."""
+    for _ in range(50):
+        targets = []
+        for j in range(7):
+            pick = rng.integers(0, 10)
+            if pick < 4:
+                z = first[entry]
+            elif pick < 7:
+                z = first[rng.integers(0, count)]
+            else:
+                z = second[rng.integers(0, count)]
+            targets.append(2 * int(z) + int(rng.integers(-1, 2)))
+            # loosen the chain when a target lies out of reach
+            if abs(targets[-1]) > 500 or rng.integers(0, 4) == 0:
+                targets[-1] = int(rng.integers(-300, 300))
+        levels = levels_from_thresholds(rng, targets)
+        if levels is not None:
+            return levels
+    return sorted(int(v) for v in rng.integers(-256, 256, size=8))
+
+
+def corner_tie_levels(rng, first, second, entry):
+    """PAM6 thresholds that put hypothesis entry on a mixed corner with D0 - D1 in -1 .. 1."""
+    low_first = rng.integers(0, 2) == 1
+    if low_first:
+        lower, upper = 2 * first[entry], 2 * second[0]
+    else:
+        lower, upper = 2 * second[5], 2 * first[entry]
+    if upper - lower < 4:
+        return None
+    # both distances are measured inside (lower, upper], and the tie needs S_0 + S_4 = lower + upper + skew
+    skew = int(rng.integers(-1, 2))
+    for _ in range(20):
+        s0 = int(rng.integers(lower + 1, upper + 1))
+        s4 = lower + upper + skew - s0
+        if not lower < s4 <= upper:
+            continue
+        middle = [int(v) for v in rng.integers(lower + 1, upper + 1, size=3)]
+        targets = [s0] + middle + [s4] + [int(v) for v in rng.integers(-300, 300, size=2)]
+        if max(abs(t) for t in targets) > 510:
+            return None
+        levels = levels_from_thresholds(rng, targets)
+        if levels is not None:
+            return levels
+    return None
+
+
+def boundary_word(rng, n):
+    pam8 = bool(rng.integers(0, 2))
+    count = 8 if pam8 else 6
+    kind = n % 3
+    if kind == 0:
+        coef = rng.integers(-128, 128, size=NTAPS)
+        win = rng.integers(-4, 4, size=model.WIN)
+    elif kind == 1:
+        coef = rng.choice(MANY_TWOS, size=NTAPS)
+        win = rng.integers(-8, 8, size=model.WIN)
+    else:
+        coef = rng.integers(-12, 13, size=NTAPS)
+        coef[POST] = rng.integers(24, 128)
+        win = rng.integers(-64, 64, size=model.WIN)
+    coef = [int(c) for c in coef]
+    dfe = int(rng.integers(-24, 25))
+    entry = int(rng.integers(0, count))
+
+    # y does not depend on the thresholds, so the z of every lane is known first
+    front = model.tile_front(win[None], pam8, coef, dfe, np.zeros(7, np.int64))
+    y0, y1 = int(front.y0[0]), int(front.y1[0])
+    a = [model.nominal(d, pam8) for d in range(8)]
+    first = [y0 - dfe * a[h] for h in range(count)]
+    second = [y1 - dfe * a[s] for s in range(count)]
+
+    levels = None
+    if not pam8 and rng.integers(0, 3) == 0:
+        levels = corner_tie_levels(rng, first, second, entry)
+    if levels is None:
+        levels = boundary_levels(rng, first, second, entry, count)
+
+    # error stage: gain and levels that put the tap and level errors at their sign change
+    word = {"win": win, "valid": int(rng.integers(0, 10) > 0), "pam8": int(pam8),
+            "adapt": int(rng.integers(0, 10) > 0), "coef": coef, "dfe": dfe, "levels": levels,
+            "entry": entry}
+    front, back = model.tile_word(win[None], pam8, coef, dfe, levels, [entry], dfe, levels, 0)
+    d0, d1 = int(back.d0[0]), int(back.d1[0])
+    z = [y0 - dfe * a[entry], y1 - dfe * a[d0]]
+    decision = [d0, d1]
+    symbol = int(rng.integers(0, 2))
+    gain = int(np.rint(z[symbol] / a[decision[symbol]]))
+    word["gain"] = gain if 0 <= gain < 128 else int(rng.integers(0, 128))
+    if rng.integers(0, 2):
+        err_levels = list(levels)
+        for d, value in zip(decision, z):
+            err_levels[d] = model.sat(value + int(rng.integers(0, 2)), 9)
+        word["err_levels"] = err_levels
+    return word
+
+
+def tile_mixed_case(presets8, presets6, seed=102, count=800, boundary=12000):
     rng = np.random.default_rng(seed)
     windows8 = channel_windows(rng, count, True)
     windows6 = channel_windows(rng, count, False)
@@ -586,6 +782,7 @@ def tile_mixed_case(presets8, presets6, seed=102, count=800):
         words.append({"win": win, "valid": int(rng.integers(0, 4) > 0), "pam8": int(pam8),
                       "adapt": int(rng.integers(0, 2)), "coef": coef, "dfe": int(dfe), "levels": levels,
                       "gain": int(rng.integers(0, 128)), "entry": int(rng.integers(0, 8 if pam8 else 6))})
+    words += [boundary_word(rng, n) for n in range(boundary)]
     return write_tile_case("tile_mixed", words)
 
 

@@ -19,11 +19,16 @@ module rxeq_broadcast
   output logic [GAIN_W-1:0] cfg_err_gain
 );
 
+  // b and G enter the tile one edge before the thresholds and the levels,
+  // because the tile registers them raw and forms their multiples in the
+  // next stage.
+  localparam int DFE_STAGE = 3;
   localparam int THR_STAGE = 4;
-  localparam int ERR_STAGE = 10;
+  localparam int ERR_STAGE = 9;
+  localparam int LEVEL_STAGE = 10;
 
   logic [ERR_STAGE:1][DFE_W-1:0] dfe_q;
-  logic [ERR_STAGE:1][7:0][LEVEL_W-1:0] level_q;
+  logic [LEVEL_STAGE:1][7:0][LEVEL_W-1:0] level_q;
   logic [ERR_STAGE:1][GAIN_W-1:0] gain_q;
   logic [6:0][THR_W-1:0] thr_q;
 
@@ -35,8 +40,10 @@ module rxeq_broadcast
     gain_q[1] <= gain;
     for (int s = 2; s <= ERR_STAGE; s++) begin
       dfe_q[s] <= dfe_q[s-1];
-      level_q[s] <= level_q[s-1];
       gain_q[s] <= gain_q[s-1];
+    end
+    for (int s = 2; s <= LEVEL_STAGE; s++) begin
+      level_q[s] <= level_q[s-1];
     end
   end
 
@@ -47,10 +54,10 @@ module rxeq_broadcast
     end
   end
 
-  assign cfg_dfe = dfe_q[THR_STAGE];
+  assign cfg_dfe = dfe_q[DFE_STAGE];
   assign cfg_thr = thr_q;
   assign cfg_err_dfe = dfe_q[ERR_STAGE];
-  assign cfg_err_lvl = level_q[ERR_STAGE];
+  assign cfg_err_lvl = level_q[LEVEL_STAGE];
   assign cfg_err_gain = gain_q[ERR_STAGE];
 
 endmodule

@@ -1,8 +1,8 @@
 // Sign-sign LMS: reduction of the tiles' counts and the integrators.
 // Counts are summed over groups of four tiles at edge 14 and over the die at
 // edge 15, where they are also shifted by the step exponents. At edge 16 each
-// integrator adds its step, behind a clock gate that opens only for an
-// update, a load or the reset.
+// integrator adds its step with saturation, behind a clock gate that opens
+// only for an update, a load or the reset.
 module rxeq_lms
   import rxeq_pkg::*;
 (
@@ -36,16 +36,16 @@ module rxeq_lms
   localparam int DFE_INT_W = DFE_W + FRAC;
   localparam int LEVEL_INT_W = LEVEL_W + FRAC;
   localparam int COUNT_W = 7;
+  localparam int HALF_W = COUNT_W - 1;
   localparam int STEP_W = COUNT_W + 7;
 
-  // Partial counts: 0 to 8 for the tap and DFE groups, -8 to 8 for levels.
-  // Entry g * NTAPS + i is tap i of group g, and likewise for the levels.
-  logic [GROUPS*NTAPS-1:0][3:0] tap_part;
-  logic [GROUPS*NTAPS-1:0][3:0] tap_part_q;
+  // Group values, all -4 to 4 except the level counts (-8 to 8)
+  logic [GROUPS-1:0][NTAPS-1:0][3:0] tap_part;
+  logic [GROUPS-1:0][NTAPS-1:0][3:0] tap_part_q;
   logic [GROUPS-1:0][3:0] dfe_part;
   logic [GROUPS-1:0][3:0] dfe_part_q;
-  logic [GROUPS*8-1:0][4:0] lvl_part;
-  logic [GROUPS*8-1:0][4:0] lvl_part_q;
+  logic [GROUPS-1:0][7:0][4:0] lvl_part;
+  logic [GROUPS-1:0][7:0][4:0] lvl_part_q;
 
   logic [NTAPS-1:0][STEP_W-1:0] tap_step;
   logic [NTAPS-1:0][STEP_W-1:0] tap_step_q;
@@ -55,30 +55,60 @@ module rxeq_lms
   logic [7:0][STEP_W-1:0] lvl_step_q;
 
   logic [NTAPS-1:0][TAP_W-1:0] tap_int;
+  logic [NTAPS-1:0][TAP_W-1:0] tap_next;
   logic [DFE_INT_W-1:0] dfe_int;
+  logic [DFE_INT_W-1:0] dfe_next;
   logic [7:0][LEVEL_INT_W-1:0] lvl_int;
+  logic [7:0][LEVEL_INT_W-1:0] lvl_next;
   logic gate_enable;
   logic gated_clk;
 
-  // Edge 14: groups of four neighbouring tiles
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      dfe_part[g] = '0;
-      for (int i = 0; i < NTAPS; i++) begin
-        tap_part[g*NTAPS+i] = '0;
+  // Edge 14: groups of four tiles. A tap group sends 4 - A_g and the DFE
+  // group A_g - 4, so the four groups add up to the half counts 16 - A and
+  // A - 16 that edge 15 needs, with no constant left to add there.
+  function automatic logic [3:0] count_sum(input logic [2*GROUP_TILES-1:0] counts);
+    logic [3:0] total = '0;
+    for (int t = 0; t < GROUP_TILES; t++) begin
+      total = total + 4'(counts[2*t +: 2]);
+    end
+    return total;
+  endfunction
+
+  function automatic logic [4:0] vote_sum(input logic [3*GROUP_TILES-1:0] votes);
+    logic [4:0] total = '0;
+    for (int t = 0; t < GROUP_TILES; t++) begin
+      total = total + 5'(signed'(votes[3*t +: 3]));
+    end
+    return total;
+  endfunction
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [2*GROUP_TILES-1:0] dfe_counts;
+
+    for (genvar t = 0; t < GROUP_TILES; t++) begin : g_dfe_tile
+      assign dfe_counts[2*t +: 2] = lms_dfe[2*(g*GROUP_TILES+t) +: 2];
+    end
+
+    assign dfe_part[g] = count_sum(dfe_counts) - 4'(4);
+
+    for (genvar i = 0; i < NTAPS; i++) begin : g_tap
+      logic [2*GROUP_TILES-1:0] counts;
+
+      for (genvar t = 0; t < GROUP_TILES; t++) begin : g_tile
+        assign counts[2*t +: 2] = lms_tap[2*((g*GROUP_TILES+t)*NTAPS+i) +: 2];
       end
-      for (int d = 0; d < 8; d++) begin
-        lvl_part[g*8+d] = '0;
+
+      assign tap_part[g][i] = 4'(4) - count_sum(counts);
+    end
+
+    for (genvar d = 0; d < 8; d++) begin : g_level
+      logic [3*GROUP_TILES-1:0] votes;
+
+      for (genvar t = 0; t < GROUP_TILES; t++) begin : g_tile
+        assign votes[3*t +: 3] = lms_lvl[3*((g*GROUP_TILES+t)*8+d) +: 3];
       end
-      for (int t = 0; t < GROUP_TILES; t++) begin
-        dfe_part[g] = dfe_part[g] + 4'(lms_dfe[2*(g*GROUP_TILES+t) +: 2]);
-        for (int i = 0; i < NTAPS; i++) begin
-          tap_part[g*NTAPS+i] = tap_part[g*NTAPS+i] + 4'(lms_tap[2*((g*GROUP_TILES+t)*NTAPS+i) +: 2]);
-        end
-        for (int d = 0; d < 8; d++) begin
-          lvl_part[g*8+d] = lvl_part[g*8+d] + 5'(signed'(lms_lvl[3*((g*GROUP_TILES+t)*8+d) +: 3]));
-        end
-      end
+
+      assign lvl_part[g][d] = vote_sum(votes);
     end
   end
 
@@ -89,40 +119,67 @@ module rxeq_lms
   end
 
   // Edge 15: totals of -32 to 32, shifted. Taps move against their count,
-  // so theirs is formed as 32 - 2A here and every integrator only adds.
+  // so theirs is 32 - 2A and every integrator only adds.
   function automatic logic [STEP_W-1:0] scale(input logic [COUNT_W-1:0] count, input logic [2:0] shift);
     return STEP_W'(signed'(count)) << shift;
   endfunction
 
-  always_comb begin
-    logic [5:0] agree;
-    logic [COUNT_W-1:0] count;
+  logic [NTAPS-1:0][HALF_W-1:0] tap_half;
+  logic [HALF_W-1:0] dfe_half;
+  logic [7:0][COUNT_W-1:0] lvl_count;
+  logic [GROUPS-1:0][HALF_W-1:0] dfe_rows;
 
-    for (int i = 0; i < NTAPS; i++) begin
-      agree = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        agree = agree + 6'(tap_part_q[g*NTAPS+i]);
-      end
-      count = COUNT_W'(32) - {agree, 1'b0};
-      tap_step[i] = scale(count, k_tap);
+  for (genvar i = 0; i < NTAPS; i++) begin : g_tap_total
+    logic [GROUPS-1:0][HALF_W-1:0] rows;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_row
+      assign rows[g] = HALF_W'(signed'(tap_part_q[g][i]));
     end
 
-    agree = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      agree = agree + 6'(dfe_part_q[g]);
-    end
-    count = {agree, 1'b0} - COUNT_W'(32);
-    dfe_step = scale(count, k_dfe);
+    rxeq_sum_tree #(
+      .WIDTH(HALF_W),
+      .ROWS (GROUPS)
+    ) u_sum (
+      .rows(rows),
+      .sum (tap_half[i])
+    );
 
-    for (int d = 0; d < 8; d++) begin
-      count = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        count = count + COUNT_W'(signed'(lvl_part_q[g*8+d]));
-      end
-      if (d >= 6 && !word_pam8) begin
-        count = '0;
-      end
-      lvl_step[d] = scale(count, k_lvl);
+    assign tap_step[i] = scale({tap_half[i], 1'b0}, k_tap);
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_dfe_row
+    assign dfe_rows[g] = HALF_W'(signed'(dfe_part_q[g]));
+  end
+
+  rxeq_sum_tree #(
+    .WIDTH(HALF_W),
+    .ROWS (GROUPS)
+  ) u_dfe_sum (
+    .rows(dfe_rows),
+    .sum (dfe_half)
+  );
+
+  assign dfe_step = scale({dfe_half, 1'b0}, k_dfe);
+
+  for (genvar d = 0; d < 8; d++) begin : g_level_total
+    logic [GROUPS-1:0][COUNT_W-1:0] rows;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_row
+      assign rows[g] = COUNT_W'(signed'(lvl_part_q[g][d]));
+    end
+
+    rxeq_sum_tree #(
+      .WIDTH(COUNT_W),
+      .ROWS (GROUPS)
+    ) u_sum (
+      .rows(rows),
+      .sum (lvl_count[d])
+    );
+
+    if (d >= 6) begin : g_pam8_only
+      assign lvl_step[d] = word_pam8 ? scale(lvl_count[d], k_lvl) : '0;
+    end else begin : g_both
+      assign lvl_step[d] = scale(lvl_count[d], k_lvl);
     end
   end
 
@@ -143,25 +200,36 @@ module rxeq_lms
     .gated_clock(gated_clk)
   );
 
-  function automatic logic [TAP_W-1:0] add_tap(input logic [TAP_W-1:0] value,
-                                               input logic [STEP_W-1:0] step);
-    logic [TAP_W:0] sum;
-    sum = {value[TAP_W-1], value} + (TAP_W + 1)'(signed'(step));
-    if (sum[TAP_W] != sum[TAP_W-1]) begin
-      return {sum[TAP_W], {(TAP_W - 1){~sum[TAP_W]}}};
-    end
-    return sum[TAP_W-1:0];
-  endfunction
+  for (genvar i = 0; i < NTAPS; i++) begin : g_tap_add
+    rxeq_saturating_add #(
+      .WIDTH (TAP_W),
+      .STEP_W(STEP_W)
+    ) u_add (
+      .value (tap_int[i]),
+      .step  (tap_step_q[i]),
+      .result(tap_next[i])
+    );
+  end
 
-  function automatic logic [LEVEL_INT_W-1:0] add_level(input logic [LEVEL_INT_W-1:0] value,
-                                                       input logic [STEP_W-1:0] step);
-    logic [LEVEL_INT_W:0] sum;
-    sum = {value[LEVEL_INT_W-1], value} + (LEVEL_INT_W + 1)'(signed'(step));
-    if (sum[LEVEL_INT_W] != sum[LEVEL_INT_W-1]) begin
-      return {sum[LEVEL_INT_W], {(LEVEL_INT_W - 1){~sum[LEVEL_INT_W]}}};
-    end
-    return sum[LEVEL_INT_W-1:0];
-  endfunction
+  rxeq_saturating_add #(
+    .WIDTH (DFE_INT_W),
+    .STEP_W(STEP_W)
+  ) u_dfe_add (
+    .value (dfe_int),
+    .step  (dfe_step_q),
+    .result(dfe_next)
+  );
+
+  for (genvar d = 0; d < 8; d++) begin : g_level_add
+    rxeq_saturating_add #(
+      .WIDTH (LEVEL_INT_W),
+      .STEP_W(STEP_W)
+    ) u_add (
+      .value (lvl_int[d]),
+      .step  (lvl_step_q[d]),
+      .result(lvl_next[d])
+    );
+  end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -181,13 +249,9 @@ module rxeq_lms
         lvl_int[d] <= {preset_level[LEVEL_W*d +: LEVEL_W], FRAC'(0)};
       end
     end else begin
-      for (int i = 0; i < NTAPS; i++) begin
-        tap_int[i] <= add_tap(tap_int[i], tap_step_q[i]);
-      end
-      dfe_int <= add_tap(dfe_int, dfe_step_q);
-      for (int d = 0; d < 8; d++) begin
-        lvl_int[d] <= add_level(lvl_int[d], lvl_step_q[d]);
-      end
+      tap_int <= tap_next;
+      dfe_int <= dfe_next;
+      lvl_int <= lvl_next;
     end
   end
 

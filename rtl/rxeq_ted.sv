@@ -14,60 +14,59 @@ module rxeq_ted
 
   localparam int GROUPS = 4;
   localparam int GROUP_TILES = PAIRS / GROUPS;
-  localparam int PART_W = MM_W + 2;
+  // One bit more than four terms need, because the first group also
+  // carries the rounding half and can reach 8196.
+  localparam int PART_W = MM_W + 3;
   localparam int SUM_W = MM_W + 4;
 
-  logic [GROUPS-1:0][PART_W-1:0] part_q;
   logic [GROUPS-1:0][PART_W-1:0] part;
+  logic [GROUPS-1:0][PART_W-1:0] part_q;
+  logic [GROUPS-1:0][SUM_W-1:0] rows;
   logic [SUM_W-1:0] total;
   logic [SUM_W-5:0] rounded;
   logic [3:0] unused_fraction;
   logic [TED_W-1:0] saturated;
 
-  // Full adders across a word: three operands to a sum and a carry row
-  function automatic logic [2*SUM_W-1:0] compress(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b,
-                                                  input logic [SUM_W-1:0] c);
-    logic [SUM_W-1:0] sum;
-    logic [SUM_W-1:0] carry;
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return {carry, sum};
-  endfunction
-
-  // Partial sums of neighbouring tiles
+  // Edge 14: the four tiles of two neighbouring columns. The first group
+  // also takes the rounding half, which keeps it out of edge 15.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [SUM_W-1:0] first_sum;
-    logic [SUM_W-1:0] first_carry;
-    logic [SUM_W-1:0] second_sum;
-    logic [SUM_W-1:0] second_carry;
+    localparam int ROWS = (g == 0) ? GROUP_TILES + 1 : GROUP_TILES;
 
-    assign {first_carry, first_sum} = compress(SUM_W'(signed'(mm_sum[GROUP_TILES*g])),
-                                               SUM_W'(signed'(mm_sum[GROUP_TILES*g+1])),
-                                               SUM_W'(signed'(mm_sum[GROUP_TILES*g+2])));
-    assign {second_carry, second_sum} = compress(first_sum, first_carry,
-                                                 SUM_W'(signed'(mm_sum[GROUP_TILES*g+3])));
-    assign part[g] = PART_W'(second_sum + second_carry);
+    logic [ROWS-1:0][PART_W-1:0] tiles;
+
+    for (genvar t = 0; t < GROUP_TILES; t++) begin : g_tile
+      assign tiles[t] = PART_W'(signed'(mm_sum[GROUP_TILES*g+t]));
+    end
+
+    if (g == 0) begin : g_round
+      assign tiles[GROUP_TILES] = PART_W'(8);
+    end
+
+    rxeq_sum_tree #(
+      .WIDTH(PART_W),
+      .ROWS (ROWS)
+    ) u_sum (
+      .rows(tiles),
+      .sum (part[g])
+    );
   end
 
   always_ff @(posedge clk) begin
     part_q <= part;
   end
 
-  // Final sum with the rounding constant
-  always_comb begin
-    logic [SUM_W-1:0] first_sum;
-    logic [SUM_W-1:0] first_carry;
-    logic [SUM_W-1:0] second_sum;
-    logic [SUM_W-1:0] second_carry;
-    logic [SUM_W-1:0] third_sum;
-    logic [SUM_W-1:0] third_carry;
-
-    {first_carry, first_sum} = compress(SUM_W'(signed'(part_q[0])), SUM_W'(signed'(part_q[1])),
-                                        SUM_W'(signed'(part_q[2])));
-    {second_carry, second_sum} = compress(first_sum, first_carry, SUM_W'(signed'(part_q[3])));
-    {third_carry, third_sum} = compress(second_sum, second_carry, SUM_W'(8));
-    total = third_sum + third_carry;
+  // Edge 15: four partial sums
+  for (genvar g = 0; g < GROUPS; g++) begin : g_row
+    assign rows[g] = SUM_W'(signed'(part_q[g]));
   end
+
+  rxeq_sum_tree #(
+    .WIDTH(SUM_W),
+    .ROWS (GROUPS)
+  ) u_total (
+    .rows(rows),
+    .sum (total)
+  );
 
   // Round at bit 4 with ties up, then saturate: the result overflows when
   // the bits above it are not copies of its sign

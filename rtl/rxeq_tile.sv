@@ -139,6 +139,13 @@ module rxeq_tile
     signs_at[11:4] <= signs_at[10:3];
   end
 
+  // edge 4: b for slicing
+  logic [DFE_W-1:0] slicer_dfe;
+
+  always_ff @(posedge clk) begin
+    slicer_dfe <= cfg_dfe;
+  end
+
   // edge 5: lane terms q = -b*a[h] and thresholds
   // Lane h uses a = 2h - 7 in PAM8 and 2h - 5 in PAM6. A lane with a > 0
   // keeps the one's complement of b*|a| and a negated flag, and the slicer
@@ -151,7 +158,7 @@ module rxeq_tile
   logic [6:0][THR_W-1:0] thresholds;
 
   rxeq_odd_multiples #(.WIDTH(DFE_W)) slicer_multiples (
-    .value    (cfg_dfe),
+    .value    (slicer_dfe),
     .multiple (dfe_multiple)
   );
 
@@ -356,7 +363,16 @@ module rxeq_tile
     symbol_magnitude <= symbol_magnitude_next;
   end
 
-  // multiples for the error stage and the Mueller-Muller terms
+  // edge 10: b and G for the error stage
+  logic [DFE_W-1:0] error_dfe;
+  logic [GAIN_W-1:0] error_gain;
+
+  always_ff @(posedge clk) begin
+    error_dfe <= cfg_err_dfe;
+    error_gain <= cfg_err_gain;
+  end
+
+  // edge 11: multiples for the error stage and the Mueller-Muller terms
   logic [3:0][MULT_W-1:0] error_dfe_multiple_next;
   logic [3:0][MULT_W-1:0] gain_multiple_next;
   logic [2:0][3:0][SAMPLE_MULT_W-1:0] sample_multiple_next;
@@ -366,12 +382,12 @@ module rxeq_tile
   logic [2:0][3:0][SAMPLE_MULT_W-1:0] sample_multiple;
 
   rxeq_odd_multiples #(.WIDTH(DFE_W)) error_dfe_multiples (
-    .value    (cfg_err_dfe),
+    .value    (error_dfe),
     .multiple (error_dfe_multiple_next)
   );
 
   rxeq_odd_multiples #(.WIDTH(GAIN_W+1)) gain_multiples (
-    .value    ({1'b0, cfg_err_gain}),
+    .value    ({1'b0, error_gain}),
     .multiple (gain_multiple_next)
   );
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state Icarus run of rxeq_top with the X check on its control outputs
-# Usage: tb/fourstate.sh [CASE] [extra plusargs...]
+# Usage: tb/fourstate.sh [CASE] [plusargs...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,12 +17,14 @@ for tool in iverilog vvp python3; do
 done
 
 # The kit's clock gate is a cell, so Icarus needs its model
-cell_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 [ -f "$cell_model" ] || fail "cell model $cell_model not found"
 [ -d "tests/cases/$test_name" ] || fail "no case tests/cases/$test_name"
 
-mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
+file_list=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   || fail "cannot read the file list from design.json"
+read -ra rtl_files <<< "$file_list"
 
 out=build/fourstate
 mkdir -p "$out"
@@ -32,7 +34,10 @@ iverilog -g2012 -o "$out/rxeq_top_tb.vvp" -s rxeq_top_tb \
   "$cell_model" "${rtl_files[@]}" tb/rxeq_top_tb.sv > "$out/build.log" 2>&1 \
   || { cat "$out/build.log" >&2; fail "iverilog build failed"; }
 
-vvp -n "$out/rxeq_top_tb.vvp" "+test=$test_name" +xcheck "$@" > "$log" 2>&1
+# Icarus takes about half a second per line of the top, so the run stops
+# after 700 lines, past the first long gap of the gaps case. A +lines=N
+# given on the command line comes first and wins.
+vvp -n "$out/rxeq_top_tb.vvp" "+test=$test_name" +xcheck "$@" +lines=700 > "$log" 2>&1
 status=$?
 grep -v '\$finish called at' "$log"
 

@@ -29,6 +29,7 @@ module rxeq_tile_tb;
 
   // Expected fields
   localparam int TAP_ALL_W = 2 * NTAPS;
+  localparam int LMS_ALL_W = TAP_ALL_W + 2 + 24;
   localparam int E_MAP = 0;
   localparam int E_DEC = E_MAP + 24;
   localparam int E_MM = E_DEC + 6;
@@ -121,7 +122,7 @@ module rxeq_tile_tb;
   int mismatches;
   int reported;
   int checked [0:3];
-  logic [TAP_ALL_W+25:0] lms_held;
+  logic [LMS_ALL_W-1:0] lms_held;
   bit lms_started = 1'b0;
 
   task automatic mismatch(int t, string field, logic signed [31:0] want, logic signed [31:0] got);

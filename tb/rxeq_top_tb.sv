@@ -582,9 +582,10 @@ module rxeq_top_tb;
     wait (core_done && apb_done && presetn_done);
     report_figures();
     failures = line_mismatches + apb_mismatches + overruns + unknowns;
-    $display("checked %0d expect lines and %0d APB completions: %0d line mismatches, %0d APB mismatches, %0d overruns%0s",
-             checked_lines, checked_ops, line_mismatches, apb_mismatches, overruns,
-             xcheck ? $sformatf(", %0d unknown control outputs", unknowns) : "");
+    $display("checked %0d expect lines and %0d APB completions: %0d line mismatches, %0d APB mismatches, %0d overruns",
+             checked_lines, checked_ops, line_mismatches, apb_mismatches, overruns);
+    if (xcheck)
+      $display("X check from line %0d: %0d unknown control outputs", xcheck_line, unknowns);
     if (failures == 0)
       $display("BENCH PASS");
     else
