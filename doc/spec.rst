@@ -274,8 +274,8 @@ Software changes the core's state only through the command register CMD.
 
 A command is performed at one clock edge T, called its landing edge. The
 word captured at T carries the new tags and uses the new parameters:
-P(T) holds the applied values. No LMS update is made at T, and from T on
-only words of the new generation make updates. This discards the updates
+P(T) holds the applied values. No LMS update is made at the landing edge
+of an APPLY, and from T on only words of the new generation make updates. This discards the updates
 still in flight from words before T, so a load is never disturbed by them
 and adaptation stops exactly at word T when it is turned off. A mode change
 should come with LOAD and the new mode's presets.
@@ -379,7 +379,9 @@ APB reset
 ``presetn`` clears its synchronizer asynchronously and the bank's registers
 are reset at the ``pclk`` edges that follow, up to the second edge after
 ``presetn`` rises. An APB reset returns every APB register to its reset
-value and leaves the core and its traffic alone. While the bank is in reset,
+value and leaves the core and its traffic alone. core_down and the
+synchronizers of the core's acknowledge and ready bits are not reset by
+``presetn``, because they follow the core. While the bank is in reset,
 ``apb_ready`` is low and no access is taken.
 
 APB to core handshake
