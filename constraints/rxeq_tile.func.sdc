@@ -31,7 +31,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # ---------------------------------------------------------------- inputs from top registers (edge e-1)
-# win_* and cfg_coef (tile edge 2), cfg_dfe/cfg_thr (edge 5), cfg_err_* (edge 11) come straight from
+# win_* and cfg_coef (tile edge 2), cfg_dfe (edge 4), cfg_thr (edge 5), cfg_err_dfe and cfg_err_gain
+# (edge 10) and cfg_err_lvl (edge 11) come straight from
 # registers of the top (pin/history/window and broadcast registers), across up to ~650 um of wire:
 #   top clk->Q ~60 ps + ~650 um of buffered wire ~400 ps  ->  480 ps max.
 # The tile keeps 853 - 480 - 26 = ~347 ps for its input buffering and the setup of its first register.

@@ -185,6 +185,8 @@ port           dir   width        edge  description
 
 An input with edge e is registered by the tile at edge e of the word that it
 serves, so the top drives it from a register updated at edge e-1 of that
-word. ``la_entry`` is the one input used by logic before a register.
+word. ``la_entry`` feeds the decision select and coding before the edge-11
+register. Apart from the Booth recoding of ``cfg_coef`` and one gate on the
+tags, every other input goes straight into its register.
 ``lms_*`` hold their last value for a word that makes no update, and the top
 ignores them then.
