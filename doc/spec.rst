@@ -485,9 +485,9 @@ Budgets
 ======================== ======================================================
 item                     budget
 ======================== ======================================================
-cells                    about 22,400 per tile at NTAPS = 16 and about 27,000
-                         in the top's own logic, 385,000 in all (first
-                         synthesis; the plan had 15,000 for the top)
+cells                    about 22,400 per tile at NTAPS = 16 and about 28,500
+                         in the top's own logic, 387,000 in all (synthesis;
+                         the plan had 15,000 for the top)
 setup, SS 0.63 V 100 C   about 760 ps of logic and wire in a tile stage after
                          26 ps of uncertainty, 5% derate and setup; 650 ps for
                          a stage that crosses the tile boundary

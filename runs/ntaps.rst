@@ -15,14 +15,14 @@ NTAPS   tile cells   top cells  block total (16 tiles + top)
 
 Both figures come from the unit synthesis of the RTL (tile flat, ABC with
 the flow's delay script, before scan swap and placement). We set
-``NTAPS = 16`` in ``rxeq_pkg``. The flow's own synthesis of the tile at 16
-taps gives 20,105 cells (run ``tile-synth``, see the runs table).
+``NTAPS = 16`` in ``rxeq_pkg``. The flow's own synthesis at 16 taps, after
+the timing fixes of the first placements, gives 22,378 cells per tile and
+28,479 in the top's own logic, 386,500 in all (runs table, commit e6a03f8).
 
-The top's own logic is about 30% over the plan's 15,000. Most of it is the
-LMS reduction and integrators (about 8,400 cells) and the prefix network
-(about 6,200). We corrected the planned size in the specification to about
-20,000 for the top and 370,000 in all. Nothing was added to reach a size and
-nothing was cut.
+The top's own logic is about 90% over the plan's 15,000. Most of it is the
+LMS reduction and integrators and the prefix network. We corrected the
+planned size in the specification to about 28,500 for the top and 387,000 in
+all. Nothing was added to reach a size and nothing was cut.
 
 At 16 taps the window reaches back into the previous word for tiles 0 to 5,
 so the tail register holds 12 samples, and each sample reaches up to nine

@@ -20,7 +20,40 @@ sdc = ["constraints/rxeq_top.shift.sdc"]
 name = "rxeq_tile"
 lef = "build/tile/rxeq_tile.lef"
 gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/rxeq_tile_slow.lib", typical = "build/tile/rxeq_tile_typical.lib", fast = "build/tile/rxeq_tile_fast.lib" }
+lib = { slow = "build/tile/rxeq_tile_SS.lib", typical = "build/tile/rxeq_tile_TT.lib", fast = "build/tile/rxeq_tile_FF.lib" }
+
+# shift mode keeps the functional budgets on the data ports; the scan
+# ports have 3 ns of the 10 ns scan clock outside the block
+[[timing.port]]
+name = ["adc_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = ["ted_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

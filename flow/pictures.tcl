@@ -1,0 +1,23 @@
+# Small layout pictures of a placed database for runs/pictures (headless)
+
+
+set db_path $::env(RXEQ_PICTURE_DB)
+set out $::env(RXEQ_PICTURE_OUT)
+set width_px $::env(RXEQ_PICTURE_PX)
+
+read_db $db_path
+if {![info exists ::env(QT_QPA_PLATFORM)]} { set ::env(QT_QPA_PLATFORM) offscreen }
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set long_um [expr {max([$die dx], [$die dy]) / double($units)}]
+set resolution [expr {$long_um / $width_px}]
+
+# metals hidden so that cells, pins and tiles show
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $resolution {*}$options $out
+puts "picture: $out"

@@ -1,0 +1,33 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS (0.63 V,
+100 C) with the functional SDC, 5% derate and 26 ps setup uncertainty,
+placement parasitics and ideal clocks. Hold is before any hold repair.
+Overflow and DRC come from global and detailed routing, which no run has
+reached yet.
+
+=============================== ======== ========= ========= ========= ========= ========= =========== ===================================
+run                             commit   stage     WNS ps    TNS ps    hold ps   overflow  DRC         cell area um2
+=============================== ======== ========= ========= ========= ========= ========= =========== ===================================
+tile, first placement           e279c39  placement -29.1     -83.5     -8.4      n/a       n/a         2,978 (see tile_place_inputs)
+top, first placement            e279c39  placement -643.9    -201,013  -8.1      n/a       n/a         4,385 (see top_place_scan_reductions)
+top, scan bounds and repair     210b8f3  placement -9.2      -16.4     -8.1      n/a       n/a         4,385
+tile, raw input registers       e6a03f8  placement +61.9     0         -8.4      n/a       n/a         3,038
+top, new reductions, repair     e6a03f8  placement -3.9      -9.3      -8.1      n/a       n/a         4,288
+=============================== ======== ========= ========= ========= ========= ========= =========== ===================================
+
+The first two rows ran on RTL from the working tree near e279c39, while the
+tile inputs were still being changed. The last two rows are the placement
+of ``make all`` at commit e6a03f8, which the README quotes.
+
+Records
+-------
+
+* ``ntaps.rst``: the tap count after the first synthesis.
+* ``tile_place_inputs.rst``: the tile's broadcast inputs and their registers.
+* ``top_place_scan_reductions.rst``: the top's scan paths and its reduction
+  stages.
+
+Pictures of the last placements are in ``pictures/``. Cells of the top are
+too small to show at that scale, so its picture shows the floorplan.

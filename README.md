@@ -13,11 +13,62 @@ LMS adapts the taps, the DFE tap and the eight tracked levels. The block is
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures are from commit e6a03f8 (`make all`, placement at SS) and from the
+sign-off command's `--only lock,design,bench,mutants` runs at commit
+1a4e439 and later. Placement timing uses ideal clocks and placement
+parasitics.
+
+| target | requirement | measured | from |
+| --- | --- | --- | --- |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile WNS +61.9 ps, top WNS -3.9 ps (TNS -9.3 ps) | placement, `build/<level>/4_place.timing.txt` |
+| hold at SS and FF, 8 ps uncertainty | no violation | not repaired yet (-8.4 ps tile, -8.1 ps top at SS, ideal clocks) | placement |
+| throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
+| decision latency | at most 14 cycles | 13 | bench, every run |
+| timing-error latency | at most 17 cycles | 16 | bench, every run |
+| bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass | `signoff run --only bench` |
+| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (NTAPS = 16) | synthesis, `runs/ntaps.rst` |
+| SLVT share | at most 35% | tile 12.5%, top 11.7% (synthesis); 6.6% and 6.8% placed | synthesis, placement |
+| tile utilization | 58% at start | 58.2% (73.0 x 72.9 um) | floorplan check |
+| channels between tiles | at most 10 um | 8.21 um | floorplan check |
+| outline | about 4:1 | 676.9 x 179.3 um, 3.78:1 | floorplan check |
+| layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | signals M2 to M5 and M2 to M7 (M1 holds cell pins and rails); power pins M5 (tile), M9 (top) | floorplan check |
+| static IR drop | at most 3% per rail (tile 1%, top 2%) | not measured | |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| sign-off | SIGNOFF PASS at both levels | not run: no level is routed yet | |
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. Closed so far: the specification, the
+interface and the design review; the full RTL of tile and top at
+NTAPS = 16; the bit-exact model with its case generator and model studies;
+both benches, which pass bit-exact at both levels with mutants and coverage
+above their bars; the SDC of both levels and both modes; the flow to
+placement of both levels, with placed setup timing within 5% of the period
+at SS; and CI (`make ci`).
+
+Open:
+
+* Scan stitching of the top's own flops (the tile's chain is stitched), clock
+  trees, hold repair, routing, GDS, the tile's abstract from a routed
+  database, the power grids' IR drop, and every sign-off check beyond
+  function and the early constraint checks.
+* The top's level integrator at edge 16 is the worst stage (-3.9 ps at
+  placement). ABC maps its prefix adder to a ripple chain at the full-period
+  target; a tighter ABC target for the top is the next step.
+* The functional SDCs relax `scan_en` (and, at the top, the scan ports) to
+  one scan clock period. This rests on a written proof, not a check:
+  `scan_en` is held at 0 in functional mode by the specification, and the
+  shift SDC times the same paths at 10 ns.
+* Mutant survivors that no test can catch, with the reason for each, are
+  listed in `tb/README.rst` (a clock gate's test pin that only costs power,
+  an index bit that no read uses, a Booth zero that adds up exactly like
+  +0, a generation bit that is compared only after an even number of cycles,
+  and an APB data change that the protocol forbids).
+* The four-state Icarus run covers the first 700 lines of `gaps` only,
+  because Icarus takes about 0.5 s a line on the whole block.
+* Hold at FF across the tile boundary (review finding B4) and the head path
+  to tiles 14 and 15 at routing (O2) need the routed databases.
 
 ## Layout of the repository
 
