@@ -4,6 +4,7 @@
 #   make synth           both netlists (build/tile/1_synth.v, build/top/1_synth.v)
 #   make tile-place      tile: 1_synth.v -> 2_floorplan.odb -> 3_pdn.odb -> 4_place.odb
 #   make tile-views      tile abstract LEF and timing models (from 4_place.odb)
+#   make tile-cts tile-route tile-gds   tile: 4_place.odb -> 5_cts.odb -> 6_grt.odb, 7_route.odb -> rxeq_tile.gds
 #   make top-place       top: ... -> 4_place.odb (needs tile-views)
 #   make tile-check top-check   flow/check_floorplan.tcl on the placed databases
 #
@@ -51,7 +52,7 @@ COMMON_SCRIPTS := $(FLOW)/common.tcl $(FLOW)/stamp.py
 
 LIB_SRC := $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_*_nldm_*.lib*))
 
-.PHONY: all synth tile-synth top-synth tile-floorplan tile-pdn tile-place tile-views \
+.PHONY: all synth tile-synth top-synth tile-floorplan tile-pdn tile-place tile-views tile-cts tile-route tile-gds \
         top-floorplan top-pdn top-place place check tile-check top-check libs clean-stamps info FORCE
 .DELETE_ON_ERROR:
 
@@ -63,7 +64,7 @@ synth: tile-synth top-synth
 SIGNOFF   ?= signoff
 SIGNOFF_J ?= 6
 CI_OUT    := $(BUILD)/ci
-.PHONY: ci model-tests tile-function top-function tile-early top-early
+.PHONY: tile-check-bad ci model-tests tile-function top-function tile-early top-early
 ci: model-tests tile-function top-function tile-check tile-early top-early
 
 model-tests:
@@ -160,6 +161,36 @@ $(T)/5_views.done: $(T)/5_views.stamp | $(T)/4_place.odb
 	touch $@
 tile-views: $(T)/5_views.done
 
+# tile back end: clock tree, routing and GDS (not part of ci)
+HOLD_MARGIN ?= 5
+ENV_tile_back := RXEQ_HOLD_MARGIN=$(HOLD_MARGIN)
+VARS_tile_back := "env=$(ENV_tile_back)"
+$(T)/5_cts.stamp: $(T)/4_place.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(T)/4_place.stamp \
+	  $(CONS)/rxeq_tile.func.sdc --var $(VARS_tile_back) $(TOOLS)
+$(T)/5_cts.odb: $(T)/5_cts.stamp | $(T)/4_place.odb
+	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_tile_back) $(OR) $(FLOW)/cts.tcl > $(T)/5_cts.log 2>&1 \
+	  || { tail -30 $(T)/5_cts.log; exit 1; }
+$(T)/7_route.stamp: $(T)/5_cts.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/route.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(T)/5_cts.stamp \
+	  $(CONS)/rxeq_tile.func.sdc --var $(VARS_tile_back) $(TOOLS)
+$(T)/7_route.odb: $(T)/7_route.stamp | $(T)/5_cts.odb
+	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_tile_back) $(OR) $(FLOW)/route.tcl > $(T)/7_route.log 2>&1 \
+	  || { tail -30 $(T)/7_route.log; exit 1; }
+$(T)/8_gds.stamp: $(T)/7_route.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/gds.tcl $(FLOW)/def2gds.py $(COMMON_SCRIPTS) $(T)/7_route.stamp \
+	  --meta $(PLATFORM)/KLayout/asap7.lyt $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*.gds) \
+	  --var "klayout=$(shell klayout -v 2>/dev/null)" $(TOOLS)
+$(T)/rxeq_tile.gds: $(T)/8_gds.stamp | $(T)/7_route.odb
+	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) $(OR) $(FLOW)/gds.tcl > $(T)/8_gds.log 2>&1 \
+	  || { tail -30 $(T)/8_gds.log; exit 1; }
+tile-cts: $(T)/5_cts.odb
+tile-route: $(T)/7_route.odb
+tile-gds: $(T)/rxeq_tile.gds
+
 $(eval $(call or_stage,top,$(P),2_floorplan,floorplan.tcl,$(P)/1_synth.stamp $(T)/5_views.stamp,$(P)/1_synth.v $(T)/5_views.done,$(FLOW)/scan_swap.tcl,$(VARS_top)))
 $(eval $(call or_stage,top,$(P),3_pdn,pdn.tcl,$(P)/2_floorplan.stamp,$(P)/2_floorplan.odb,,$(VARS_top)))
 $(eval $(call or_stage,top,$(P),4_place,place.tcl,$(P)/3_pdn.stamp,$(P)/3_pdn.odb,$(CONS)/rxeq_top.func.sdc $(FLOW)/scan_swap.tcl,$(VARS_top)))
@@ -176,6 +207,19 @@ top-check: $(P)/4_place.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
 	  FLOW_HOME=$(FLOW_HOME) RXEQ_TOP_CHANNEL=$(TOP_CHANNEL) RXEQ_CHECK_DB=$(P)/4_place.odb \
 	  $(OR) $(FLOW)/check_floorplan.tcl 2>&1 | tee $(P)/check_floorplan.log; exit $${PIPESTATUS[0]}
+
+# The floorplan check must fail on a wrong database and an SDC query that matches nothing.
+tile-check-bad: $(T)/4_place.odb
+	mkdir -p $(BUILD)/faults
+	RXEQ_GOOD_DB=$(T)/4_place.odb RXEQ_BAD_DB=$(BUILD)/faults/bad_tile.odb \
+	  $(OR) tests/faults/floorplan_bad_tile.tcl > $(BUILD)/faults/bad_tile.log 2>&1
+	cp $(CONS)/rxeq_tile.func.sdc $(BUILD)/faults/bad.sdc
+	echo 'set_input_delay 0 [get_ports no_such_port]' >> $(BUILD)/faults/bad.sdc
+	if RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  RXEQ_TILE_UTIL=$(TILE_UTIL) RXEQ_SDC=$(BUILD)/faults/bad.sdc RXEQ_CHECK_DB=$(BUILD)/faults/bad_tile.odb \
+	  $(OR) $(FLOW)/check_floorplan.tcl > $(BUILD)/faults/check_bad.log 2>&1; \
+	then echo "floorplan check passed a wrong database"; exit 1; \
+	else grep -E '^FAIL' $(BUILD)/faults/check_bad.log; echo "floorplan check failed on the wrong database, as it must"; fi
 
 clean-stamps:
 	rm -f $(T)/*.stamp $(P)/*.stamp

@@ -1,13 +1,13 @@
 # rxeq_tile, functional mode. Units: ps, fF (ASAP7 Liberty).
-# Sign-off limits: signoff/rxeq_tile.limits.toml (clk 853.333 ps; uncertainty 8 ps hold, 26 ps setup).
-# Port budgets count from the mean clock arrival at the tile's registers ('signoff help timing').
+# clk 853.333 ps; uncertainty 8 ps hold, 26 ps setup.
+# Port budgets count from the mean clock arrival at the tile's registers.
 # scan_en is left free here (no case analysis), so that the flow's repair also sees the shift
 # paths; rxeq_tile.shift.sdc holds scan_en at 1.
 #
 # Set ::rxeq_timing_model to 1 before reading this file to leave the clock port without a driving
-# cell: write_timing_model would count that driver into every arc ('signoff help levels').
+# cell: write_timing_model would count that driver into every arc.
 
-# ---------------------------------------------------------------- clock clk
+# clock clk
 set period 853.333
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk]
@@ -19,7 +19,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# ---------------------------------------------------------------- electrical
+# electrical
 # Every input is driven by BUFx4_ASAP7_75t_L and every output drives 10 fF (interface document).
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 if {!([info exists ::rxeq_timing_model] && $::rxeq_timing_model)} {
@@ -30,7 +30,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# ---------------------------------------------------------------- inputs from top registers (edge e-1)
+# inputs from top registers (edge e-1)
 # win_* and cfg_coef (tile edge 2), cfg_dfe (edge 4), cfg_thr (edge 5), cfg_err_dfe and cfg_err_gain
 # (edge 10) and cfg_err_lvl (edge 11) come straight from
 # registers of the top (pin/history/window and broadcast registers), across up to ~650 um of wire:
@@ -48,7 +48,7 @@ set_input_delay {*}$outside -min 0 $from_top_regs
 set_input_delay {*}$outside -max 350 [get_ports la_entry*]
 set_input_delay {*}$outside -min 0 [get_ports la_entry*]
 
-# ---------------------------------------------------------------- outputs, straight from tile registers
+# outputs, straight from tile registers
 # All outputs leave from a tile register (clk->Q ~60 ps plus an output buffer and at most ~70 um of
 # wire inside the tile, ~150 ps), so the top keeps most of the cycle:
 #   la_map (edge 7)   -> top prefix levels 1 and 2 at edge 8 in the spine:         600 ps
@@ -60,7 +60,7 @@ set_output_delay {*}$outside -min 0 $to_prefix
 set_output_delay {*}$outside -max 550 [get_ports dec_code*]
 set_output_delay {*}$outside -min 0 [get_ports dec_code*]
 
-# ---------------------------------------------------------------- scan ports (functional view)
+# scan ports (functional view)
 # scan_en is quasi-static (0 in functional mode); scan_in/scan_out chain to the top's own flops or
 # the other tile of the column: 300 ps each way.
 set_input_delay {*}$outside -max 300 [get_ports {scan_en scan_in}]

@@ -1,11 +1,11 @@
 # rxeq_top, functional mode. Units: ps, fF (ASAP7 Liberty).
-# Sign-off limits (locked): signoff/rxeq_top.limits.toml. The 16 rxeq_tile instances are timed by
-# the tile's Liberty model; their own budgets are in rxeq_tile.func.sdc.
-# Port budgets count from the mean clock arrival at the registers ('signoff help timing').
+# The 16 rxeq_tile instances are timed by the tile's Liberty model; their own budgets are in
+# rxeq_tile.func.sdc.
+# Port budgets count from the mean clock arrival at the registers.
 # scan_en is left free here (no case analysis), so that the flow's repair also sees the shift
 # paths; rxeq_top.shift.sdc holds scan_en at 1.
 
-# ---------------------------------------------------------------- clocks
+# clocks
 # clk: core clock, 1.171875 GHz. pclk: APB clock, 100 MHz, asynchronous to clk.
 set period 853.333
 create_clock -name clk -period $period [get_ports clk]
@@ -19,7 +19,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# ---------------------------------------------------------------- electrical
+# electrical
 # Every input is driven by BUFx4_ASAP7_75t_L (clocks too) and every output drives 10 fF.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -28,29 +28,29 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
-# ---------------------------------------------------------------- ADC (clk), south edge
+# ADC (clk), south edge
 # Locked budget: 300 ps max, 0 min.
 set_input_delay {*}$core -max 300 [get_ports {adc_data* adc_valid}]
 set_input_delay {*}$core -min 0 [get_ports {adc_data* adc_valid}]
 
-# ---------------------------------------------------------------- PCS decisions (clk), north edge
+# PCS decisions (clk), north edge
 # Locked budget: 340 ps.
 set_output_delay {*}$core -max 340 [get_ports {dec_data* dec_valid}]
 set_output_delay {*}$core -min 0 [get_ports {dec_data* dec_valid}]
 
-# ---------------------------------------------------------------- CDR timing error (clk), south edge
+# CDR timing error (clk), south edge
 # Locked budget: 425 ps.
 set_output_delay {*}$core -max 425 [get_ports {ted_data* ted_valid}]
 set_output_delay {*}$core -min 0 [get_ports {ted_data* ted_valid}]
 
-# ---------------------------------------------------------------- APB3 (pclk), west edge
+# APB3 (pclk), west edge
 # Locked budget: 4.5 ns in and out.
 set_input_delay {*}$apb -max 4500 [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
 set_input_delay {*}$apb -min 0 [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
 set_output_delay {*}$apb -max 4500 [get_ports {apb_rdata* apb_ready apb_slverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_rdata* apb_ready apb_slverr}]
 
-# ---------------------------------------------------------------- scan ports (functional view)
+# scan ports (functional view)
 # scan_en is quasi-static (0 in functional mode) and reaches every scan flop and clock gate, of
 # both clocks; it is referred to clk (one clock per input) and bounded by the max delay below.
 set_input_delay {*}$core -max 300 [get_ports scan_en]
@@ -80,7 +80,7 @@ set_max_delay -from [get_ports scan_in*] 9000
 # Reason: as above, the chain outputs only matter in shift.
 set_max_delay -to [get_ports scan_out*] 9000
 
-# ---------------------------------------------------------------- asynchronous resets
+# asynchronous resets
 # rst_n and presetn are asynchronous (specification, Core reset / APB reset): each only clears its
 # two-stage reset synchronizer (and rst_n the core_down flag) through asynchronous pins, and the
 # synchronizer re-times the release. The arrival is referred to the clock of its synchronizer.
@@ -98,7 +98,7 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] $period
 # Reason: no hold (removal) relation exists for an asynchronous reset; the synchronizer re-times it.
 set_false_path -hold -from [get_ports presetn]
 
-# ---------------------------------------------------------------- clk <-> pclk crossings
+# clk <-> pclk crossings
 # The APB-to-core handshake is a four-phase request/acknowledge with held data: the request and the
 # acknowledge each pass a two-stage synchronizer, and the command, the staged registers and the
 # snapshot values are held stable until the other side has seen the synchronized handshake.

@@ -1,8 +1,7 @@
 # rxeq_top, scan shift mode. Units: ps, fF (ASAP7 Liberty).
-# Sign-off limits (locked): signoff/rxeq_top.limits.toml (every clock 10 ns in shift).
 # Chains 0-7: the top's clk flops and tiles 2c, 2c+1; chain 8: the pclk flops. All on the west edge.
 
-# ---------------------------------------------------------------- clocks, shift
+# clocks, shift
 set period 10000
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period $period [get_ports pclk]
@@ -15,12 +14,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# ---------------------------------------------------------------- mode
+# mode
 # Shift mode: scan_en is held at 1 by the tester for the whole shift; every scan flop takes SI and
 # every clock gate is open (the specification: scan_en opens every gate).
 set_case_analysis 1 [get_ports scan_en]
 
-# ---------------------------------------------------------------- electrical
+# electrical
 # Every input is driven by BUFx4_ASAP7_75t_L (clocks too) and every output drives 10 fF.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -29,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
-# ---------------------------------------------------------------- scan chains
+# scan chains
 # Tester budget in shift: 3 ns in and out of the 10 ns period. Min 0: hold at the pins.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
@@ -42,7 +41,7 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max 3000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 
-# ---------------------------------------------------------------- functional ports in shift
+# functional ports in shift
 # Same budgets as in the functional mode (see rxeq_top.func.sdc), so that no endpoint is
 # unconstrained while the chains shift.
 set_input_delay {*}$core -max 300 [get_ports {adc_data* adc_valid}]
@@ -56,7 +55,7 @@ set_input_delay {*}$apb -min 0 [get_ports {apb_sel apb_enable apb_write apb_addr
 set_output_delay {*}$apb -max 4500 [get_ports {apb_rdata* apb_ready apb_slverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_rdata* apb_ready apb_slverr}]
 
-# ---------------------------------------------------------------- asynchronous resets
+# asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
 # Reason: rst_n is asynchronous to every clock and only reaches asynchronous pins of the reset
@@ -70,7 +69,7 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] 853.333
 # Reason: no hold (removal) relation exists for an asynchronous reset; the synchronizer re-times it.
 set_false_path -hold -from [get_ports presetn]
 
-# ---------------------------------------------------------------- clk <-> pclk crossings
+# clk <-> pclk crossings
 # The two clocks stay asynchronous in shift (separate sources); no chain crosses between them
 # (chain 8 holds all pclk flops). Functional crossings are bounded as in the functional mode.
 # Reason: pclk -> clk crossing (request synchronizer, held command and staged registers).

@@ -14,9 +14,12 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set long_um [expr {max([$die dx], [$die dy]) / double($units)}]
 set resolution [expr {$long_um / $width_px}]
 
-# metals hidden so that cells, pins and tiles show
+# Metals are hidden so that cells, pins and tiles show. RXEQ_PICTURE_HIDE replaces the list
+# (empty for a routed picture).
+set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 Pad}
+if {[info exists ::env(RXEQ_PICTURE_HIDE)]} { set hidden $::env(RXEQ_PICTURE_HIDE) }
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 save_image -resolution $resolution {*}$options $out

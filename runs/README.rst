@@ -2,10 +2,11 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is at SS (0.63 V,
-100 C) with the functional SDC, 5% derate and 26 ps setup uncertainty,
-placement parasitics and ideal clocks. Hold is before any hold repair.
-Overflow and DRC come from global and detailed routing, which no run has
-reached yet.
+100 C) with the functional SDC, 5% derate and 26 ps setup uncertainty.
+Placement rows use placement parasitics and ideal clocks, and their hold is
+before any hold repair. Route rows use propagated clocks and extracted
+parasitics, and their hold is the worse of SS and FF. Overflow comes from
+global routing and DRC from detailed routing.
 
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 run                             commit   stage     WNS ps    TNS ps    hold ps   overflow  DRC         cell area um2
@@ -15,11 +16,14 @@ top, first placement            e279c39  placement -643.9    -201,013  -8.1     
 top, scan bounds and repair     210b8f3  placement -9.2      -16.4     -8.1      n/a       n/a         4,385
 tile, raw input registers       e6a03f8  placement +61.9     0         -8.4      n/a       n/a         3,038
 top, new reductions, repair     e6a03f8  placement -3.9      -9.3      -8.1      n/a       n/a         4,288
+tile, clock tree and route      bcb310c  route     +30.0     0         +2.3      0         0           3,240 (see tile_route)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 The first two rows ran on RTL from the working tree near e279c39, while the
-tile inputs were still being changed. The last two rows are the placement
-of ``make all`` at commit e6a03f8, which the README quotes.
+tile inputs were still being changed. The fourth and fifth rows are the
+placement of ``make all`` at commit e6a03f8, which the README quotes. The
+route row ran ``make tile-gds`` on commit bcb310c, with the scripts of the
+clock-tree, routing and GDS stages in the working tree.
 
 Records
 -------
@@ -28,6 +32,8 @@ Records
 * ``tile_place_inputs.rst``: the tile's broadcast inputs and their registers.
 * ``top_place_scan_reductions.rst``: the top's scan paths and its reduction
   stages.
+* ``tile_route.rst``: the tile's clock tree, routing and GDS.
 
-Pictures of the last placements are in ``pictures/``. Cells of the top are
+Pictures of the last placements and of the routed tile are in
+``pictures/``. Cells of the top are
 too small to show at that scale, so its picture shows the floorplan.

@@ -1,0 +1,55 @@
+# Stage 5: clock tree, setup and hold repair at SS and FF. Reads 4_place.odb, writes 5_cts.odb.
+source [file join [file dirname [info script]] common.tcl]
+source $rxeq_flow_dir/corners.tcl
+
+rxeq_read_corners
+read_db $rxeq_build/4_place.odb
+read_sdc $rxeq_sdc
+rxeq_set_rc
+rxeq_clock_wires
+rxeq_dont_use
+rxeq_routing_layers
+
+# clock tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# The port budgets count from the tree's mean arrival, so the SDC is read again now that it exists.
+set ::clock_tree_built 1
+read_sdc $rxeq_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set before [rxeq_corner_slacks]
+foreach line $before { puts "TREE $line" }
+
+# setup, then hold at both corners
+set hold_margin [rxeq_env RXEQ_HOLD_MARGIN 5]
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+rxeq_global_connect
+estimate_parasitics -placement
+
+# reports
+set rpt $rxeq_build/5_cts
+set lines [list "after the tree, before repair:" {*}$before "after repair (hold margin $hold_margin ps):"]
+lappend lines {*}[rxeq_corner_slacks] {*}[rxeq_clock_lines] {*}[rxeq_cell_lines]
+rxeq_write_summary $rpt.timing.txt "clock tree, SDC [file tail $rxeq_sdc], placement parasitics, propagated clocks" $lines
+foreach corner {SS FF} {
+  set fh [open $rpt.timing.txt a]
+  puts $fh "\n---- $corner"
+  close $fh
+  report_clock_skew -setup -corner $corner -digits 1 >> $rpt.timing.txt
+  report_clock_skew -hold -corner $corner -digits 1 >> $rpt.timing.txt
+  report_checks -path_delay max -corner $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $rpt.timing.txt
+  report_checks -path_delay min -corner $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $rpt.timing.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt.timing.txt
+report_design_area
+
+rxeq_write_db $rpt.odb

@@ -1,0 +1,94 @@
+# Stages 6 and 7: global route, then detailed route and fill. Reads 5_cts.odb, writes 6_grt.odb
+# and 7_route.odb.
+source [file join [file dirname [info script]] common.tcl]
+source $rxeq_flow_dir/corners.tcl
+rxeq_load_built $rxeq_build/5_cts.odb
+set grt $rxeq_build/6_grt
+set rpt $rxeq_build/7_route
+
+# global route
+# Lower layers keep more headroom than the platform's flat 0.25, which moves wires up to M4 and
+# M5 and eases detailed routing on M2. At 0.50 on M2 the router could not clear the overflow.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M5 0.15
+pin_access
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $grt.congestion.rpt -verbose} err]} {
+  rxeq_write_db $grt.failed.odb
+  error "global route left overflow ($err); see $grt.congestion.rpt and $grt.failed.odb"
+}
+
+# timing at global route
+estimate_parasitics -global_routing
+set lines [list "after global route:" {*}[rxeq_corner_slacks]]
+foreach line $lines { puts "GRT $line" }
+
+# A small miss is repaired here, on global-route parasitics, with the routes kept up to date.
+set setup_floor [rxeq_env RXEQ_GRT_SETUP_FLOOR -50]
+set hold_margin [rxeq_env RXEQ_HOLD_MARGIN 5]
+set setup_wns [worst_slack -max]
+set hold_wns [worst_slack -min]
+if {$setup_wns < $setup_floor} {
+  rxeq_write_db $grt.odb
+  rxeq_write_summary $grt.timing.txt "global route, SDC [file tail $rxeq_sdc]" $lines
+  error [format "setup WNS %.1f ps at global route is below %s ps: stopped before detailed route" $setup_wns $setup_floor]
+}
+if {$setup_wns < 0 || $hold_wns < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $grt.congestion_repair.rpt
+  rxeq_global_connect
+  estimate_parasitics -global_routing
+  lappend lines "after repair at global route:" {*}[rxeq_corner_slacks]
+}
+lappend lines {*}[rxeq_clock_lines] {*}[rxeq_cell_lines]
+rxeq_write_summary $grt.timing.txt "global route, SDC [file tail $rxeq_sdc], global-route parasitics" $lines
+rxeq_write_db $grt.odb
+
+# detailed route
+set end_iteration [rxeq_env RXEQ_DRT_END_ITER 64]
+detailed_route -output_drc $rpt.drc.rpt -droute_end_iter $end_iteration -verbose 1
+set violations 0
+if {[file exists $rpt.drc.rpt]} {
+  set fh [open $rpt.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $fh]]
+  close $fh
+}
+puts "DRC violations after detailed route: $violations"
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement
+rxeq_global_connect
+rxeq_write_db $rpt.odb
+
+# timing on extracted parasitics
+# STA only sees the extraction through a SPEF, read once for each corner (read once, the fast
+# corner's hold came out a few ps off).
+set parasitics "extracted parasitics (OpenRCX)"
+if {[catch {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rxeq_platform/rcx_patterns.rules
+  write_spef $rpt.spef
+  foreach corner {SS FF} { read_spef -corner $corner $rpt.spef }
+} err]} {
+  puts "WARNING: extraction failed ($err); timing from the global-route estimate"
+  set parasitics "global-route parasitics"
+  estimate_parasitics -global_routing
+}
+set lines [list "detailed route: $violations DRC violations" "$parasitics:" {*}[rxeq_corner_slacks]]
+lappend lines {*}[rxeq_clock_lines] {*}[rxeq_cell_lines]
+rxeq_write_summary $rpt.timing.txt "detailed route, SDC [file tail $rxeq_sdc], $parasitics" $lines
+foreach corner {SS FF} {
+  set fh [open $rpt.timing.txt a]
+  puts $fh "\n---- $corner"
+  close $fh
+  report_clock_skew -setup -corner $corner -digits 1 >> $rpt.timing.txt
+  report_checks -path_delay max -corner $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $rpt.timing.txt
+  report_checks -path_delay min -corner $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $rpt.timing.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt.timing.txt
+report_design_area

@@ -1,4 +1,4 @@
-# ALOFI-RXEQ physical flow (to placement)
+# ALOFI-RXEQ physical flow
 
 Run from the repository root:
 
@@ -8,6 +8,9 @@ Run from the repository root:
     make tile-views       # build/tile/rxeq_tile.lef, rxeq_tile_{SS,TT,FF}.lib (from 4_place.odb)
     make top-place        # build/top/{2_floorplan,3_pdn,4_place}.odb
     make tile-check top-check
+    make tile-cts         # build/tile/5_cts.odb (clock tree, setup and hold repair at SS and FF)
+    make tile-route       # build/tile/6_grt.odb, 7_route.odb (global and detailed route, fill)
+    make tile-gds         # build/tile/rxeq_tile.gds
     make NUM_THREADS=4 ...   # thread count (default 8), passed to set_thread_count
 
 File lists come from the "files" (and "inc") arrays of designs/rxeq_tile.json (tile) and
@@ -21,6 +24,11 @@ design.json (top). NTAPS is read from rtl/rxeq_pkg.sv. Settings are in flow/conf
 | placement | place.tcl | 4_place.odb/.png, 4_place.timing.txt, 4_place.cells.txt |
 | tile views | abstract.tcl | rxeq_tile.lef, rxeq_tile_<corner>.lib |
 | check | check_floorplan.tcl | check_floorplan.log, exit status |
+| clock tree (tile) | cts.tcl, corners.tcl | 5_cts.odb, 5_cts.timing.txt |
+| routing (tile) | route.tcl, corners.tcl | 6_grt.odb/.timing.txt, 7_route.odb/.timing.txt/.drc.rpt |
+| GDS (tile) | gds.tcl, def2gds.py (KLayout) | 7_route.def, rxeq_tile.gds |
+
+The tile's back-end stages are not part of `make ci`.
 
 Logs are build/<level>/<N>_<stage>.log.
 
@@ -77,13 +85,51 @@ only with PLACE_REPAIR_TIMING=1 (flow/config.mk; the tile meets timing without i
 report (4_place.timing.txt) is at SS with the func SDC (5% derate and 26 ps uncertainty in
 the SDC) and placement parasitics, ideal clocks.
 
+## Clock tree
+
+The tile's tree is built from LVT buffers (BUFx12 at the root, BUFx4 to BUFx12 below) with the
+clock wires estimated on M5. The platform's clock-wire default (51 ohm/um) is well above
+M5's 19 ohm/um and would inflate both the tree and its insertion delay. Once the tree exists,
+`::clock_tree_built` is set and the func SDC is read again, so the port budgets count from the
+registers' mean clock arrival. Setup and then hold are repaired with the Liberty of SS and FF
+loaded as two corners, with a hold margin of HOLD_MARGIN (5 ps, in the Makefile), because hold
+inside a tile reads a few ps worse in flat timing at the top.
+
+The summary in 5_cts.timing.txt gives the insertion delay at the registers (mean, minimum and
+maximum, clock gates left out) for each corner. The top has to match that mean on its branches
+to the tiles. `report_clock_skew` below it names the clock gates, whose clock pins sit early on
+the tree by design, so the registers' spread is the figure to compare.
+
+## Routing
+
+Global route on M2 to M5 (the layers recorded in the database) with layer adjustments of 0.40
+on M2, 0.30 on M3 and 0.15 on M4 and M5. The stage stops with 6_grt.failed.odb if overflow
+remains, and after writing 6_grt.odb if setup WNS at global route is below
+RXEQ_GRT_SETUP_FLOOR (-50 ps). A smaller miss of setup or hold is repaired there,
+incrementally. Detailed route runs on NUM_THREADS threads (make's NUM_THREADS, default 8).
+Its violations are listed in 7_route.drc.rpt and counted in 7_route.timing.txt. Fillers of
+all three Vt flavours are then placed, since the filler placer matches each gap to its
+neighbours' implant. The timing of both corners in 7_route.timing.txt is on parasitics
+extracted by OpenRCX with the platform's rules, written to 7_route.spef and read back once
+for each corner (STA does not see the extraction otherwise).
+
+## GDS
+
+gds.tcl writes the routed DEF and runs def2gds.py in KLayout. The script reads the DEF with the
+platform's technology (asap7.lyt, whose layer map it keeps) but with the LEF files given as
+absolute paths, because the .lyt names them relative to the DEF's folder and a DEF streamed
+from elsewhere would lose its vias with only a warning. The standard cells' layouts come from
+the platform's GDS of the L, R and SL libraries where they lie, and the script fails if a
+placed cell has no layout.
+
 ## Known limits
 
 - Shift mode in OpenSTA: with scan_en = 1 by case analysis, a flop behind an ICG is left
   unclocked (the ICG passes no edge when SE is held at 1; 'signoff help closing'), so
   check_setup with rxeq_tile.shift.sdc reports the gated flops' endpoints as unconstrained.
   signoff times them. The check runs the func SDC.
-- Clocks are ideal up to placement; hold is not repaired yet.
+- Clocks are ideal up to placement. Hold is repaired only in the tile's clock-tree stage.
+- The top has no clock tree, routing or GDS stage yet.
 
 ## Check
 
@@ -95,9 +141,7 @@ M2-M5/M2-M7; tile: utilization off 58% by more than 4 points, a pin off the nort
 off the M5 tracks or close to a strap, clk away from the middle; top: tile orientation,
 row, column order, channels over 10 um, pins on the wrong edge, adc samples out of order.
 
-To see it fail (a database with a pin moved south, a supply pin cut, a cell unplaced, and
-an SDC with a query that matches nothing):
-
-    openroad -no_init -exit /tmp/badcheck/mkbad.tcl      # writes /tmp/badcheck/bad_tile.odb
-    RXEQ_SDC=/tmp/badcheck/bad.sdc RXEQ_LEVEL=tile RXEQ_BUILD=build/tile RXEQ_LIBDIR=build/lib \
-      RXEQ_CHECK_DB=/tmp/badcheck/bad_tile.odb openroad -no_init -exit flow/check_floorplan.tcl; echo $?
+To see it fail, `make tile-check-bad` writes a copy of the placed tile with a pin moved to the
+south edge, a supply pin cut and a cell unplaced (tests/faults/floorplan_bad_tile.tcl), adds a
+query that matches nothing to a copy of the SDC, and runs the check on both. The target passes
+only when the check fails (four FAIL lines: sdc, placement, supply, pins).
