@@ -71,9 +71,9 @@ model-tests:
 	$(PYTHON) -m pytest -q tests/model
 
 tile-function:
-	$(SIGNOFF) run signoff/rxeq_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/tile_function
+	$(SIGNOFF) run signoff/rxeq_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/tile_function
 top-function:
-	$(SIGNOFF) run signoff/rxeq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/top_function
 
 tile-early: $(T)/4_place.odb
 	$(SIGNOFF) run signoff/rxeq_tile.toml --early $(T)/4_place.odb -j $(SIGNOFF_J) --out $(CI_OUT)/tile_early
@@ -146,24 +146,14 @@ tile-floorplan: $(T)/2_floorplan.odb
 tile-pdn: $(T)/3_pdn.odb
 tile-place: $(T)/4_place.odb
 
-# tile views for the top: abstract LEF and one timing model per corner (one session each)
-$(T)/5_views.stamp: $(T)/4_place.stamp FORCE
-	@$(STAMP) $@ --file $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) $(T)/4_place.stamp $(CONS)/rxeq_tile.func.sdc \
-	  --var "corners=$(TILE_MODEL_CORNERS)" $(TOOLS)
-$(T)/5_views.done: $(T)/5_views.stamp | $(T)/4_place.odb
-	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
-	  FLOW_HOME=$(FLOW_HOME) RXEQ_WRITE_LEF=1 $(OR) $(FLOW)/abstract.tcl > $(T)/5_views_lef.log 2>&1 \
-	  || { tail -30 $(T)/5_views_lef.log; exit 1; }
-	for c in $(TILE_MODEL_CORNERS); do \
-	  cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
-	  FLOW_HOME=$(FLOW_HOME) RXEQ_CORNER=$$c $(OR) $(FLOW)/abstract.tcl > $(T)/5_views_$$c.log 2>&1 \
-	  || { tail -30 $(T)/5_views_$$c.log; exit 1; }; done
-	touch $@
-tile-views: $(T)/5_views.done
-
-# tile back end: clock tree, routing and GDS (not part of ci)
-HOLD_MARGIN ?= 5
-ENV_tile_back := RXEQ_HOLD_MARGIN=$(HOLD_MARGIN)
+# tile back end: clock tree, routing, GDS and the hand-off views
+# The tile keeps a larger hold margin than the top: flat timing reads hold inside a tile a few ps
+# worse than the tile alone.
+TILE_HOLD_MARGIN ?= 12
+# global-route layer adjustments on M2, M3 and above: at 0.20 on M2 or more, one gcell by the
+# tile's input pins kept an overflow
+TILE_GRT_ADJUST ?= 0.10 0.10 0.10
+ENV_tile_back := RXEQ_HOLD_MARGIN=$(TILE_HOLD_MARGIN)
 VARS_tile_back := "env=$(ENV_tile_back)"
 $(T)/5_cts.stamp: $(T)/4_place.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(T)/4_place.stamp \
@@ -174,29 +164,113 @@ $(T)/5_cts.odb: $(T)/5_cts.stamp | $(T)/4_place.odb
 	  || { tail -30 $(T)/5_cts.log; exit 1; }
 $(T)/7_route.stamp: $(T)/5_cts.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/route.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(T)/5_cts.stamp \
-	  $(CONS)/rxeq_tile.func.sdc --var $(VARS_tile_back) $(TOOLS)
+	  $(CONS)/rxeq_tile.func.sdc --var $(VARS_tile_back) "grt=$(TILE_GRT_ADJUST)" $(TOOLS)
 $(T)/7_route.odb: $(T)/7_route.stamp | $(T)/5_cts.odb
 	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
-	  FLOW_HOME=$(FLOW_HOME) $(ENV_tile_back) $(OR) $(FLOW)/route.tcl > $(T)/7_route.log 2>&1 \
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_tile_back) RXEQ_GRT_ADJUST="$(TILE_GRT_ADJUST)" $(OR) $(FLOW)/route.tcl > $(T)/7_route.log 2>&1 \
 	  || { tail -30 $(T)/7_route.log; exit 1; }
-$(T)/8_gds.stamp: $(T)/7_route.stamp FORCE
-	@$(STAMP) $@ --file $(FLOW)/gds.tcl $(FLOW)/def2gds.py $(COMMON_SCRIPTS) $(T)/7_route.stamp \
-	  --meta $(PLATFORM)/KLayout/asap7.lyt $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*.gds) \
-	  --var "klayout=$(shell klayout -v 2>/dev/null)" $(TOOLS)
-$(T)/rxeq_tile.gds: $(T)/8_gds.stamp | $(T)/7_route.odb
+GDS_META := --meta $(PLATFORM)/KLayout/asap7.lyt $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*.gds) \
+  --var "klayout=$(shell klayout -v 2>/dev/null)"
+$(T)/8_eco.stamp: $(T)/7_route.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(T)/7_route.stamp \
+	  $(CONS)/rxeq_tile.func.sdc --var $(VARS_tile_back) "grt=$(TILE_GRT_ADJUST)" $(TOOLS)
+$(T)/8_eco.odb: $(T)/8_eco.stamp | $(T)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
-	  FLOW_HOME=$(FLOW_HOME) $(OR) $(FLOW)/gds.tcl > $(T)/8_gds.log 2>&1 \
-	  || { tail -30 $(T)/8_gds.log; exit 1; }
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_tile_back) RXEQ_GRT_ADJUST="$(TILE_GRT_ADJUST)" $(OR) $(FLOW)/eco.tcl > $(T)/8_eco.log 2>&1 \
+	  || { tail -30 $(T)/8_eco.log; exit 1; }
+$(T)/9_gds.stamp: $(T)/8_eco.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/gds.tcl $(FLOW)/def2gds.py $(COMMON_SCRIPTS) $(T)/8_eco.stamp $(GDS_META) $(TOOLS)
+$(T)/rxeq_tile.gds: $(T)/9_gds.stamp | $(T)/8_eco.odb
+	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) $(OR) $(FLOW)/gds.tcl > $(T)/9_gds.log 2>&1 \
+	  || { tail -30 $(T)/9_gds.log; exit 1; }
 tile-cts: $(T)/5_cts.odb
 tile-route: $(T)/7_route.odb
+tile-eco: $(T)/8_eco.odb
 tile-gds: $(T)/rxeq_tile.gds
 
-$(eval $(call or_stage,top,$(P),2_floorplan,floorplan.tcl,$(P)/1_synth.stamp $(T)/5_views.stamp,$(P)/1_synth.v $(T)/5_views.done,$(FLOW)/scan_swap.tcl,$(VARS_top)))
+# the tile's abstract for the top, from the routed tile: LEF, and one Liberty model per corner,
+# each written in a session of its own
+$(T)/10_views.stamp: $(T)/9_gds.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) $(T)/9_gds.stamp $(CONS)/rxeq_tile.func.sdc \
+	  --var "corners=$(TILE_MODEL_CORNERS)" $(TOOLS)
+$(T)/10_views.done: $(T)/10_views.stamp | $(T)/rxeq_tile.gds
+	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) RXEQ_WRITE_LEF=1 $(OR) $(FLOW)/abstract.tcl > $(T)/10_views_lef.log 2>&1 \
+	  || { tail -30 $(T)/10_views_lef.log; exit 1; }
+	for c in $(TILE_MODEL_CORNERS); do \
+	  cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) RXEQ_CORNER=$$c $(OR) $(FLOW)/abstract.tcl > $(T)/10_views_$$c.log 2>&1 \
+	  || { tail -30 $(T)/10_views_$$c.log; exit 1; }; done
+	touch $@
+tile-views: $(T)/10_views.done
+
+$(eval $(call or_stage,top,$(P),2_floorplan,floorplan.tcl,$(P)/1_synth.stamp $(T)/10_views.stamp,$(P)/1_synth.v $(T)/10_views.done,$(FLOW)/scan_swap.tcl,$(VARS_top)))
 $(eval $(call or_stage,top,$(P),3_pdn,pdn.tcl,$(P)/2_floorplan.stamp,$(P)/2_floorplan.odb,,$(VARS_top)))
 $(eval $(call or_stage,top,$(P),4_place,place.tcl,$(P)/3_pdn.stamp,$(P)/3_pdn.odb,$(CONS)/rxeq_top.func.sdc $(FLOW)/scan_swap.tcl,$(VARS_top)))
 top-floorplan: $(P)/2_floorplan.odb
 top-pdn: $(P)/3_pdn.odb
 top-place: $(P)/4_place.odb
+
+# top back end: designed clock trunk matched to the tile's insertion delay, routing, GDS with the
+# tiles' own GDS, and the top's LEF
+TOP_HOLD_MARGIN ?= 8
+TOP_GRT_ADJUST ?= 0.10 0.10 0.10
+# the routed tile's mean insertion delay at SS, from its route summary
+TILE_LATENCY_SS = $(shell sed -n 's/^SS  insertion delay mean \([0-9.]*\) ps.*/\1/p' $(T)/8_eco.timing.txt)
+ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_TILE_LATENCY_SS=$(TILE_LATENCY_SS) RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)"
+$(P)/5_cts.stamp: $(P)/4_place.stamp $(T)/10_views.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/4_place.stamp \
+	  $(T)/10_views.stamp $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" $(TOOLS)
+$(P)/5_cts.odb: $(P)/5_cts.stamp | $(P)/4_place.odb $(T)/10_views.done
+	test -n "$(TILE_LATENCY_SS)" || { echo "no tile insertion delay in $(T)/8_eco.timing.txt"; exit 1; }
+	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/cts.tcl > $(P)/5_cts.log 2>&1 \
+	  || { tail -30 $(P)/5_cts.log; exit 1; }
+$(P)/7_route.stamp: $(P)/5_cts.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/route.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/5_cts.stamp \
+	  $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" $(TOOLS)
+$(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
+	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/route.tcl > $(P)/7_route.log 2>&1 \
+	  || { tail -30 $(P)/7_route.log; exit 1; }
+$(P)/8_eco.stamp: $(P)/7_route.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
+	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" $(TOOLS)
+$(P)/8_eco.odb: $(P)/8_eco.stamp | $(P)/7_route.odb
+	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/eco.tcl > $(P)/8_eco.log 2>&1 \
+	  || { tail -30 $(P)/8_eco.log; exit 1; }
+$(P)/9_gds.stamp: $(P)/8_eco.stamp $(T)/9_gds.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/gds.tcl $(FLOW)/def2gds.py $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) $(P)/8_eco.stamp \
+	  $(T)/9_gds.stamp $(GDS_META) $(TOOLS)
+$(P)/rxeq_top.gds: $(P)/9_gds.stamp | $(P)/8_eco.odb $(T)/rxeq_tile.gds
+	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) $(OR) $(FLOW)/gds.tcl > $(P)/9_gds.log 2>&1 \
+	  || { tail -30 $(P)/9_gds.log; exit 1; }
+	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) RXEQ_WRITE_LEF=1 $(OR) $(FLOW)/abstract.tcl > $(P)/10_lef.log 2>&1 \
+	  || { tail -30 $(P)/10_lef.log; exit 1; }
+top-cts: $(P)/5_cts.odb
+top-route: $(P)/7_route.odb
+top-eco: $(P)/8_eco.odb
+top-gds: $(P)/rxeq_top.gds
+
+# full sign-off: both levels built to GDS, the signoff command on the tile and the top, and the
+# project's own checks (flow/signoff.sh writes build/signoff/summary.txt)
+.PHONY: signoff
+signoff: handoff
+	BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) SIGNOFF_J=$(SIGNOFF_J) flow/signoff.sh
+
+# hand-off views of both levels in build/handoff
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff top-cts top-route top-eco top-gds tile-eco
+handoff: $(P)/rxeq_top.gds $(T)/10_views.done
+	mkdir -p $(HANDOFF)
+	cp $(P)/rxeq_top.gds $(P)/rxeq_top.lef $(P)/rxeq_top.v $(P)/rxeq_top.spef $(HANDOFF)/
+	cp $(T)/rxeq_tile.gds $(T)/rxeq_tile.lef $(T)/rxeq_tile.v $(T)/rxeq_tile.spef $(T)/rxeq_tile_*.lib $(HANDOFF)/
+	cp $(CONS)/*.sdc $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 # ------------------------------------------------------------------ floorplan checks (fail on a violation)
 tile-check: $(T)/4_place.odb

@@ -427,6 +427,25 @@ synchronously from the synchronizers. Each tile has one scan chain. The top
 forms chain c (0 to 7) from its own flops and tiles 2c and 2c+1, and chain 8
 from its ``pclk`` flops. All chains enter and leave on the west edge.
 
+The chains are stitched by the flow once the cells are placed
+(``flow/scan_swap.tcl``). Chain c runs ``scan_in[c]``, tile 2c, a lockup
+latch, tile 2c+1, a second lockup latch, and then the top's ``clk`` flops
+that lie in column c, from east to west, to ``scan_out[c]``. The latches
+(``DLLx1``, open while ``clk`` is low) hold each tile's last bit for half a
+cycle, because the tiles' registers sit behind their own clock trees. A
+synchronizer's first stage is always followed by its second stage in the
+chain. Every scan flop has only an inverted output, so a chain inverts its
+data once per flop; the number of flops in each chain is given by the
+stitching log (``4_place.log``).
+
+``scan_en`` and the chain ports are relaxed to one scan clock period in the
+functional SDC (tile: 11 core cycles, top: 9 ns). This holds because
+``scan_en`` is 0 throughout functional operation, and because the tester
+changes it only with the clocks at the scan rate, never within 9.39 ns of a
+clock edge. The scan shift testbench (``tb/scan_shift_tb.sv``) asserts this
+rule at every change of ``scan_en``. With ``scan_en`` at 0 the scan flops
+ignore ``SI``, so the chain ports carry no functional path.
+
 Clock gates sit in the wrapper ``rxeq_clock_gate``. They cut the clock to
 the adaptation logic of tile and top while a word makes no update, and to
 the slicing lanes for levels 6 and 7 while the word is PAM6. ``scan_en``

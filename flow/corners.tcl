@@ -9,6 +9,7 @@ proc rxeq_read_corners {} {
       lappend files {*}[glob $rxeq_libdir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${v}_${corner}_nldm_*.lib]
     }
     lappend files {*}[glob $rxeq_libdir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib]
+    if {$::rxeq_level eq "top"} { lappend files [rxeq_env RXEQ_TILE_DIR]/rxeq_tile_${corner}.lib }
     foreach f [lsort $files] { read_liberty -corner $corner $f }
   }
 }

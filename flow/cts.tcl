@@ -11,11 +11,28 @@ rxeq_dont_use
 rxeq_routing_layers
 
 # clock tree
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+set tree_args {-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+               -sink_clustering_enable -repair_clock_nets}
+if {$rxeq_level eq "tile"} {
+  clock_tree_synthesis {*}$tree_args
+} else {
+  # designed trunk, then a tree below each column's branch, below the clock gates and for pclk
+  source $rxeq_flow_dir/clock_trunk.tcl
+  set branches [rxeq_clock_trunk]
+  set pclk_net [[[ord::get_db_block] findBTerm pclk] getNet]
+  clock_tree_synthesis {*}$tree_args -clk_nets [concat $branches [rxeq_gated_nets] [$pclk_net getName]]
+}
 detailed_placement
 estimate_parasitics -placement
+
+# The top's registers of each column are delayed to meet the tile's registers behind its tree.
+set match_lines {}
+if {$rxeq_level eq "top"} {
+  set_propagated_clock [all_clocks]
+  set match_lines [rxeq_match_branches [rxeq_env RXEQ_TILE_LATENCY_SS] SS]
+  foreach line $match_lines { puts "MATCH $line" }
+  detailed_placement
+}
 
 # The port budgets count from the tree's mean arrival, so the SDC is read again now that it exists.
 set ::clock_tree_built 1
@@ -37,7 +54,7 @@ estimate_parasitics -placement
 
 # reports
 set rpt $rxeq_build/5_cts
-set lines [list "after the tree, before repair:" {*}$before "after repair (hold margin $hold_margin ps):"]
+set lines [list {*}$match_lines "after the tree, before repair:" {*}$before "after repair (hold margin $hold_margin ps):"]
 lappend lines {*}[rxeq_corner_slacks] {*}[rxeq_clock_lines] {*}[rxeq_cell_lines]
 rxeq_write_summary $rpt.timing.txt "clock tree, SDC [file tail $rxeq_sdc], placement parasitics, propagated clocks" $lines
 foreach corner {SS FF} {

@@ -16,6 +16,8 @@ lefdef = options.lefdef_config
 # the vias go missing with only a warning.
 lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + \
     [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
+macro_gds = [m for m in globals().get("macros", "").split(",") if m]
+lefdef.lef_files += [os.path.splitext(m)[0] + ".lef" for m in macro_gds]
 lefdef.read_lef_with_def = False
 options.lefdef_config = lefdef
 
@@ -38,6 +40,18 @@ for cell in layout.each_cell():
         cell.clear()
 for gds in cell_gds:
     layout.read(gds)
+
+# Hardened blocks: their own GDS replaces the LEF view. copy_tree brings the block's cells in under
+# new names where they clash, so a via of the block never takes the geometry of a top via.
+for path in macro_gds:
+    block = pya.Layout()
+    block.read(path)
+    source = block.top_cell()
+    target = layout.cell(source.name)
+    if target is None:
+        sys.exit(f"def2gds: the DEF holds no cell {source.name} for {path}")
+    target.clear()
+    target.copy_tree(source)
 
 missing = [layout.cell(index).name for index in top_cell.each_child_cell()
            if layout.cell(index).is_empty()]

@@ -33,6 +33,10 @@ proc std_area {} {
 }
 set area [std_area]
 
+# Half a row between the die edge and the first and last rails. With the rails on the die edge,
+# pdngen dropped the via stacks of the bottom VSS rail, which left row 0 unconnected.
+set rail_inset 0.270
+
 if {$rxeq_level eq "tile"} {
   set util [rxeq_env RXEQ_TILE_UTIL 0.58]
   set core [expr {$area / $util}]
@@ -41,7 +45,8 @@ if {$rxeq_level eq "tile"} {
   set w [ceil_to [expr {$core / $h}] 0.432]
   puts [format "tile: std cell area %.1f um2 (after scan swap), target utilization %.2f -> die %.3f x %.3f um (%d rows), utilization %.3f" \
         $area $util $w $h [expr {round($h / $row_h)}] [expr {$area / ($w * $h)}]]
-  initialize_floorplan -die_area [list 0 0 $w $h] -core_area [list 0 0 $w $h] -site asap7sc7p5t
+  set h [expr {$h + 2 * $rail_inset}]
+  initialize_floorplan -die_area [list 0 0 $w $h] -core_area [list 0 $rail_inset $w [expr {$h - $rail_inset}]] -site asap7sc7p5t
 } else {
   # tile size from its abstract
   set tmaster [[ord::get_db] findMaster rxeq_tile]
@@ -58,15 +63,15 @@ if {$rxeq_level eq "tile"} {
   set chan [expr {$pitch_x - $tw}]
   set w [ceil_to [expr {$west + 8 * $tw + 7 * $chan + $east}] 0.432]
   set h [expr {2 * $band + 2 * $th + $spine}]
-  set h [ceil_to $h $pair_h]
+  set h [expr {[ceil_to $h $pair_h] + 2 * $rail_inset}]
   puts [format "top: tile %.3f x %.3f um, west %.3f, channel %.3f, spine %.3f, bands %.3f -> die %.3f x %.3f um (%.2f:1)" \
         $tw $th $west $chan $spine $band $w $h [expr {$w / $h}]]
   puts [format "top: std cell area %.1f um2 (after scan swap)" $area]
-  initialize_floorplan -die_area [list 0 0 $w $h] -core_area [list 0 0 $w $h] -site asap7sc7p5t
+  initialize_floorplan -die_area [list 0 0 $w $h] -core_area [list 0 $rail_inset $w [expr {$h - $rail_inset}]] -site asap7sc7p5t
 
   # 16 tiles: g_tile[k].u_tile, column c = k/2 west to east; even k south row R0, odd k north row MX.
-  set y_south $band
-  set y_north [expr {$band + $th + $spine}]
+  set y_south [expr {$band + $rail_inset}]
+  set y_north [expr {$band + $rail_inset + $th + $spine}]
   set found 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rxeq_tile"} continue

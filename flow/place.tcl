@@ -12,7 +12,7 @@ if {[rxeq_env RXEQ_PLACE_ROUTABILITY 1]} { lappend gpl_args -routability_driven 
 puts "global_placement $gpl_args"
 global_placement {*}$gpl_args
 
-# scan chain through the placed flops (tile); the top's chains run through the tiles
+# scan chains through the placed flops
 rxeq_scan_stitch
 
 estimate_parasitics -placement

@@ -7,11 +7,13 @@ set grt $rxeq_build/6_grt
 set rpt $rxeq_build/7_route
 
 # global route
-# Lower layers keep more headroom than the platform's flat 0.25, which moves wires up to M4 and
-# M5 and eases detailed routing on M2. At 0.50 on M2 the router could not clear the overflow.
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M5 0.15
+# Lower layers keep more headroom than the upper ones, which moves wires up to M4 and above and
+# eases detailed routing on M2. At 0.50 on M2, and at 0.40 once the tile's hold buffers grew, the
+# router could not clear the overflow.
+lassign [rxeq_env RXEQ_GRT_ADJUST "0.30 0.25 0.15"] adjust_m2 adjust_m3 adjust_upper
+set_global_routing_layer_adjustment M2 $adjust_m2
+set_global_routing_layer_adjustment M3 $adjust_m3
+set_global_routing_layer_adjustment M4-$rxeq_max_layer $adjust_upper
 pin_access
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $grt.congestion.rpt -verbose} err]} {
   rxeq_write_db $grt.failed.odb
