@@ -262,6 +262,11 @@ top-gds: $(P)/rxeq_top.gds
 signoff: handoff
 	BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) SIGNOFF_J=$(SIGNOFF_J) flow/signoff.sh
 
+# the project's own checks, each on a bad input that it must fail
+.PHONY: own-faults
+own-faults: $(T)/10_views.done
+	BUILD=$(BUILD) tests/faults/run.sh
+
 # hand-off views of both levels in build/handoff
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff top-cts top-route top-eco top-gds tile-eco

@@ -1,5 +1,7 @@
-# Floorplan and constraint check of a placed ALOFI-RXEQ database. Exits non-zero on any failure.
+# Floorplan and constraint check of a placed or routed ALOFI-RXEQ database. Exits non-zero on any failure.
 #   RXEQ_LEVEL=tile|top  RXEQ_CHECK_DB=<odb>  (plus the usual RXEQ_LIBDIR, RXEQ_TILE_DIR for the top)
+#   RXEQ_CHECK_TILE_DB=<odb>  the tile counted 16 times in the top's SLVT share (default: the tile's
+#                database of the same stage in RXEQ_TILE_DIR)
 # Checks:
 #   sdc          the func SDC reads with an error on any object query that matches nothing
 #   constrained  check_setup: no unconstrained endpoint, no unclocked register, no missing input delay
@@ -7,7 +9,12 @@
 #   placement    check_placement (legal standard cells)
 #   supply       every supply pin of every instance connected (VDD/VSS)
 #   layers       routing layers recorded by the flow: tile M2-M5, top M2-M7
-#   tile         utilization ~58% (+-4%), all signal pins on the north edge, on M5 tracks, off the straps
+#   slvt         SLVT cells at most 35% of the standard cells (fill, taps and decap left out), per level,
+#                and at the top also over the whole design (top plus 16 tiles)
+#   wires        routed databases only: signal wires and vias on M1-M5 (tile) or M1-M7 (top); supply
+#                wires up to M5 in the tile, and the top's mesh present on M8 and M9
+#   tile         utilization ~58% (+-4%, fill, taps and decap left out), all signal pins on the north edge,
+#                on M5 tracks, off the straps
 #   top          16 tiles: even k south row R0, odd k north row MX, column k/2 west to east,
 #                channels <= 10 um; pins on their edges (adc south, dec north, clk/ted south centre,
 #                APB, pclk, presetn, rst_n, scan west)
@@ -24,6 +31,15 @@ proc result {name ok msg} {
   if {$ok} { incr passes } else { incr failures }
 }
 puts "check_floorplan: $rxeq_level, $db_path"
+
+# Fill, taps and decap count neither as cells nor in the utilization.
+proc physical_only {master} {
+  return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]}]
+}
+set routed [string match *route* [file tail $db_path]]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
 
 # ---------------------------------------------------------------- sdc: errors on empty matches
 set empty {}
@@ -122,11 +138,108 @@ set got_min [prop rxeq_min_routing_layer]
 set got_max [prop rxeq_max_routing_layer]
 result layers [expr {$got_max eq $want_max && $got_min eq "M2"}] "routing layers recorded $got_min-$got_max (want M2-$want_max)"
 
+# ---------------------------------------------------------------- SLVT share
+proc slvt_count {block} {
+  set std 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set m [$inst getMaster]
+    if {[$m isBlock] || [physical_only $m]} continue
+    incr std
+    if {[string match *_ASAP7_75t_SL [$m getName]]} { incr slvt }
+  }
+  return [list $std $slvt]
+}
+proc slvt_result {name std slvt what} {
+  set share [expr {100.0 * $slvt / max($std, 1)}]
+  result $name [expr {$std > 0 && $share <= 35.0}] [format "%s: %d of %d standard cells SLVT (%.1f%%, at most 35%%)" $what $slvt $std $share]
+}
+lassign [slvt_count $block] std slvt
+slvt_result slvt $std $slvt "$rxeq_level alone"
+if {$rxeq_level eq "top"} {
+  set stage [expr {$routed ? "7_route.odb" : "4_place.odb"}]
+  set tile_db_path [rxeq_env RXEQ_CHECK_TILE_DB [rxeq_env RXEQ_TILE_DIR]/$stage]
+  set tile_count {}
+  if {[file readable $tile_db_path]} {
+    set tile_db [odb::dbDatabase_create]
+    odb::read_db $tile_db $tile_db_path
+    set tile_count [slvt_count [[$tile_db getChip] getBlock]]
+    odb::dbDatabase_destroy $tile_db
+  }
+  set copies 0
+  foreach inst [$block getInsts] { if {[[$inst getMaster] getName] eq "rxeq_tile"} { incr copies } }
+  if {[llength $tile_count] == 2} {
+    lassign $tile_count tile_std tile_slvt
+    slvt_result slvt_all [expr {$std + $copies * $tile_std}] [expr {$slvt + $copies * $tile_slvt}] \
+      "top and $copies tiles ([file tail $tile_db_path]: $tile_slvt of $tile_std each)"
+  } else {
+    result slvt_all 0 "cannot read the tile's database $tile_db_path"
+  }
+}
+
+# ---------------------------------------------------------------- routed wires
+# The layers come from the wires themselves, vias included (a via from M5 to M6 puts the net on M6).
+if {$routed} {
+  set top_signal [expr {$rxeq_level eq "tile" ? 5 : 7}]
+  set signal_layers {}
+  set supply_layers {}
+  set bad {}
+  set wired 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    set levels {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $decoder begin $wire
+      while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_TECH_VIA} {
+          set via [$decoder getTechVia]
+          lappend levels [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+          set via [$decoder getVia]
+          lappend levels [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                               $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+          lappend levels [[$decoder getLayer] getRoutingLevel]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          lappend levels [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]
+        } else {
+          lappend levels [[$box getTechLayer] getRoutingLevel]
+        }
+      }
+    }
+    if {![llength $levels]} continue
+    set levels [lsort -integer -unique $levels]
+    if {$supply} {
+      foreach level $levels { dict incr supply_layers M$level }
+      if {$rxeq_level eq "tile" && [lindex $levels end] > 5} { lappend bad "supply [$net getName] on M[lindex $levels end]" }
+    } else {
+      incr wired
+      foreach level $levels { dict incr signal_layers M$level }
+      if {[lindex $levels end] > $top_signal} { lappend bad "[$net getName] on M[lindex $levels end]" }
+    }
+  }
+  if {$rxeq_level eq "top"} {
+    foreach layer {M8 M9} { if {![dict exists $supply_layers $layer]} { lappend bad "no supply wire on $layer" } }
+  }
+  set seen [lsort -dictionary [dict keys $signal_layers]]
+  set straps [lsort -dictionary [dict keys $supply_layers]]
+  result wires [expr {$wired > 0 && ![llength $bad]}] \
+    "$wired routed signal nets on [expr {[llength $seen] ? [join $seen {, }] : "no layer"}] (at most M$top_signal), supply on [expr {[llength $straps] ? [join $straps {, }] : "no layer"}][expr {[llength $bad] ? "; [llength $bad] violations: [lrange $bad 0 9]" : ""}]"
+}
+
 # ---------------------------------------------------------------- level targets
 set std_area 0.0
 foreach inst [$block getInsts] {
   set m [$inst getMaster]
-  if {[$m isBlock]} continue
+  if {[$m isBlock] || [physical_only $m]} continue
   set std_area [expr {$std_area + [rxeq_um [$m getWidth]] * [rxeq_um [$m getHeight]]}]
 }
 set core [$block getCoreArea]

@@ -233,10 +233,12 @@ proc rxeq_scan_stitch_top {} {
       set net [odb::dbNet_create $block "scan_lockup_${chain}_0_q"]
       [$latch findITerm Q] connect $net
       $b_in connect $net
-      # latch after the second tile; the port leaves the tile's net
+      # latch after the second tile; the tile's scan_out leaves the port's net for a net of its own
       set b_out_it [$tile_b findITerm scan_out]
-      set b_out [$b_out_it getNet]
-      $so_bt disconnect
+      set port_net [$b_out_it getNet]
+      $b_out_it disconnect
+      set b_out [odb::dbNet_create $block "scan_tile_[expr {2 * $chain + 1}]_out"]
+      $b_out_it connect $b_out
       set box [$b_out_it getBBox]
       set latch [rxeq_new_cell DLLx1_ASAP7_75t_L "scan_lockup_${chain}_1" [$box xMin] [$box yMin]]
       [$latch findITerm D] connect $b_out
@@ -245,16 +247,11 @@ proc rxeq_scan_stitch_top {} {
       [$latch findITerm Q] connect $prev
     } else {
       set prev [$si_bt getNet]
-      if {$prev eq "NULL"} {
-        set prev [odb::dbNet_create $block "scan_in_$chain"]
-        $si_bt connect $prev
-      }
+      if {$prev eq "NULL"} { error "scan stitch: scan_in\[8\] has no net" }
       # the RTL ties scan_out[8] low; cut off that driver
-      set old [$so_bt getNet]
-      if {$old ne "NULL"} {
-        foreach it [$old getITerms] { if {[$it isOutputSignal]} { $it disconnect } }
-        $so_bt disconnect
-      }
+      set port_net [$so_bt getNet]
+      if {$port_net eq "NULL"} { error "scan stitch: scan_out\[8\] has no net" }
+      foreach it [$port_net getITerms] { if {[$it isOutputSignal]} { $it disconnect } }
     }
 
     set count 0
@@ -271,9 +268,7 @@ proc rxeq_scan_stitch_top {} {
     lassign [$last getLocation] x y
     set buf [rxeq_new_cell BUFx2_ASAP7_75t_L "scan_out_buf_$chain" $x $y]
     [$buf findITerm A] connect $prev
-    set out [odb::dbNet_create $block "scan_out_$chain"]
-    [$buf findITerm Y] connect $out
-    $so_bt connect $out
+    [$buf findITerm Y] connect $port_net
     puts "scan stitch: chain $chain, $count top flops"
     incr total $count
   }

@@ -145,3 +145,119 @@ To see it fail, `make tile-check-bad` writes a copy of the placed tile with a pi
 south edge, a supply pin cut and a cell unplaced (tests/faults/floorplan_bad_tile.tcl), adds a
 query that matches nothing to a copy of the SDC, and runs the check on both. The target passes
 only when the check fails (four FAIL lines: sdc, placement, supply, pins).
+
+## Flat timing
+
+Sign-off times the top against the tile's Liberty model, so it sees neither the paths inside the
+tiles nor the skew between a tile's registers and the top's. flow/flat_timing.tcl times the whole
+design flat in OpenSTA. It reads the tile's netlist and the top's, links rxeq_top, reads the top's
+SPEF and then the tile's SPEF once for every copy (`read_spef -path g_tile[k].u_tile`), sets
+`::clock_tree_built` and reads the mode's SDC, so the port budgets count from the registers' mean
+arrival over the whole design, and propagates the clocks. Every mode (func, shift) and corner (SS,
+FF) is one session of `sta` with 4 threads, and the Liberty of a corner is the set of
+flow/corners.tcl.
+
+    tclsh flow/flat_timing.tcl                      # the four sessions, one after the other
+    RXEQ_FLAT_JOBS=2 tclsh flow/flat_timing.tcl     # two at a time
+    RXEQ_FLAT_MODE=func RXEQ_FLAT_CORNER=SS sta -no_init -threads 4 -exit flow/flat_timing.tcl
+
+| variable | default | meaning |
+| --- | --- | --- |
+| RXEQ_FLAT_OUT | build/flat | logs and reports |
+| RXEQ_FLAT_TOP_V, RXEQ_FLAT_TOP_SPEF | build/top/rxeq_top.v, .spef | `none` for the SPEF: no parasitics in the top |
+| RXEQ_FLAT_TILE_V, RXEQ_FLAT_TILE_SPEF | build/tile/rxeq_tile.v, .spef | |
+| RXEQ_FLAT_LEVEL | top | `tile`: the tile alone, with constraints/rxeq_tile.<mode>.sdc |
+| RXEQ_FLAT_SDC | constraints/<design>.<mode>.sdc | replaces the SDC (for one session) |
+| RXEQ_FLAT_JOBS, RXEQ_FLAT_THREADS, RXEQ_FLAT_TIMEOUT | 1, 4, 3600 s | sessions at a time, threads and time limit of each |
+| RXEQ_LIBDIR | build/lib | decompressed Liberty |
+
+Each session prints PASS or FAIL lines and one summary line, which the collecting run repeats:
+
+    FLAT tile func SS: setup WNS 30.0 ps TNS 0.0 ps, hold WNS 13.0 ps TNS 0.0 ps, core skew 17.0 ps, 31 s, PASS
+
+A session fails (exit 1) when it cannot read an input, when a cell other than fill, tap or decap
+has no Liberty, when a tile instance is missing or empty, on a warning while the SPEFs or the SDC
+are read, when a driver that has loads lacks parasitics, on check_setup findings (func only, see
+Known limits), on negative or infinite setup or hold slack, and in func when the core skew is over
+100 ps. A driver without loads (a clock tree's dummy load, an
+unused input) is not held to the annotation. The files of a session are
+<level>_<mode>_<corner>.log, .paths.txt (worst paths), .annotation.txt and, in func, .skew.txt.
+
+The core skew is the spread of the clk latency over every register, the top's own and those of
+all 16 tiles, at that corner. A register's latency is midway between its early and late arrival
+(the definition of /opt/signoff/sdc.tcl), and clock gates are left out. The skew file lists the
+minimum, mean and maximum for the top and for each tile.
+
+Paths across a tile boundary come from one search through every pin of the 16 tile instances,
+with the worst such path to each endpoint. They are grouped by where the path starts and ends
+(top, tile or port), for example `top -> tile` for a broadcast register feeding a tile or
+`tile -> tile` for a path that leaves one tile and enters another through the top. An INFO line per
+group gives the worst slack, the number of endpoints and the worst skew between the launch and the
+capture register (capture latency less launch latency). The worst path of each group is at the end
+of the paths file. In func the look-ahead network is registered in the top (la_map at edge 7, the
+prefix at edge 8), so `tile -> tile` holds only the scan chain between the two tiles of a column.
+
+A session takes about 12 minutes and 10 GB. Reading the 16 SPEFs takes about 2 minutes, and
+most of the rest is the SDC: at_mean_arrival walks the 36,600 register clock pins in Tcl, and the
+timing is updated twice (before the port delays and after them).
+
+Until the top is routed, the development run uses the placed top without parasitics:
+
+    RXEQ_FLAT_TOP_V=build/top/4_place.v RXEQ_FLAT_TOP_SPEF=none tclsh flow/flat_timing.tcl
+
+Only the tiles' nets are then held to the annotation. The placed top has no clock tree, so its
+3,650 clk registers hang on the port (5 ns slew) and that run fails on slack and skew.
+`RXEQ_FLAT_LEVEL=tile` runs the tile alone in half a minute a session.
+
+To see it fail on a tile that passes, give it an SDC with clk at 700 ps
+(tests/faults/flat_tight_tile.sdc, which sources the tile's func SDC; flat_tight_top.sdc does the
+same for the top):
+
+    RXEQ_FLAT_LEVEL=tile RXEQ_FLAT_MODE=func RXEQ_FLAT_CORNER=SS RXEQ_FLAT_SDC=tests/faults/flat_tight_tile.sdc \
+      RXEQ_FLAT_OUT=build/faults/flat sta -no_init -threads 4 -exit flow/flat_timing.tcl
+
+A missing SPEF (`RXEQ_FLAT_TILE_SPEF=build/faults/no.spef`) fails every session at once.
+
+## Target checks
+
+Some targets of the specification are not measured by sign-off, or only per level.
+
+| target | limit | where |
+| --- | --- | --- |
+| SLVT cells | at most 35% of the standard cells, per level and over the top plus 16 tiles | check_floorplan.tcl (slvt, slvt_all) |
+| signal layers | M1-M5 in the tile, M1-M7 in the top, read from the routed wires and vias | check_floorplan.tcl (wires) |
+| supply layers | up to M5 in the tile, so M8 and M9 at the top only, where the mesh must be present on both | check_floorplan.tcl (wires) |
+| static IR drop | tile and top added up, at most 3% of the supply on each rail | ir_sum.py |
+
+check_floorplan.tcl runs on the routed databases as on the placed ones, with the same environment:
+
+    RXEQ_LEVEL=tile RXEQ_BUILD=build/tile RXEQ_LIBDIR=build/lib RXEQ_CHECK_DB=build/tile/7_route.odb \
+      openroad -no_init -exit flow/check_floorplan.tcl
+    RXEQ_LEVEL=top RXEQ_BUILD=build/top RXEQ_LIBDIR=build/lib RXEQ_TILE_DIR=build/tile \
+      RXEQ_CHECK_DB=build/top/7_route.odb openroad -no_init -exit flow/check_floorplan.tcl
+
+Fill, taps and decap count neither in the utilization nor among the standard cells. A database
+counts as routed when it holds wires or its name contains "route", and only then is the wires
+check made. At the top, slvt_all counts the tile's database of the same stage 16 times
+(RXEQ_CHECK_TILE_DB to name another). The SLVT share is also checked on the placed databases, where
+it is about 7%.
+
+tests/faults/targets_bad_tile.tcl writes a copy of the routed tile with 40% of the cells swapped to
+SLVT, a signal strap on M6 and a supply strap on M8. The check then fails slvt and wires:
+
+    RXEQ_GOOD_DB=build/tile/7_route.odb RXEQ_BAD_DB=build/faults/targets_bad_tile.odb \
+      openroad -no_init -exit tests/faults/targets_bad_tile.tcl
+    RXEQ_LEVEL=tile RXEQ_BUILD=build/tile RXEQ_LIBDIR=build/lib RXEQ_CHECK_DB=build/faults/targets_bad_tile.odb \
+      openroad -no_init -exit flow/check_floorplan.tcl
+
+flow/ir_sum.py reads report.json of the sign-off run of each level (default
+build/signoff/rxeq_tile/report.json and build/signoff/rxeq_top/report.json, `--tile` and `--top`
+to name others). The ir check lists one item per rail (drop/VDD, drop/VSS) whose text begins with
+the drop in percent, and the figure ir_drop_pct is the worst rail. The script adds the two levels'
+drops rail by rail and fails when a sum is over 3%, when a report, its ir_drop_pct or a rail is
+missing, or when the worst rail does not match the figure. Each level's own share (1% and 2%) is
+a limit of its sign-off configuration.
+
+    python3 flow/ir_sum.py
+    python3 flow/ir_sum.py --tile tests/faults/ir_tile_report.json --top tests/faults/ir_top_over.json       # 3.13% on VDD
+    python3 flow/ir_sum.py --tile tests/faults/ir_tile_report.json --top tests/faults/ir_top_no_figure.json  # no figure
