@@ -207,7 +207,14 @@ tile-views: $(T)/10_views.done
 
 $(eval $(call or_stage,top,$(P),2_floorplan,floorplan.tcl,$(P)/1_synth.stamp $(T)/10_views.stamp,$(P)/1_synth.v $(T)/10_views.done,$(FLOW)/scan_swap.tcl,$(VARS_top)))
 $(eval $(call or_stage,top,$(P),3_pdn,pdn.tcl,$(P)/2_floorplan.stamp,$(P)/2_floorplan.odb,,$(VARS_top)))
-$(eval $(call or_stage,top,$(P),4_place,place.tcl,$(P)/3_pdn.stamp,$(P)/3_pdn.odb,$(CONS)/rxeq_top.func.sdc $(FLOW)/scan_swap.tcl,$(VARS_top)))
+$(P)/4_place.stamp: $(P)/3_pdn.stamp FORCE
+	@$(STAMP) $@ --file $(FLOW)/place.tcl $(COMMON_SCRIPTS) $(P)/3_pdn.stamp $(CONS)/rxeq_top.func.sdc \
+	  $(FLOW)/scan_swap.tcl --var $(VARS_top) $(TOOLS)
+$(P)/4_place.odb: $(P)/4_place.stamp | $(P)/3_pdn.odb
+	for phase in global detail; do \
+	  cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) \
+	  NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) $(ENV_top) RXEQ_PLACE_PHASE=$$phase \
+	  $(OR) $(FLOW)/place.tcl > $(P)/4_place_$$phase.log 2>&1 || { tail -30 $(P)/4_place_$$phase.log; exit 1; }; done
 top-floorplan: $(P)/2_floorplan.odb
 top-pdn: $(P)/3_pdn.odb
 top-place: $(P)/4_place.odb

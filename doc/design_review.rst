@@ -44,7 +44,8 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
      - serious
      - An invalid word enters as 32 zero samples and flows like any word,
        with its outputs zero and no LMS update.
-     - ``gaps``; the four-state Icarus run
+     - ``gaps``; the four-state Icarus run of ``gaps``
+       (``tb/fourstate.sh gaps +lines=700``, not part of ``make signoff``)
    * - L2
      - Synchronous resets never reached flops behind a closed clock gate,
        and a core reset left adapted taps in place.
@@ -107,7 +108,7 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        PAM6 run from power-up.
      - minor
      - The entries are forced to 0 at the ``la_map`` output.
-     - ``tile_pam6``; the four-state run in PAM6
+     - ``tile_pam6``
    * - R1
      - Terms formed from z, after the adaptive taps, lose the phase error:
        LMS removes the first precursor and postcursor at any phase, so the

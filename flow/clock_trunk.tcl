@@ -1,9 +1,9 @@
 # Core clock trunk of the top. The clk pin sits at the south edge in the central channel; the trunk
 # climbs the channel to the spine and splits there as a binary tree along the spine, so that every
 # column's tap sits behind the same wire length and buffer count. Each tap drives the clk pins of
-# its column's two tiles and one branch buffer; the clock tree builder then grows a tree below each
-# branch for the top's own registers of that column (rxeq_clock_branches). The branches are later
-# delayed by the tile's own insertion delay (rxeq_match_branches).
+# its column's two tiles, any clock gate of the column and one branch buffer; the clock tree builder
+# then grows a tree below each branch for the top's own registers of that column, and below each
+# gate. Delay buffers then align the columns (rxeq_match_branches).
 
 set rxeq_trunk_buffer BUFx16f_ASAP7_75t_L
 set rxeq_branch_buffer BUFx4_ASAP7_75t_L
@@ -46,7 +46,28 @@ proc rxeq_trunk_wire {name x0 y0 x1 y1 from} {
   return $net
 }
 
-# Builds the trunk and returns the branch nets, one a column, for the tree builder.
+# Branch of a register at (x, y) in dbu: column c and region, south band (s), spine (m) or north
+# band (n). The tiles split the top's registers of a column into these three strips, and one tree
+# across a tile would leave its legs and buffers on both sides of it.
+proc rxeq_branch_of {x y} {
+  global rxeq_branch_geometry
+  if {![info exists rxeq_branch_geometry]} {
+    array set tile [rxeq_tiles]
+    set bounds {}
+    for {set k 0} {$k < 7} {incr k} {
+      lappend bounds [expr {([[$tile([expr {2 * $k}]) getBBox] xMax] + [[$tile([expr {2 * $k + 2}]) getBBox] xMin]) / 2}]
+    }
+    set rxeq_branch_geometry [list $bounds [expr {[[$tile(0) getBBox] yMax] - 20000}] [expr {[[$tile(1) getBBox] yMin] + 20000}]]
+  }
+  lassign $rxeq_branch_geometry bounds south north
+  set c 0
+  foreach bound $bounds { if {$x > $bound} { incr c } }
+  if {$y < $south} { return ${c}_s }
+  if {$y > $north} { return ${c}_n }
+  return ${c}_m
+}
+
+# Builds the trunk and returns the branch nets, three a column, for the tree builder.
 proc rxeq_clock_trunk {} {
   global rxeq_branch_buffer
   set block [ord::get_db_block]
@@ -60,13 +81,9 @@ proc rxeq_clock_trunk {} {
     set box [[$tile([expr {2 * $c}]) findITerm clk] getBBox]
     set col_x($c) [rxeq_um [expr {([$box xMin] + [$box xMax]) / 2}]]
   }
-  set bounds {}
-  for {set c 0} {$c < 7} {incr c} {
-    lappend bounds [expr {([[$tile([expr {2 * $c}]) getBBox] xMax] + [[$tile([expr {2 * $c + 2}]) getBBox] xMin]) / 2}]
-  }
   set y [rxeq_um $spine_y]
 
-  # sinks by column, taken off the port's net
+  # sinks by branch, taken off the port's net
   set sinks [dict create]
   foreach it [$clk_net getITerms] {
     if {[$it isOutputSignal]} continue
@@ -76,10 +93,14 @@ proc rxeq_clock_trunk {} {
       dict lappend sinks tiles[expr {$k / 2}] $it
       continue
     }
-    set x [lindex [$inst getLocation] 0]
-    set c 0
-    foreach b $bounds { if {$x > $b} { incr c } }
-    dict lappend sinks top$c $it
+    lassign [$inst getLocation] x y_inst
+    set branch [rxeq_branch_of $x $y_inst]
+    # a clock gate starts its own tree, so it hangs on the tap, ahead of the column's trees
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend sinks tiles[lindex [split $branch _] 0] $it
+    } else {
+      dict lappend sinks $branch $it
+    }
   }
   foreach list [dict values $sinks] { foreach it $list { $it disconnect } }
 
@@ -98,13 +119,22 @@ proc rxeq_clock_trunk {} {
       for {set c [expr {2 * $i}]} {$c < 2 * $i + 2} {incr c} {
         set tap [rxeq_trunk_wire clk_tap_$c $x2 $y $col_x($c) $y $level2]
         foreach it [dict get $sinks tiles$c] { $it connect $tap }
-        set branch [rxeq_trunk_buffer clk_branch_$c $col_x($c) $y $tap $rxeq_branch_buffer]
-        if {[dict exists $sinks top$c]} {
-          foreach it [dict get $sinks top$c] { $it connect $branch }
+        # one branch buffer a region, at the centre of its registers
+        foreach region {s m n} {
+          if {![dict exists $sinks ${c}_$region]} continue
+          set members [dict get $sinks ${c}_$region]
+          set sx 0.0; set sy 0.0
+          foreach it $members {
+            lassign [[$it getInst] getLocation] ix iy
+            set sx [expr {$sx + $ix}]; set sy [expr {$sy + $iy}]
+          }
+          set bx [rxeq_um [expr {$sx / [llength $members]}]]
+          set by [rxeq_um [expr {$sy / [llength $members]}]]
+          set branch [rxeq_trunk_buffer clk_branch_${c}_$region $bx $by $tap $rxeq_branch_buffer]
+          foreach it $members { $it connect $branch }
+          lappend branches [$branch getName]
+          puts [format "clock trunk: column %d region %s, branch at (%.1f, %.1f) um, %d registers" $c $region $bx $by [llength $members]]
         }
-        lappend branches [$branch getName]
-        puts [format "clock trunk: column %d at x %.1f um, %d top sinks" $c $col_x($c) \
-          [expr {[dict exists $sinks top$c] ? [llength [dict get $sinks top$c]] : 0}]]
       }
     }
   }
@@ -123,27 +153,23 @@ proc rxeq_gated_nets {} {
   return $nets
 }
 
-# Mean clk arrival (ps) at the top's registers of each column and at its tiles' clk pins, at one
-# corner: {column {top_mean tile_pin_mean register_count}}.
+# Mean clk arrival (ps) at one corner: {branch {top_mean count}} for the top's registers of each
+# branch, and {tiles_c tile_pin_mean} for each column's tile clk pins.
 proc rxeq_column_arrivals {corner} {
-  set block [ord::get_db_block]
   array set tile [rxeq_tiles]
-  set bounds {}
-  for {set c 0} {$c < 7} {incr c} {
-    lappend bounds [expr {([[$tile([expr {2 * $c}]) getBBox] xMax] + [[$tile([expr {2 * $c + 2}]) getBBox] xMin]) / 2}]
-  }
   sta::worst_slack_cmd max
   foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
     set t [rxeq_pin_arrival $pin $corner]
     if {$t eq ""} continue
-    set x [lindex [$inst getLocation] 0]
-    set c 0
-    foreach b $bounds { if {$x > $b} { incr c } }
-    lappend top($c) $t
+    lassign [$inst getLocation] x y
+    lappend times([rxeq_branch_of $x $y]) $t
   }
   set result {}
+  foreach branch [lsort [array names times]] {
+    dict set result $branch [list [expr {[tcl::mathop::+ {*}$times($branch)] / [llength $times($branch)]}] [llength $times($branch)]]
+  }
   for {set c 0} {$c < 8} {incr c} {
     set pins {}
     foreach k [list [expr {2 * $c}] [expr {2 * $c + 1}]] {
@@ -151,10 +177,7 @@ proc rxeq_column_arrivals {corner} {
       if {$t eq ""} { error "clock trunk: no clk arrival at [$tile($k) getName]/clk at $corner" }
       lappend pins $t
     }
-    set mean ""
-    if {[info exists top($c)]} { set mean [expr {[tcl::mathop::+ {*}$top($c)] / [llength $top($c)]}] }
-    dict set result $c [list $mean [expr {[tcl::mathop::+ {*}$pins] / 2.0}] \
-      [expr {[info exists top($c)] ? [llength $top($c)] : 0}]]
+    dict set result tiles_$c [list [expr {[tcl::mathop::+ {*}$pins] / 2.0}] 2]
   }
   return $result
 }
@@ -166,35 +189,45 @@ proc rxeq_pin_arrival {pin corner} {
   return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
-# Delay buffers ahead of each branch until the top's registers of the column see the clock the
-# tile's insertion delay after its tiles' clk pins (within half a buffer). Returns report lines.
+# Delay buffers align every branch on one target: the latest mean arrival at the top's registers
+# of a branch or at the tiles' registers (clk pin plus the tile's insertion delay). A branch whose
+# registers are early gets buffers ahead of its branch buffer, a column whose tiles are early gets
+# them ahead of the two tiles' clk pins, until each is within half a buffer. Returns report lines.
 proc rxeq_match_branches {tile_latency corner {buffer BUFx4_ASAP7_75t_L} {max_added 12}} {
+  array set tile [rxeq_tiles]
   set lines {}
-  for {set round 0} {$round <= $max_added} {incr round} {
-    estimate_parasitics -placement
-    set arrivals [rxeq_column_arrivals $corner]
+  estimate_parasitics -placement
+  set target 0.0
+  dict for {branch values} [rxeq_column_arrivals $corner] {
+    lassign $values mean count
+    if {[string match tiles_* $branch]} { set mean [expr {$mean + $tile_latency}] }
+    set target [expr {max($target, $mean)}]
+    lappend lines [format "%-9s before: registers %.1f ps (%d)" $branch $mean $count]
+  }
+  lappend lines [format "target %.1f ps" $target]
+  for {set round 0} {$round < $max_added} {incr round} {
     set added 0
-    dict for {c values} $arrivals {
-      lassign $values top pins count
-      if {$top eq ""} continue
-      set need [expr {$pins + $tile_latency - $top}]
-      if {$round == 0 || $round == $max_added} {
-        lappend lines [format "column %d: tile pins %.1f ps, top registers %.1f ps (%d), short by %.1f ps" $c $pins $top $count $need]
+    dict for {branch values} [rxeq_column_arrivals $corner] {
+      lassign $values mean count
+      if {[string match tiles_* $branch]} {
+        if {$target - ($mean + $tile_latency) <= 12.0} continue
+        set c [lindex [split $branch _] 1]
+        set loads [list [sta::find_pin "[$tile([expr {2 * $c}]) getName]/clk"] [sta::find_pin "[$tile([expr {2 * $c + 1}]) getName]/clk"]]
+      } else {
+        if {$target - $mean <= 12.0} continue
+        set loads [get_pins clk_branch_$branch/A]
       }
-      if {$need > 12.0 && $round < $max_added} {
-        insert_buffer -buffer_cell $buffer -load_pins [get_pins clk_branch_$c/A] \
-          -buffer_name clk_delay_${c}_$round -net_name clk_delay_${c}_${round}_out
-        incr added
-      }
+      insert_buffer -buffer_cell $buffer -load_pins $loads \
+        -buffer_name clk_delay_${branch}_$round -net_name clk_delay_${branch}_${round}_out
+      incr added
     }
     if {!$added} break
+    estimate_parasitics -placement
   }
-  set arrivals [rxeq_column_arrivals $corner]
-  dict for {c values} $arrivals {
-    lassign $values top pins count
-    if {$top ne ""} {
-      lappend lines [format "column %d after matching: tile registers %.1f ps, top registers %.1f ps" $c [expr {$pins + $tile_latency}] $top]
-    }
+  dict for {branch values} [rxeq_column_arrivals $corner] {
+    lassign $values mean count
+    if {[string match tiles_* $branch]} { set mean [expr {$mean + $tile_latency}] }
+    lappend lines [format "%-9s after: registers %.1f ps" $branch $mean]
   }
   return $lines
 }

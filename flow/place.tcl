@@ -2,18 +2,30 @@
 # Timing-driven global placement, scan stitching (tile), repair_design (slew, capacitance, fanout, long wires),
 # optionally setup repair (RXEQ_PLACE_REPAIR_TIMING=1), detailed placement, then the timing report
 # at SS with the func SDC (5% derate and uncertainty in the SDC), parasitics estimated from placement.
+# RXEQ_PLACE_PHASE=global stops after the stitching (4_global.odb) and =detail goes on from there
+# in a fresh session. The top runs in two phases: repair_design crashed on the resizer's own
+# buffers from timing-driven placement once the stitching had removed some of them.
 source [file join [file dirname [info script]] common.tcl]
 source $rxeq_flow_dir/scan_swap.tcl
-rxeq_load $rxeq_build/3_pdn.odb
+set phase [rxeq_env RXEQ_PLACE_PHASE all]
 
-set density [rxeq_env RXEQ_PLACE_DENSITY [expr {$rxeq_level eq "tile" ? 0.68 : 0.60}]]
-set gpl_args [list -density $density -timing_driven]
-if {[rxeq_env RXEQ_PLACE_ROUTABILITY 1]} { lappend gpl_args -routability_driven }
-puts "global_placement $gpl_args"
-global_placement {*}$gpl_args
+if {$phase ne "detail"} {
+  rxeq_load $rxeq_build/3_pdn.odb
+  set density [rxeq_env RXEQ_PLACE_DENSITY [expr {$rxeq_level eq "tile" ? 0.68 : 0.60}]]
+  set gpl_args [list -density $density -timing_driven]
+  if {[rxeq_env RXEQ_PLACE_ROUTABILITY 1]} { lappend gpl_args -routability_driven }
+  puts "global_placement $gpl_args"
+  global_placement {*}$gpl_args
 
-# scan chains through the placed flops
-rxeq_scan_stitch
+  # scan chains through the placed flops
+  rxeq_scan_stitch
+  if {$phase eq "global"} {
+    rxeq_write_db $rxeq_build/4_global.odb
+    exit
+  }
+} else {
+  rxeq_load $rxeq_build/4_global.odb
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
