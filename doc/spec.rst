@@ -492,11 +492,22 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the centre of the south edge, climbs the central channel to
-the spine and runs along it as a balanced trunk with one tap per column.
+the spine and runs along it as a balanced trunk with one tap per column
+(``flow/clock_trunk.tcl``). The trunk splits as a binary tree along the
+spine, so every tap sits behind the same wire length and number of buffers.
 Each tap feeds the clock pins of both tiles of the column, which face each
-other across the spine, and the top registers near it. The tile's own
-insertion delay is matched on the top's branches so that the core skew
-across the hierarchy stays within 100 ps. ``pclk`` stays in the west end.
+other across the spine, the clock gates of the column, and three branch
+buffers, one each for the top's registers in the south band, the spine and
+the north band of that column. The tiles split these three strips, so one
+tree across a tile would leave its legs on both sides of it. The tree
+builder grows a tree below each branch and each gate.
+
+Delay buffers then align every branch on one target, the latest mean
+arrival of any branch or of any column's tile registers (the tile's clk pin
+plus its own insertion delay, 176.8 ps at SS). A branch that is early gets
+buffers ahead of its branch buffer, and a column whose tiles are early gets
+them ahead of the two clk pins. The core skew across the hierarchy must stay
+within 100 ps. ``pclk`` has its own tree in the west end.
 
 Budgets
 -------

@@ -1,7 +1,6 @@
-# Stage 8: ECO on the routed database. Input ports that reach logic directly get a buffer, the
-# nets of the detailed router's last violations lose their wires, all of these are routed again,
-# and the database is extracted. Reads 7_route.odb and 7_route.drc.rpt, writes 8_eco.odb and
-# 8_eco.spef.
+# Stage 8: ECO on the routed database. The nets of the detailed router's last violations lose
+# their wires and are routed again, then the database is extracted. Reads 7_route.odb and
+# 7_route.drc.rpt, writes 8_eco.odb and 8_eco.spef.
 source [file join [file dirname [info script]] common.tcl]
 source $rxeq_flow_dir/corners.tcl
 rxeq_read_corners
@@ -29,53 +28,15 @@ proc drc_nets {path} {
   return [lsort -unique $nets]
 }
 
-# Input ports whose net reaches logic with no buffer between (sign-off wants one at every port
-# that switches)
-proc unbuffered_inputs {} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    foreach it [$net getITerms] {
-      if {![regexp {^(BUF|HB)} [[[$it getInst] getMaster] getName]]} { lappend found $bterm; break }
-    }
-  }
-  return $found
-}
-
-set ports [unbuffered_inputs]
 set names [drc_nets $rxeq_build/7_route.drc.rpt]
-set lines [list "input ports without a buffer: [llength $ports]" "nets of the router's violations: [llength $names]"]
+set lines [list "nets of the router's violations: [llength $names]"]
 set violations 0
-if {[llength $ports] || [llength $names]} {
+if {[llength $names]} {
   lassign [rxeq_env RXEQ_GRT_ADJUST "0.30 0.25 0.15"] adjust_m2 adjust_m3 adjust_upper
   set_global_routing_layer_adjustment M2 $adjust_m2
   set_global_routing_layer_adjustment M3 $adjust_m3
   set_global_routing_layer_adjustment M4-$rxeq_max_layer $adjust_upper
   global_route -start_incremental
-
-  # a buffer beside each such port; only the new cells may move
-  if {[llength $ports]} {
-    remove_fillers
-    set fixed {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend fixed $inst }
-    }
-    foreach bterm $ports {
-      set net [$bterm getNet]
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      set x [rxeq_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [rxeq_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set name [string map {[ _ ] _} [$bterm getName]]
-      insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
-        -buffer_name port_buffer_$name -net_name port_buffer_${name}_out
-      lappend names [$net getName] port_buffer_${name}_out
-      lappend lines "  [$bterm getName]: buffer added"
-    }
-    detailed_placement
-    foreach inst $fixed { $inst setPlacementStatus PLACED }
-  }
 
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
@@ -90,9 +51,6 @@ if {[llength $ports] || [llength $names]} {
     set fh [open $rpt.drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $fh]]
     close $fh
-  }
-  if {[llength $ports]} {
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
   }
 } else {
   file delete -force $rpt.drc.rpt

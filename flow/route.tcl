@@ -15,7 +15,10 @@ set_global_routing_layer_adjustment M2 $adjust_m2
 set_global_routing_layer_adjustment M3 $adjust_m3
 set_global_routing_layer_adjustment M4-$rxeq_max_layer $adjust_upper
 pin_access
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $grt.congestion.rpt -verbose} err]} {
+set grt_args [list -congestion_iterations [rxeq_env RXEQ_GRT_ITERATIONS 100] -congestion_report_file $grt.congestion.rpt -verbose]
+# RXEQ_GRT_ALLOW_CONGESTION=1 leaves the last overflow to the detailed router
+if {[rxeq_env RXEQ_GRT_ALLOW_CONGESTION 0]} { lappend grt_args -allow_congestion }
+if {[catch {global_route {*}$grt_args} err]} {
   rxeq_write_db $grt.failed.odb
   error "global route left overflow ($err); see $grt.congestion.rpt and $grt.failed.odb"
 }

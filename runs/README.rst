@@ -17,6 +17,9 @@ top, scan bounds and repair     210b8f3  placement -9.2      -16.4     -8.1     
 tile, raw input registers       e6a03f8  placement +61.9     0         -8.4      n/a       n/a         3,038
 top, new reductions, repair     e6a03f8  placement -3.9      -9.3      -8.1      n/a       n/a         4,288
 tile, clock tree and route      bcb310c  route     +30.0     0         +2.3      0         0           3,240 (see tile_route)
+tile, grid fix, hold margin 12  9270724  route     +48.4     0         +8.1      0         0           3,290 (see tile_grid_route2)
+top, scan chains, stitched      27f0f78  placement -53.0     -569.5    -8.2      n/a       n/a         4,325
+top, trunk, three branches      27f0f78  clock     -111.0    -5,599    +4.4      n/a       n/a         4,690 (see top_clock_tree)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 The first two rows ran on RTL from the working tree near e279c39, while the
@@ -33,6 +36,10 @@ Records
 * ``top_place_scan_reductions.rst``: the top's scan paths and its reduction
   stages.
 * ``tile_route.rst``: the tile's clock tree, routing and GDS.
+* ``tile_grid_route2.rst``: the ground rail of row 0, the hold margin and
+  the tile's second routing.
+* ``top_clock_tree.rst``: the top's clock trunk, its branches and the clock
+  gate's enable.
 
 Pictures of the last placements and of the routed tile are in
 ``pictures/``. Cells of the top are

@@ -1,0 +1,84 @@
+Top: clock trunk, branches and the clock gate
+=============================================
+
+Commit 27f0f78 (``make build/top/5_cts.odb``), with the tile's views from its
+routed database (insertion delay 176.8 ps at SS). The trunk runs from the
+south pin up the central channel and as a binary tree along the spine to one
+tap a column; every tap sits five BUFx16f stages (about 255 ps at SS) from
+the pin. Three layouts of the branches below the taps were tried on the same
+placed top, judged on the clock arrival at the top's 4,156 registers before
+any repair.
+
+One tree a column
+-----------------
+
+The first layout hung every top register of a column, and the LMS clock
+gate, on one branch buffer below the tap. The gated registers then sat a
+whole tree behind the gate, which itself sat at a leaf::
+
+    clkbuf_leaf_26_u_lms.gated_clk   554.7 ps   u_lms.g_level_add[1].u_add.add.a[7]
+    COL 3 n 1044 min 466.2 max 552.0
+    SS  insertion delay mean 451.1 ps, min 384.2 ps, max 557.2 ps, spread 173.0 ps
+
+Setup at SS was -180 ps after the tree, most of it skew between the window
+registers (up to 561 ps) and the tiles' clk pins.
+
+Gate on the tap, one tree a column
+----------------------------------
+
+With the gate moved to the tap the gated registers came back to the others,
+and per-column delay buffers aligned the column means, but the columns' own
+trees still spread widely, because each tree spanned the south band, the
+spine and the north band across two tiles: 108.2 ps at SS (385.6 to
+493.8 ps), 81.1 ps at FF.
+
+Three branches a column
+-----------------------
+
+The flow now gives each column three branches, one for each strip, each at
+the centre of its registers, and aligns all 24 branches and the 8 tile
+pairs on the latest mean (447.0 ps)::
+
+    MATCH 0_m       before: registers 362.5 ps (17)
+    MATCH 3_m       before: registers 411.6 ps (986)
+    MATCH tiles_0   before: registers 447.0 ps (2)
+    MATCH target 447.0 ps
+    SS  insertion delay mean 452.8 ps, min 433.9 ps, max 502.5 ps, spread 68.6 ps over 4156 registers
+    FF  insertion delay mean 285.8 ps, min 269.6 ps, max 306.7 ps, spread 37.0 ps over 4156 registers
+
+The tiles' registers sit at 442 to 447 ps (mean), within this range.
+
+The clock gate's enable
+-----------------------
+
+On the tap the gate is a whole tree (about 180 ps) ahead of its registers,
+and its enable (update, load or reset) runs from the acknowledge register
+through three gates and a buffer tree of the load term::
+
+    ack$_SDFFE_PP0P_/CLK  489.3   _43417_/Y (OR3x1) 738.2   place9534/Y 1017.9   u_lms.u_gate.gate/ENA 1123.4
+    u_lms.u_gate.gate/CLK 1097.0   library setup time -90.4   slack -113.8
+
+Repair after the tree left it at -111.0 ps (TNS -5.6 ns at SS, FF +198 ps);
+hold was repaired at both corners (+13.9 and +4.4 ps):
+
+    SUMMARY after repair (hold margin 8 ps):
+    SUMMARY SS  setup WNS  -111.0 ps  TNS   -5599.1 ps   hold WNS    13.9 ps  TNS      0.0 ps
+    SUMMARY FF  setup WNS   198.2 ps  TNS       0.0 ps   hold WNS     4.4 ps  TNS      0.0 ps
+    SUMMARY SS  insertion delay mean 424.3 ps, min 383.8 ps, max 482.4 ps, spread 98.6 ps over 4156 registers
+
+A trial on the same database split the gate into one LVT copy a strip of
+its registers (five copies) and aligned each copy like a branch. The copies
+then sat about 60 ps later, and the worst enable came to -74.8 ps before
+repair. That is not enough on its own, and it is not in the flow. The
+enable itself needs to be shorter: the gate enable could be formed one
+cycle earlier and registered next to the gate, which is an RTL change for
+the next pass.
+
+Open
+----
+
+* The gate enable misses setup by 111 ps at SS. The top is routed anyway
+  in this first pass (the route stage's setup floor is -150 ps for the
+  top) so that every sign-off check reaches a verdict.
+* Repair raised the register spread from 68.6 to 98.6 ps at SS. Which
+  repair moved the early registers has not been looked into.
