@@ -13,69 +13,74 @@ LMS adapts the taps, the DFE tap and the eight tracked levels. The block is
 
 ## Targets and results
 
-Figures are from commit e6a03f8 (`make all`, placement at SS), from the
-tile's routed database at commit bcb310c (`make tile-gds`) and from the
-sign-off command's `--only lock,design,bench,mutants` runs at commit
-1a4e439 and later. Placement timing uses ideal clocks and placement
-parasitics. The routed tile's timing uses propagated clocks and parasitics
-extracted by OpenRCX.
+Figures come from the working build of this session, at the commits named
+in `runs/README.rst`: the tile routed at 9270724 and signed off at 007d591,
+the top placed and given its clock tree at 27f0f78. Timing is at SS with
+5% OCV; routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile WNS +61.9 ps placed, +30.0 ps routed (TNS 0); top WNS -3.9 ps placed (TNS -9.3 ps) | `build/<level>/4_place.timing.txt`, `build/tile/7_route.timing.txt` |
-| hold at SS and FF, 8 ps uncertainty | no violation | routed tile +10.8 ps at SS, +2.3 ps at FF; top not repaired yet (-8.1 ps at SS, ideal clocks) | routing (tile), placement (top) |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +48.4 ps routed (sign-off: +48.4 ps); top -111.0 ps after its clock tree, on the LMS clock gate's enable | `build/tile/8_eco.timing.txt`, `build/top/5_cts.timing.txt` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +25.1 ps SS, +8.1 ps FF routed (sign-off: +8.1 ps); top +13.9 ps SS, +4.4 ps FF after its clock tree | same |
+| core skew across the hierarchy | at most 100 ps | 98.6 ps over the top's registers at SS after repair (68.6 ps before it); the tiles' registers lie inside that range; flat timing not run on the routed top yet | `build/top/5_cts.timing.txt` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
-| bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass | `signoff run --only bench` |
-| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (NTAPS = 16) | synthesis, `runs/ntaps.rst` |
-| SLVT share | at most 35% | tile 12.5%, top 11.7% (synthesis); 6.6% and 6.8% placed; tile 6.2% routed | synthesis, placement, routing |
-| tile utilization | 58% at start | 58.2% (73.0 x 72.9 um) | floorplan check |
+| bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass, RTL and the tile's netlist | sign-off `bench`, `gatesim` |
+| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,412 per tile routed | synthesis, `runs/ntaps.rst` |
+| SLVT share | at most 35% | tile 6.1% routed; top 6.9% after its tree | routing, clock tree |
+| tile utilization | 58% at start | 58% target, 61.8% routed (73.008 x 73.440 um) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
-| outline | about 4:1 | 676.9 x 179.3 um, 3.78:1 | floorplan check |
-| layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | signals M2 to M5 and M2 to M7 (M1 holds cell pins and rails); power pins M5 (tile), M9 (top) | floorplan check |
-| static IR drop | at most 3% per rail (tile 1%, top 2%) | not measured | |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | `signoff run --only mutants` |
-| sign-off | SIGNOFF PASS at both levels | not run: the tile is routed (no DRC violation in the router, no overflow), the top is not | `runs/tile_route.rst` |
+| outline | about 4:1 | 676.9 x 180.9 um, 3.74:1 | floorplan |
+| layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M1 to M5 (check_floorplan `wires`); top to be routed | `flow/check_floorplan.tcl` |
+| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.82% VDD (sign-off `ir`, 98 feed points a rail); top not routed yet | `build/signoff/rxeq_tile` |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
+| scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean; top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
+| sign-off | SIGNOFF PASS at both levels | tile: every check passes but one (input buffers on `la_entry[0]` and `[2]`, pending); top not run yet | `build/signoff/rxeq_tile/report.json` |
 
 ## Status
 
-The design is **not signed off**. Closed so far: the specification, the
-interface and the design review; the full RTL of tile and top at
-NTAPS = 16; the bit-exact model with its case generator and model studies;
-both benches, which pass bit-exact at both levels with mutants and coverage
-above their bars; the SDC of both levels and both modes; the flow to
-placement of both levels, with placed setup timing within 5% of the period
-at SS; the tile's clock tree, routing and GDS (`make tile-gds`), which meet
-setup and hold at SS and FF and route without a violation; and CI
-(`make ci`).
+The design is **not signed off**. The RTL is frozen at commit 1a4e439
+(below). Closed: the specification, interface and design review; the RTL
+of tile and top at NTAPS = 16; the bit-exact model, its cases and studies;
+both benches with coverage and mutants above their bars; the SDC of both
+levels and modes; the tile from synthesis to GDS and its abstract (LEF and
+a Liberty model for SS, TT and FF, each written from the routed tile in a
+session of its own); the top's scan chains, its clock trunk and its clock
+tree; the project's own sign-off scripts, each seen to fail on a bad input
+(`make own-faults`); and CI (`make ci`, which now runs coverage too).
 
-Open:
+Open, with the pending rows in `signoff/pending`:
 
-* Scan stitching of the top's own flops (the tile's chain is stitched), the
-  top's clock tree, hold repair, routing and GDS, the tile's abstract and
-  timing models from its routed database, the power grids' IR drop, and
-  every sign-off check beyond function and the early constraint checks.
-* The top's branches to the tiles must match the tile's mean insertion delay
-  (176.3 ps at SS, 103.6 ps at FF, routed). The routed tile keeps only
-  2.3 ps of hold at FF.
-* The top's level integrator at edge 16 is the worst stage (-3.9 ps at
-  placement). ABC maps its prefix adder to a ripple chain at the full-period
-  target; a tighter ABC target for the top is the next step.
-* The functional SDCs relax `scan_en` (and, at the top, the scan ports) to
-  one scan clock period. This rests on a written proof, not a check:
-  `scan_en` is held at 0 in functional mode by the specification, and the
-  shift SDC times the same paths at 10 ns.
-* Mutant survivors that no test can catch, with the reason for each, are
-  listed in `tb/README.rst` (a clock gate's test pin that only costs power,
-  an index bit that no read uses, a Booth zero that adds up exactly like
-  +0, a generation bit that is compared only after an even number of cycles,
-  and an APB data change that the protocol forbids).
-* The four-state Icarus run covers the first 700 lines of `gaps` only,
-  because Icarus takes about 0.5 s a line on the whole block.
-* Hold at FF across the tile boundary (review finding B4) and the head path
-  to tiles 14 and 15 at routing (O2) need the routed databases.
+* The tile's inputs `la_entry[0]` and `la_entry[2]` reach logic without an
+  input buffer (sign-off `electrical`). The ECO that added the buffers on
+  the routed tile stopped on DRT-1231, so they go into placement at the
+  next rebuild of the tile.
+* The top's LMS clock gate sits a whole tree ahead of its registers, and
+  its enable (update, load or reset) misses setup by 111 ps at SS. Forming
+  the enable a cycle earlier and registering it beside the gate is an RTL
+  change with its reason in `runs/top_clock_tree.rst`.
+* The top is routed in this first pass with that miss and with its last
+  global-route overflow left to the detailed router.
+* The top's sign-off run, flat timing on the routed design, the top's scan
+  shift and the IR sum of both levels wait for the routed top.
+* Detailed routing of the tile takes 80 minutes at the 0.10 layer
+  adjustment that clears its pin-corner overflow (`runs/tile_grid_route2.rst`).
+* Mutant survivors that no test can catch are listed in `tb/README.rst`.
+* The short four-state run covers reset, configuration and the first
+  decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
+  `tb/fourstate.sh gaps +lines=700`, which `make signoff` does not run.
+* One `make signoff` from a clean checkout has not been run yet. It
+  rebuilds both levels (the tile's detailed routing alone takes about
+  80 minutes on eight threads) before its checks.
+
+### RTL freeze
+
+The RTL is frozen at commit 1a4e439, the last commit that touched `rtl/`.
+From here on an RTL change needs a reason from a report, a review finding
+or a failing test, written in its commit message. The first such change
+expected is the clock gate's enable above.
 
 ## Layout of the repository
 
@@ -84,7 +89,7 @@ Open:
 | `doc/` | specification, interface (ports and registers), design review |
 | `rtl/` | SystemVerilog RTL, one module per file; sizing in `rxeq_pkg` |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking top and tile testbenches, four-state run |
+| `tb/` | self-checking top and tile testbenches, four-state run, scan shift simulation |
 | `tests/` | generated cases, model studies (pytest) |
 | `constraints/` | SDC for each level and mode |
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage |
@@ -102,8 +107,14 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
     make ci
 
-It runs the model studies, the sign-off command's lock, design, bench and
-mutant checks on both levels, the tile's flow through placement with the
-floorplan check, and `signoff run --early` on both levels. `.ci/run` installs
-what this uses and calls it. `make` builds both levels to placement from the
-committed files.
+It runs the model studies, the sign-off command's lock, design, bench,
+coverage and mutant checks on both levels, the tile's flow through placement
+with the floorplan check, and `signoff run --early` on both levels.
+`.ci/run` installs what this uses and calls it.
+
+`make` builds both levels to placement from the committed files,
+`make top-gds` and `make handoff` build both to GDS and collect the hand-off
+views (GDS, LEF, the tile's Liberty models, netlists, SPEF and SDC) in
+`build/handoff`, and `make signoff` runs the signoff command on the tile and
+then the top, followed by the project's own checks (`flow/signoff.sh`,
+summary in `build/signoff/summary.txt`).

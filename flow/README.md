@@ -5,12 +5,17 @@ Run from the repository root:
     make                  # both levels placed, the tile's views, both floorplan checks
     make synth            # build/tile/1_synth.v, build/top/1_synth.v and their cell counts
     make tile-place       # build/tile/{2_floorplan,3_pdn,4_place}.odb
-    make tile-views       # build/tile/rxeq_tile.lef, rxeq_tile_{SS,TT,FF}.lib (from 4_place.odb)
-    make top-place        # build/top/{2_floorplan,3_pdn,4_place}.odb
     make tile-check top-check
     make tile-cts         # build/tile/5_cts.odb (clock tree, setup and hold repair at SS and FF)
     make tile-route       # build/tile/6_grt.odb, 7_route.odb (global and detailed route, fill)
-    make tile-gds         # build/tile/rxeq_tile.gds
+    make tile-eco         # build/tile/8_eco.odb, .spef (reroutes the nets of DRC markers, extracts)
+    make tile-gds         # build/tile/rxeq_tile.{gds,v,spef}
+    make tile-views       # build/tile/rxeq_tile.lef, rxeq_tile_{SS,TT,FF}.lib (from 8_eco.odb)
+    make top-place        # build/top/{2_floorplan,3_pdn,4_place}.odb (needs the tile's views)
+    make top-cts top-route top-eco top-gds   # the same stages for the top; rxeq_top.{gds,lef,v,spef}
+    make handoff          # build/handoff: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+    make signoff          # flow/signoff.sh: signoff on the tile, then the top, then own checks
+    make own-faults       # every own check on a bad input (tests/faults/run.sh)
     make NUM_THREADS=4 ...   # thread count (default 8), passed to set_thread_count
 
 File lists come from the "files" (and "inc") arrays of designs/rxeq_tile.json (tile) and
@@ -22,13 +27,16 @@ design.json (top). NTAPS is read from rtl/rxeq_pkg.sv. Settings are in flow/conf
 | floorplan | floorplan.tcl, scan_swap.tcl | 2_floorplan.odb/.png/.txt |
 | power grid | pdn.tcl | 3_pdn.odb/.png |
 | placement | place.tcl | 4_place.odb/.png, 4_place.timing.txt, 4_place.cells.txt |
-| tile views | abstract.tcl | rxeq_tile.lef, rxeq_tile_<corner>.lib |
 | check | check_floorplan.tcl | check_floorplan.log, exit status |
-| clock tree (tile) | cts.tcl, corners.tcl | 5_cts.odb, 5_cts.timing.txt |
-| routing (tile) | route.tcl, corners.tcl | 6_grt.odb/.timing.txt, 7_route.odb/.timing.txt/.drc.rpt |
-| GDS (tile) | gds.tcl, def2gds.py (KLayout) | 7_route.def, rxeq_tile.gds |
+| clock tree | cts.tcl, corners.tcl, clock_trunk.tcl (top) | 5_cts.odb, 5_cts.timing.txt |
+| routing | route.tcl, corners.tcl | 6_grt.odb/.timing.txt, 7_route.odb/.timing.txt/.drc.rpt |
+| ECO | eco.tcl | 8_eco.odb/.spef/.timing.txt |
+| GDS, netlist | gds.tcl, def2gds.py (KLayout) | 8_eco.def, <design>.gds/.v/.spef |
+| views | abstract.tcl | rxeq_tile.lef, rxeq_tile_<corner>.lib (one session a corner); rxeq_top.lef |
 
-The tile's back-end stages are not part of `make ci`.
+The back-end stages are not part of `make ci`. The top's placement runs in two sessions
+(RXEQ_PLACE_PHASE=global, then detail), because repair_design crashed on buffers of
+timing-driven placement that the stitching had removed.
 
 Logs are build/<level>/<N>_<stage>.log.
 
@@ -76,10 +84,9 @@ sparse M6 (10.8 um) and M7 (21.6 um) straps, M8/M9 mesh (1.6 um, 21.6 um) with p
 
 ## Placement
 
-Timing-driven and routability-driven global placement, the tile's scan chain stitched through
-the placed flops (scan_in -> serpentine in 5.4 um bands -> scan_out, the RTL's placeholder tie on
-scan_out cut off and a buffer driving the port; the top's chains stay as the RTL wires them
-through the tiles), repair_design, repair_timing -setup
+Timing-driven and routability-driven global placement, the scan chains stitched through
+the placed flops (tile: scan_in -> serpentine in 5.4 um bands -> scan_out; top: 9 chains as
+doc/spec.rst describes, with lockup latches after each tile), repair_design, repair_timing -setup
 (sizing, Vt swap, buffering) at the top (TOP_PLACE_REPAIR_TIMING=1 in the Makefile) and at the tile
 only with PLACE_REPAIR_TIMING=1 (flow/config.mk; the tile meets timing without it), detailed placement, mirroring, global_connect. The
 report (4_place.timing.txt) is at SS with the func SDC (5% derate and 26 ps uncertainty in
@@ -92,8 +99,13 @@ clock wires estimated on M5. The platform's clock-wire default (51 ohm/um) is we
 M5's 19 ohm/um and would inflate both the tree and its insertion delay. Once the tree exists,
 `::clock_tree_built` is set and the func SDC is read again, so the port budgets count from the
 registers' mean clock arrival. Setup and then hold are repaired with the Liberty of SS and FF
-loaded as two corners, with a hold margin of HOLD_MARGIN (5 ps, in the Makefile), because hold
-inside a tile reads a few ps worse in flat timing at the top.
+loaded as two corners, with a hold margin of TILE_HOLD_MARGIN (12 ps) or TOP_HOLD_MARGIN (8 ps),
+because hold inside a tile reads a few ps worse in flat timing at the top.
+
+The top's clock comes from its own trunk (clock_trunk.tcl; doc/spec.rst, Clock tree): the tree
+builder only grows the trees below the branch buffers, the clock gates and pclk
+(clock_tree_synthesis -clk_nets), and delay buffers then align every branch and tile pair on
+the latest mean arrival.
 
 The summary in 5_cts.timing.txt gives the insertion delay at the registers (mean, minimum and
 maximum, clock gates left out) for each corner. The top has to match that mean on its branches
@@ -102,10 +114,11 @@ the tree by design, so the registers' spread is the figure to compare.
 
 ## Routing
 
-Global route on M2 to M5 (the layers recorded in the database) with layer adjustments of 0.40
-on M2, 0.30 on M3 and 0.15 on M4 and M5. The stage stops with 6_grt.failed.odb if overflow
-remains, and after writing 6_grt.odb if setup WNS at global route is below
-RXEQ_GRT_SETUP_FLOOR (-50 ps). A smaller miss of setup or hold is repaired there,
+Global route on the layers recorded in the database with the layer adjustments of
+TILE_GRT_ADJUST or TOP_GRT_ADJUST (M2, M3, the layers above). The stage stops with
+6_grt.failed.odb if overflow remains (the top leaves it to the detailed router,
+RXEQ_GRT_ALLOW_CONGESTION), and after writing 6_grt.odb if setup WNS at global route is below
+RXEQ_GRT_SETUP_FLOOR (-50 ps; -150 ps for the top's first pass). A smaller miss of setup or hold is repaired there,
 incrementally. Detailed route runs on NUM_THREADS threads (make's NUM_THREADS, default 8).
 Its violations are listed in 7_route.drc.rpt and counted in 7_route.timing.txt. Fillers of
 all three Vt flavours are then placed, since the filler placer matches each gap to its
@@ -128,8 +141,7 @@ placed cell has no layout.
   unclocked (the ICG passes no edge when SE is held at 1; 'signoff help closing'), so
   check_setup with rxeq_tile.shift.sdc reports the gated flops' endpoints as unconstrained.
   signoff times them. The check runs the func SDC.
-- Clocks are ideal up to placement. Hold is repaired only in the tile's clock-tree stage.
-- The top has no clock tree, routing or GDS stage yet.
+- Clocks are ideal up to placement.
 
 ## Check
 
