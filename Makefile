@@ -230,11 +230,13 @@ TOP_GRT_ITERATIONS ?= 15
 # so that every sign-off check reaches a verdict (-159.8 ps at global route); the floor stops a
 # worse miss before detailed route.
 TOP_GRT_SETUP_FLOOR ?= -200
+# The repair at global route stopped the top's incremental global router (GRT-0228).
+TOP_GRT_REPAIR ?= 0
 # the routed tile's mean insertion delay at SS, from its route summary
 TILE_LATENCY_SS = $(shell sed -n 's/^SS  insertion delay mean \([0-9.]*\) ps.*/\1/p' $(T)/8_eco.timing.txt)
 ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_TILE_LATENCY_SS=$(TILE_LATENCY_SS) RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)" \
                RXEQ_GRT_SETUP_FLOOR=$(TOP_GRT_SETUP_FLOOR) RXEQ_GRT_ALLOW_CONGESTION=1 \
-               RXEQ_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS)
+               RXEQ_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) RXEQ_GRT_REPAIR=$(TOP_GRT_REPAIR)
 $(P)/5_cts.stamp: $(P)/4_place.stamp $(T)/10_views.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/4_place.stamp \
 	  $(T)/10_views.stamp $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" $(TOOLS)
@@ -245,7 +247,7 @@ $(P)/5_cts.odb: $(P)/5_cts.stamp | $(P)/4_place.odb $(T)/10_views.done
 	  || { tail -30 $(P)/5_cts.log; exit 1; }
 $(P)/7_route.stamp: $(P)/5_cts.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/route.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/5_cts.stamp \
-	  $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" "floor=$(TOP_GRT_SETUP_FLOOR)" "iterations=$(TOP_GRT_ITERATIONS)" allow_congestion=1 $(TOOLS)
+	  $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" "floor=$(TOP_GRT_SETUP_FLOOR)" "iterations=$(TOP_GRT_ITERATIONS)" allow_congestion=1 "grt_repair=$(TOP_GRT_REPAIR)" $(TOOLS)
 $(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/route.tcl > $(P)/7_route.log 2>&1 \

@@ -2,56 +2,61 @@
 # and 7_route.odb.
 source [file join [file dirname [info script]] common.tcl]
 source $rxeq_flow_dir/corners.tcl
-rxeq_load_built $rxeq_build/5_cts.odb
 set grt $rxeq_build/6_grt
 set rpt $rxeq_build/7_route
+# RXEQ_ROUTE_START=grt resumes at detailed route from 6_grt.odb, which keeps the global routes
+set resume [expr {[rxeq_env RXEQ_ROUTE_START place] eq "grt"}]
+rxeq_load_built [expr {$resume ? "$grt.odb" : "$rxeq_build/5_cts.odb"}]
 
-# global route
-# Lower layers keep more headroom than the upper ones, which moves wires up to M4 and above and
-# eases detailed routing on M2. At 0.50 on M2, and at 0.40 once the tile's hold buffers grew, the
-# router could not clear the overflow.
-lassign [rxeq_env RXEQ_GRT_ADJUST "0.30 0.25 0.15"] adjust_m2 adjust_m3 adjust_upper
-set_global_routing_layer_adjustment M2 $adjust_m2
-set_global_routing_layer_adjustment M3 $adjust_m3
-set_global_routing_layer_adjustment M4-$rxeq_max_layer $adjust_upper
-pin_access
-set grt_args [list -congestion_iterations [rxeq_env RXEQ_GRT_ITERATIONS 100] -congestion_report_file $grt.congestion.rpt -verbose]
-# RXEQ_GRT_ALLOW_CONGESTION=1 leaves the last overflow to the detailed router
-if {[rxeq_env RXEQ_GRT_ALLOW_CONGESTION 0]} { lappend grt_args -allow_congestion }
-if {[catch {global_route {*}$grt_args} err]} {
-  rxeq_write_db $grt.failed.odb
-  error "global route left overflow ($err); see $grt.congestion.rpt and $grt.failed.odb"
-}
+if {!$resume} {
+  # global route
+  # Lower layers keep more headroom than the upper ones, which moves wires up to M4 and above and
+  # eases detailed routing on M2. At 0.50 on M2, and at 0.40 once the tile's hold buffers grew, the
+  # router could not clear the overflow.
+  lassign [rxeq_env RXEQ_GRT_ADJUST "0.30 0.25 0.15"] adjust_m2 adjust_m3 adjust_upper
+  set_global_routing_layer_adjustment M2 $adjust_m2
+  set_global_routing_layer_adjustment M3 $adjust_m3
+  set_global_routing_layer_adjustment M4-$rxeq_max_layer $adjust_upper
+  pin_access
+  set grt_args [list -congestion_iterations [rxeq_env RXEQ_GRT_ITERATIONS 100] -congestion_report_file $grt.congestion.rpt -verbose]
+  # RXEQ_GRT_ALLOW_CONGESTION=1 leaves the last overflow to the detailed router
+  if {[rxeq_env RXEQ_GRT_ALLOW_CONGESTION 0]} { lappend grt_args -allow_congestion }
+  if {[catch {global_route {*}$grt_args} err]} {
+    rxeq_write_db $grt.failed.odb
+    error "global route left overflow ($err); see $grt.congestion.rpt and $grt.failed.odb"
+  }
 
-# timing at global route
-estimate_parasitics -global_routing
-set lines [list "after global route:" {*}[rxeq_corner_slacks]]
-foreach line $lines { puts "GRT $line" }
-
-# A small miss is repaired here, on global-route parasitics, with the routes kept up to date.
-set setup_floor [rxeq_env RXEQ_GRT_SETUP_FLOOR -50]
-set hold_margin [rxeq_env RXEQ_HOLD_MARGIN 5]
-set setup_wns [worst_slack -max]
-set hold_wns [worst_slack -min]
-if {$setup_wns < $setup_floor} {
-  rxeq_write_db $grt.odb
-  rxeq_write_summary $grt.timing.txt "global route, SDC [file tail $rxeq_sdc]" $lines
-  error [format "setup WNS %.1f ps at global route is below %s ps: stopped before detailed route" $setup_wns $setup_floor]
-}
-if {$setup_wns < 0 || $hold_wns < 0} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $grt.congestion_repair.rpt
-  rxeq_global_connect
+  # timing at global route
   estimate_parasitics -global_routing
-  lappend lines "after repair at global route:" {*}[rxeq_corner_slacks]
+  set lines [list "after global route:" {*}[rxeq_corner_slacks]]
+  foreach line $lines { puts "GRT $line" }
+
+  # A small miss is repaired here, on global-route parasitics, with the routes kept up to date.
+  set setup_floor [rxeq_env RXEQ_GRT_SETUP_FLOOR -50]
+  set hold_margin [rxeq_env RXEQ_HOLD_MARGIN 5]
+  set setup_wns [worst_slack -max]
+  set hold_wns [worst_slack -min]
+  if {$setup_wns < $setup_floor} {
+    rxeq_write_db $grt.odb
+    rxeq_write_summary $grt.timing.txt "global route, SDC [file tail $rxeq_sdc]" $lines
+    error [format "setup WNS %.1f ps at global route is below %s ps: stopped before detailed route" $setup_wns $setup_floor]
+  }
+  # RXEQ_GRT_REPAIR=0 skips it (incremental global routing failed with GRT-0228 on the top)
+  if {[rxeq_env RXEQ_GRT_REPAIR 1] && ($setup_wns < 0 || $hold_wns < 0)} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $grt.congestion_repair.rpt
+    rxeq_global_connect
+    estimate_parasitics -global_routing
+    lappend lines "after repair at global route:" {*}[rxeq_corner_slacks]
+  }
+  lappend lines {*}[rxeq_clock_lines] {*}[rxeq_cell_lines]
+  rxeq_write_summary $grt.timing.txt "global route, SDC [file tail $rxeq_sdc], global-route parasitics" $lines
+  rxeq_write_db $grt.odb
 }
-lappend lines {*}[rxeq_clock_lines] {*}[rxeq_cell_lines]
-rxeq_write_summary $grt.timing.txt "global route, SDC [file tail $rxeq_sdc], global-route parasitics" $lines
-rxeq_write_db $grt.odb
 
 # detailed route
 set end_iteration [rxeq_env RXEQ_DRT_END_ITER 64]
