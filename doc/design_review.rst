@@ -74,8 +74,9 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
      - serious
      - The register was removed (see O1). No stage is a bare wire across
        the tile boundary.
-     - hold at FF on the routed top and flat timing across the hierarchy
-       (routing runs, not yet made)
+     - hold at FF on the routed top and flat timing across the hierarchy;
+       the top's first detailed route was still running at commit fa2f2ba,
+       so neither check has run yet (``flow/flat_timing.tcl`` is ready)
    * - O3
      - Tile 14's window also reaches sample 32.
      - moderate

@@ -20,6 +20,7 @@ tile, clock tree and route      bcb310c  route     +30.0     0         +2.3     
 tile, grid fix, hold margin 12  9270724  route     +48.4     0         +8.1      0         0           3,290 (see tile_grid_route2)
 top, scan chains, stitched      27f0f78  placement -53.0     -569.5    -8.2      n/a       n/a         4,325
 top, trunk, three branches      27f0f78  clock     -111.0    -5,599    +4.4      n/a       n/a         4,690 (see top_clock_tree)
+top, global route, no repair    007d591  global    -159.8    -17,625   -76.5     0         n/a         4,690 (see top_route)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 The first two rows ran on RTL from the working tree near e279c39, while the
@@ -40,6 +41,8 @@ Records
   the tile's second routing.
 * ``top_clock_tree.rst``: the top's clock trunk, its branches and the clock
   gate's enable.
+* ``top_route.rst``: the top's global route and the start of its detailed
+  route.
 
 Pictures of the last placements and of the routed tile are in
 ``pictures/``. Cells of the top are

@@ -15,7 +15,8 @@ LMS adapts the taps, the DFE tap and the eight tracked levels. The block is
 
 Figures come from the working build of this session, at the commits named
 in `runs/README.rst`: the tile routed at 9270724 and signed off at 007d591,
-the top placed and given its clock tree at 27f0f78. Timing is at SS with
+the top placed and given its clock tree at 27f0f78 and globally routed at
+007d591. Timing is at SS with
 5% OCV; routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
@@ -49,7 +50,8 @@ levels and modes; the tile from synthesis to GDS and its abstract (LEF and
 a Liberty model for SS, TT and FF, each written from the routed tile in a
 session of its own); the top's scan chains, its clock trunk and its clock
 tree; the project's own sign-off scripts, each seen to fail on a bad input
-(`make own-faults`); and CI (`make ci`, which now runs coverage too).
+(`make own-faults`); and CI (`make ci`, which now runs coverage too; it
+passed in a fresh clone with an empty HOME at the landing commit).
 
 Open, with the pending rows in `signoff/pending`:
 
@@ -61,10 +63,15 @@ Open, with the pending rows in `signoff/pending`:
   its enable (update, load or reset) misses setup by 111 ps at SS. Forming
   the enable a cycle earlier and registering it beside the gate is an RTL
   change with its reason in `runs/top_clock_tree.rst`.
-* The top is routed in this first pass with that miss and with its last
-  global-route overflow left to the detailed router.
+* The top's global route is clean (0 overflow after 15 iterations, left to
+  the detailed router otherwise) at -159.8 ps of setup and -76.5 ps of hold
+  (FF) on global-route parasitics. The repair at global route stopped the
+  incremental router (GRT-0228), so hold is not repaired after the tree.
+  The first detailed route of the top was still running at this landing
+  (`runs/top_route.rst`); a hold ECO on the routed top comes next.
 * The top's sign-off run, flat timing on the routed design, the top's scan
-  shift and the IR sum of both levels wait for the routed top.
+  shift and the IR sum of both levels wait for the routed top. Review
+  findings O2 and B4 wait for the same runs.
 * Detailed routing of the tile takes 80 minutes at the 0.10 layer
   adjustment that clears its pin-corner overflow (`runs/tile_grid_route2.rst`).
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
