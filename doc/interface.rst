@@ -46,6 +46,14 @@ port                   dir   width  edge  description
 
 APB budgets are 4.5 ns in and out. In functional mode ``scan_en`` is 0.
 
+In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. Chains 0 to 7
+are clocked by ``clk``: chain c holds tile 2c, tile 2c+1 and the top's own
+``clk`` flops in column c, with a lockup latch after each tile. Chain 8
+holds the ``pclk`` flops. Every scan flop inverts, so a bit leaves a chain
+inverted when the chain holds an odd number of flops. The tester must not
+change ``scan_en`` within 9.39 ns before a rising clock edge, and budgets
+3 ns in and out on the chain ports.
+
 Data ports
 ~~~~~~~~~~
 
