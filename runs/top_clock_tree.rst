@@ -74,6 +74,27 @@ enable itself needs to be shorter: the gate enable could be formed one
 cycle earlier and registered next to the gate, which is an RTL change for
 the next pass.
 
+Endpoints
+---------
+
+After repair, 267 endpoints still fail setup at SS (placement parasitics,
+propagated clocks). By register group:
+
+============================================ =========== ============
+group                                        endpoints   worst
+============================================ =========== ============
+LMS tap integrators (``g_tap_add``)          138
+LMS level integrators (``g_level_add``)      92          -111.1 ps
+broadcast coefficients (``coef``)            21
+DFE tap integrator (``dfe_int``)             11
+broadcast levels (``level``)                 3
+tile windows of tiles 14 and 15 (O2 head)    2           -9.9 ps
+============================================ =========== ============
+
+The integrators were the worst stage at placement too (-53.0 ps with ideal
+clocks). They now sit behind the clock gate's trees and lose about 60 ps
+more. The head path of review finding O2 misses by 9.9 ps.
+
 Open
 ----
 
