@@ -226,9 +226,9 @@ TOP_HOLD_MARGIN ?= 8
 # spine and on M6 over tiles 6 and 7 after its iterations; the detailed router gets those.
 TOP_GRT_ADJUST ?= 0.0 0.0 0.0
 TOP_GRT_ITERATIONS ?= 15
-# The first full pass routes the top with the clock gates' enables still about 110 ps short at SS,
-# so that every sign-off check reaches a verdict (-159.8 ps at global route); the floor stops a
-# worse miss before detailed route.
+# The first full pass routes the top with its LMS integrators still about 110 ps short at SS, so
+# that every sign-off check reaches a verdict (-159.8 ps at global route); the floor stops a worse
+# miss before detailed route.
 TOP_GRT_SETUP_FLOOR ?= -200
 # The repair at global route stopped the top's incremental global router (GRT-0228).
 TOP_GRT_REPAIR ?= 0

@@ -58,8 +58,11 @@ through three gates and a buffer tree of the load term::
     ack$_SDFFE_PP0P_/CLK  489.3   _43417_/Y (OR3x1) 738.2   place9534/Y 1017.9   u_lms.u_gate.gate/ENA 1123.4
     u_lms.u_gate.gate/CLK 1097.0   library setup time -90.4   slack -113.8
 
-Repair after the tree left it at -111.0 ps (TNS -5.6 ns at SS, FF +198 ps);
-hold was repaired at both corners (+13.9 and +4.4 ps):
+Repair after the tree mended it: it swapped the gate to LVT (ICGx1_ASAP7_75t_L)
+and split the enable's fan-out, and the enable then meets by +24.1 ps. The
+stage's worst slack after repair, -111.0 ps (TNS -5.6 ns at SS, FF +198 ps),
+is on the integrators (below). Hold was repaired at both corners (+13.9 and
++4.4 ps):
 
     SUMMARY after repair (hold margin 8 ps):
     SUMMARY SS  setup WNS  -111.0 ps  TNS   -5599.1 ps   hold WNS    13.9 ps  TNS      0.0 ps
@@ -69,10 +72,7 @@ hold was repaired at both corners (+13.9 and +4.4 ps):
 A trial on the same database split the gate into one LVT copy a strip of
 its registers (five copies) and aligned each copy like a branch. The copies
 then sat about 60 ps later, and the worst enable came to -74.8 ps before
-repair. That is not enough on its own, and it is not in the flow. The
-enable itself needs to be shorter: the gate enable could be formed one
-cycle earlier and registered next to the gate, which is an RTL change for
-the next pass.
+repair. Since repair mends the single gate, the split is not in the flow.
 
 Endpoints
 ---------
@@ -98,8 +98,8 @@ more. The head path of review finding O2 misses by 9.9 ps.
 Open
 ----
 
-* The gate enable misses setup by 111 ps at SS. The top is routed anyway
-  in this first pass (the route stage's setup floor is -150 ps for the
-  top) so that every sign-off check reaches a verdict.
+* The integrators miss setup by up to 111 ps at SS. The top is routed
+  anyway in this first pass (the route stage's setup floor is -200 ps for
+  the top) so that every sign-off check reaches a verdict.
 * Repair raised the register spread from 68.6 to 98.6 ps at SS. Which
   repair moved the early registers has not been looked into.

@@ -46,8 +46,8 @@ repaired in this database.
 Open
 ----
 
-* Setup: the clock gate's enable (``runs/top_clock_tree.rst``) and the
-  paths around it, -159.8 ps at global route.
+* Setup: the LMS integrators (``runs/top_clock_tree.rst``), -159.8 ps at
+  global route.
 * Hold: no repair after global route. A hold ECO on the routed top
   (resizer plus incremental routing, as a scripted stage) is the next step,
   once the incremental router is stable on this database.

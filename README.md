@@ -21,7 +21,7 @@ the top placed and given its clock tree at 27f0f78 and globally routed at
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +48.4 ps routed (sign-off: +48.4 ps); top -111.0 ps after its clock tree, on the LMS clock gate's enable | `build/tile/8_eco.timing.txt`, `build/top/5_cts.timing.txt` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +48.4 ps routed (sign-off: +48.4 ps); top -111.0 ps after its clock tree, on the LMS integrators | `build/tile/8_eco.timing.txt`, `build/top/5_cts.timing.txt` |
 | hold at SS and FF, 8 ps uncertainty | no violation | tile +25.1 ps SS, +8.1 ps FF routed (sign-off: +8.1 ps); top +13.9 ps SS, +4.4 ps FF after its clock tree | same |
 | core skew across the hierarchy | at most 100 ps | 98.6 ps over the top's registers at SS after repair (68.6 ps before it); the tiles' registers lie inside that range; flat timing not run on the routed top yet | `build/top/5_cts.timing.txt` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
@@ -59,10 +59,12 @@ Open, with the pending rows in `signoff/pending`:
   input buffer (sign-off `electrical`). The ECO that added the buffers on
   the routed tile stopped on DRT-1231, so they go into placement at the
   next rebuild of the tile.
-* The top's LMS clock gate sits a whole tree ahead of its registers, and
-  its enable (update, load or reset) misses setup by 111 ps at SS. Forming
-  the enable a cycle earlier and registering it beside the gate is an RTL
-  change with its reason in `runs/top_clock_tree.rst`.
+* The top's LMS integrators (tap, level and DFE) miss setup by up to
+  111 ps at SS after the clock tree (-53 ps already at placement with ideal
+  clocks), 267 endpoints in all; the head path of finding O2 misses by
+  9.9 ps (`runs/top_clock_tree.rst`). The integrator's add and saturation
+  in one cycle is the stage to change, in the flow or, with that report as
+  its reason, in the RTL.
 * The top's global route is clean (0 overflow after 15 iterations, left to
   the detailed router otherwise) at -159.8 ps of setup and -76.5 ps of hold
   (FF) on global-route parasitics. The repair at global route stopped the
@@ -86,8 +88,7 @@ Open, with the pending rows in `signoff/pending`:
 
 The RTL is frozen at commit 1a4e439, the last commit that touched `rtl/`.
 From here on an RTL change needs a reason from a report, a review finding
-or a failing test, written in its commit message. The first such change
-expected is the clock gate's enable above.
+or a failing test, written in its commit message. The LMS integrator stage above may be the first such change.
 
 ## Layout of the repository
 
