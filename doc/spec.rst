@@ -499,14 +499,16 @@ Each tap feeds the clock pins of both tiles of the column, which face each
 other across the spine, the clock gates of the column, and three branch
 buffers, one each for the top's registers in the south band, the spine and
 the north band of that column. The tiles split these three strips, so one
-tree across a tile would leave its legs on both sides of it. The tree
-builder grows a tree below each branch and each gate.
+tree across a tile would leave its legs on both sides of it. Each clock gate
+is copied once for every strip that holds its registers, so that each copy
+drives a small tree beside its registers. The tree builder grows a tree
+below each branch and each gate.
 
-Delay buffers then align every branch on one target, the latest mean
-arrival of any branch or of any column's tile registers (the tile's clk pin
-plus its own insertion delay, 176.8 ps at SS). A branch that is early gets
-buffers ahead of its branch buffer, and a column whose tiles are early gets
-them ahead of the two clk pins. The core skew across the hierarchy must stay
+Delay buffers then align every branch and every gate on one target, the
+latest mean arrival of any branch, gate or column of tile registers (the
+tile's clk pin plus its own insertion delay, 176.8 ps at SS). An early
+branch or gate gets buffers ahead of its input, and a column whose tiles
+are early gets them ahead of the two clk pins. The core skew across the hierarchy must stay
 within 100 ps. ``pclk`` has its own tree in the west end.
 
 Budgets

@@ -67,6 +67,52 @@ proc rxeq_branch_of {x y} {
   return ${c}_m
 }
 
+# Splits each clock gate into one copy a branch region of its registers, each copy an LVT gate at
+# the centre of its registers and with the original's enable. A single gate would sit a whole tree ahead of
+# its registers, which leaves its enable (update, load or reset from across the spine) too little
+# of the cycle. Records the gate of every gated register in rxeq_gate_of.
+proc rxeq_split_gates {} {
+  global rxeq_gate_of
+  set rxeq_gate_of [dict create]
+  set block [ord::get_db_block]
+  set lvt [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    # The RTL's RVT gate needs 55 to 110 ps of enable setup at SS, the LVT one 40 to 95.
+    $gate swapMaster $lvt
+    set gclk [[$gate findITerm GCLK] getNet]
+    set groups [dict create]
+    foreach it [$gclk getITerms] {
+      if {[$it isOutputSignal]} continue
+      lassign [[$it getInst] getLocation] x y
+      dict lappend groups [rxeq_branch_of $x $y] $it
+    }
+    set first 1
+    dict for {key members} $groups {
+      if {$first} {
+        set copy $gate
+        set first 0
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$key"]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$gclk getName]_$key"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach it $members { $it disconnect; $it connect $net }
+      }
+      set sx 0; set sy 0
+      foreach it $members {
+        lassign [[$it getInst] getLocation] x y
+        incr sx $x; incr sy $y
+        dict set rxeq_gate_of [[$it getInst] getName] [$copy getName]
+      }
+      $copy setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+      $copy setPlacementStatus PLACED
+      puts "clock gate [$copy getName]: [llength $members] registers ($key)"
+    }
+  }
+}
+
 # Builds the trunk and returns the branch nets, three a column, for the tree builder.
 proc rxeq_clock_trunk {} {
   global rxeq_branch_buffer
@@ -82,6 +128,7 @@ proc rxeq_clock_trunk {} {
     set col_x($c) [rxeq_um [expr {([$box xMin] + [$box xMax]) / 2}]]
   }
   set y [rxeq_um $spine_y]
+  rxeq_split_gates
 
   # sinks by branch, taken off the port's net
   set sinks [dict create]
@@ -164,7 +211,11 @@ proc rxeq_column_arrivals {corner} {
     set t [rxeq_pin_arrival $pin $corner]
     if {$t eq ""} continue
     lassign [$inst getLocation] x y
-    lappend times([rxeq_branch_of $x $y]) $t
+    if {[dict exists $::rxeq_gate_of [$inst getName]]} {
+      lappend times(gate:[dict get $::rxeq_gate_of [$inst getName]]) $t
+    } else {
+      lappend times([rxeq_branch_of $x $y]) $t
+    }
   }
   set result {}
   foreach branch [lsort [array names times]] {
@@ -213,12 +264,16 @@ proc rxeq_match_branches {tile_latency corner {buffer BUFx4_ASAP7_75t_L} {max_ad
         if {$target - ($mean + $tile_latency) <= 12.0} continue
         set c [lindex [split $branch _] 1]
         set loads [list [sta::find_pin "[$tile([expr {2 * $c}]) getName]/clk"] [sta::find_pin "[$tile([expr {2 * $c + 1}]) getName]/clk"]]
+      } elseif {[string match gate:* $branch]} {
+        if {$target - $mean <= 12.0} continue
+        set loads [list [sta::find_pin "[string range $branch 5 end]/CLK"]]
       } else {
         if {$target - $mean <= 12.0} continue
         set loads [get_pins clk_branch_$branch/A]
       }
+      set label [string map {gate: gate_ . _ [ _ ] _ \\ {}} $branch]
       insert_buffer -buffer_cell $buffer -load_pins $loads \
-        -buffer_name clk_delay_${branch}_$round -net_name clk_delay_${branch}_${round}_out
+        -buffer_name clk_delay_${label}_$round -net_name clk_delay_${label}_${round}_out
       incr added
     }
     if {!$added} break

@@ -46,6 +46,27 @@ foreach line $before { puts "TREE $line" }
 set hold_margin [rxeq_env RXEQ_HOLD_MARGIN 5]
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# An input whose net still reaches logic directly gets a buffer beside its pin, since sign-off
+# wants a buffer at every port that switches (after hold repair, la_entry[0] and [2] of the
+# tile were still bare).
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set bare 0
+  foreach it [$net getITerms] {
+    if {[[$it getMTerm] getSigType] eq "CLOCK" || [[$it getMTerm] getName] eq "CLK"} { set bare 0; break }
+    if {![regexp {^(BUF|HB)} [[[$it getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set name [string map {[ _ ] _ \\ {}} [$bterm getName]]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list [rxeq_um [expr {([$box xMin] + [$box xMax]) / 2}]] [rxeq_um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name input_buffer_$name -net_name input_buffer_${name}_out
+  puts "input buffer for [$bterm getName]"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

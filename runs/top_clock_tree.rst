@@ -72,7 +72,7 @@ is on the integrators (below). Hold was repaired at both corners (+13.9 and
 A trial on the same database split the gate into one LVT copy a strip of
 its registers (five copies) and aligned each copy like a branch. The copies
 then sat about 60 ps later, and the worst enable came to -74.8 ps before
-repair. Since repair mends the single gate, the split is not in the flow.
+repair.
 
 Endpoints
 ---------
@@ -92,8 +92,21 @@ tile windows of tiles 14 and 15 (O2 head)    2           -9.9 ps
 ============================================ =========== ============
 
 The integrators were the worst stage at placement too (-53.0 ps with ideal
-clocks). They now sit behind the clock gate's trees and lose about 60 ps
-more. The head path of review finding O2 misses by 9.9 ps.
+clocks). The worst path now runs from a step register (not gated, leaf
+buffer at 479 ps) to a level integrator behind the gate, whose tree ends at
+376 ps::
+
+    clkbuf_leaf_17_clk_branch_5_m_out/Y   479.3   (launch)
+    u_lms.u_gate.gate/GCLK               1081.2   (capture, one period later)
+    clkbuf_leaf_26_u_lms.gated_clk/Y     1229.4
+    slack -111.0
+
+So about 100 ps of the miss is skew: the alignment grouped registers by
+place only, and the gated registers, 491 of them spread over columns 1 to
+5, stayed early. The trial with the gate split into copies (above) also
+grouped the gated registers by gate and aligned them (438 to 456 ps). The
+flow now does both; that version has not yet been run through routing. The
+head path of review finding O2 misses by 9.9 ps.
 
 Open
 ----

@@ -60,11 +60,11 @@ Open, with the pending rows in `signoff/pending`:
   the routed tile stopped on DRT-1231, so they go into placement at the
   next rebuild of the tile.
 * The top's LMS integrators (tap, level and DFE) miss setup by up to
-  111 ps at SS after the clock tree (-53 ps already at placement with ideal
-  clocks), 267 endpoints in all; the head path of finding O2 misses by
-  9.9 ps (`runs/top_clock_tree.rst`). The integrator's add and saturation
-  in one cycle is the stage to change, in the flow or, with that report as
-  its reason, in the RTL.
+  111 ps at SS after the clock tree, 267 endpoints in all. About 100 ps of
+  that is skew: the gated integrators were not aligned with the step
+  registers that feed them (fixed in the flow, not yet rebuilt). They miss
+  by 53 ps already at placement with ideal clocks. The head path of finding
+  O2 misses by 9.9 ps (`runs/top_clock_tree.rst`).
 * The top's global route is clean (0 overflow after 15 iterations, left to
   the detailed router otherwise) at -159.8 ps of setup and -76.5 ps of hold
   (FF) on global-route parasitics. The repair at global route stopped the
@@ -84,11 +84,19 @@ Open, with the pending rows in `signoff/pending`:
   rebuilds both levels (the tile's detailed routing alone takes about
   80 minutes on eight threads) before its checks.
 
+Two flow changes are committed but not yet in the build that the figures
+above come from: the clock-tree stage buffers any input that still reaches
+logic directly after hold repair (the tile's pending `electrical` item),
+and the top's clock gates are copied per strip and aligned with the
+branches (`runs/top_clock_tree.rst`). Both take effect at the next rebuild
+of the tile and the top.
+
 ### RTL freeze
 
 The RTL is frozen at commit 1a4e439, the last commit that touched `rtl/`.
 From here on an RTL change needs a reason from a report, a review finding
-or a failing test, written in its commit message. The LMS integrator stage above may be the first such change.
+or a failing test, written in its commit message. The LMS integrator stage may call for the first such change if the
+rebuilt clock tree does not close it.
 
 ## Layout of the repository
 
