@@ -75,7 +75,7 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
      - The register was removed (see O1). No stage is a bare wire across
        the tile boundary.
      - hold at FF on the routed top and flat timing across the hierarchy;
-       the top's first detailed route was still running at commit fa2f2ba,
+       the top's first detailed route was stopped (``runs/top_route.rst``),
        so neither check has run yet (``flow/flat_timing.tcl`` is ready)
    * - O3
      - Tile 14's window also reaches sample 32.

@@ -33,15 +33,26 @@ global route, where the incremental global router stopped::
 
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (1095, 143) usage=65535 limit=3300
 
-Detailed route
---------------
+Detailed route, stopped
+-----------------------
 
 The stage can now resume from ``6_grt.odb`` (``RXEQ_ROUTE_START=grt``),
 whose global routes are kept in the database, and can leave out the repair
 at global route (``RXEQ_GRT_REPAIR``). The detailed route of this pass ran
 that way by hand, on eight threads, with the settings of the Makefile. The
-hold misses of the global-route estimate (-76.5 ps at FF) are therefore not
-repaired in this database.
+hold misses of the global-route estimate (-76.5 ps at FF) were therefore
+not repaired in this database.
+
+We stopped the detailed route after 20 minutes, still in its first pass::
+
+    Completing 20% with 17094 violations.
+    Completing 30% with 26059 violations.
+
+At that rate the first pass alone would have taken about 70 minutes, with
+setup 160 ps short and hold unrepaired. The analysis of the clock tree had
+meanwhile shown that most of the setup miss is skew of the gated
+integrators (``runs/top_clock_tree.rst``), so the top goes back to its
+clock-tree stage with the gates aligned before it is routed again.
 
 Open
 ----

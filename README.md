@@ -69,8 +69,10 @@ Open, with the pending rows in `signoff/pending`:
   the detailed router otherwise) at -159.8 ps of setup and -76.5 ps of hold
   (FF) on global-route parasitics. The repair at global route stopped the
   incremental router (GRT-0228), so hold is not repaired after the tree.
-  The first detailed route of the top was still running at this landing
-  (`runs/top_route.rst`); a hold ECO on the routed top comes next.
+  The first detailed route of the top was stopped in its first pass
+  (`runs/top_route.rst`), since most of the setup miss turned out to be
+  skew of the gated integrators; the top goes back to its clock tree with
+  the gates aligned.
 * The top's sign-off run, flat timing on the routed design, the top's scan
   shift and the IR sum of both levels wait for the routed top. Review
   findings O2 and B4 wait for the same runs.
