@@ -105,14 +105,39 @@ So about 100 ps of the miss is skew: the alignment grouped registers by
 place only, and the gated registers, 491 of them spread over columns 1 to
 5, stayed early. The trial with the gate split into copies (above) also
 grouped the gated registers by gate and aligned them (438 to 456 ps). The
-flow now does both; that version has not yet been run through routing. The
 head path of review finding O2 misses by 9.9 ps.
+
+Gates copied and aligned
+------------------------
+
+The flow now does both (commit 9bf4747). Run by hand on the same placed top
+(``build/h_top2``, the clock-tree stage with the Makefile's settings), the
+gate copies come out as::
+
+    clock gate u_lms.u_gate.gate: 238 registers (4_m)
+    clock gate u_lms.u_gate.gate_3_m: 102 registers (3_m)
+    clock gate u_lms.u_gate.gate_2_m: 129 registers (2_m)
+    MATCH gate:u_lms.u_gate.gate_2_m after: registers 455.9 ps
+    MATCH target 447.4 ps
+
+Before repair the enable, now routed to five copies across the spine, was
+311 ps short. Repair mended it, and the whole stage came out at::
+
+    SUMMARY SS  setup WNS   -61.2 ps  TNS    -868.1 ps   hold WNS    21.1 ps  TNS      0.0 ps
+    SUMMARY FF  setup WNS   189.1 ps  TNS       0.0 ps   hold WNS     4.6 ps  TNS      0.0 ps
+    SUMMARY SS  insertion delay mean 451.2 ps, min 432.8 ps, max 499.6 ps, spread 66.7 ps over 4156 registers
+
+The worst path is now the level integrator's own loop (step register to
+integrator, both on the 5_m branch or its gate copy), close to its -53 ps
+with ideal clocks. The stage also buffered eight inputs of the top that
+were still bare after hold repair (``apb_*`` and ``scan_in[0]``).
 
 Open
 ----
 
-* The integrators miss setup by up to 111 ps at SS. The top is routed
-  anyway in this first pass (the route stage's setup floor is -200 ps for
-  the top) so that every sign-off check reaches a verdict.
+* The level integrators miss setup by 61 ps at SS with the gates aligned.
+  The add and saturation of one integrator, spread over the spine, is the
+  stage to shorten: by keeping its cells together in placement, or, with
+  this record as its reason, in the RTL.
 * Repair raised the register spread from 68.6 to 98.6 ps at SS. Which
   repair moved the early registers has not been looked into.

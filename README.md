@@ -59,12 +59,15 @@ Open, with the pending rows in `signoff/pending`:
   input buffer (sign-off `electrical`). The ECO that added the buffers on
   the routed tile stopped on DRT-1231, so they go into placement at the
   next rebuild of the tile.
-* The top's LMS integrators (tap, level and DFE) miss setup by up to
-  111 ps at SS after the clock tree, 267 endpoints in all. About 100 ps of
-  that is skew: the gated integrators were not aligned with the step
-  registers that feed them (fixed in the flow, not yet rebuilt). They miss
-  by 53 ps already at placement with ideal clocks. The head path of finding
-  O2 misses by 9.9 ps (`runs/top_clock_tree.rst`).
+* The top's LMS integrators (tap, level and DFE) missed setup by up to
+  111 ps at SS after the clock tree, 267 endpoints in all. About 50 ps of
+  that was skew: the gated integrators were not aligned with the step
+  registers that feed them. With the gates copied and aligned (committed;
+  run by hand on the same placed top) the stage ends at -61.2 ps
+  (TNS -868 ps), hold +21.1 ps SS and +4.6 ps FF, and a register spread of
+  66.7 ps. The rest is the level integrator's own loop, -53 ps already at
+  placement with ideal clocks. The head path of finding O2 missed by 9.9 ps
+  (`runs/top_clock_tree.rst`).
 * The top's global route is clean (0 overflow after 15 iterations, left to
   the detailed router otherwise) at -159.8 ps of setup and -76.5 ps of hold
   (FF) on global-route parasitics. The repair at global route stopped the
