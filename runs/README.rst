@@ -21,6 +21,7 @@ tile, grid fix, hold margin 12  9270724  route     +48.4     0         +8.1     
 top, scan chains, stitched      27f0f78  placement -53.0     -569.5    -8.2      n/a       n/a         4,325
 top, trunk, three branches      27f0f78  clock     -111.0    -5,599    +4.4      n/a       n/a         4,690 (see top_clock_tree)
 top, global route, no repair    007d591  global    -159.8    -17,625   -76.5     0         n/a         4,690 (see top_route)
+top, gates copied and aligned   9bf4747  clock     -61.2     -868.1    +4.6      n/a       n/a         4,658 (by hand, build/h_top2)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 The first two rows ran on RTL from the working tree near e279c39, while the
