@@ -50,7 +50,7 @@ We stopped the detailed route after 20 minutes, still in its first pass::
 
 At that rate the first pass alone would have taken about 70 minutes, with
 setup 160 ps short and hold unrepaired. The analysis of the clock tree had
-meanwhile shown that most of the setup miss is skew of the gated
+meanwhile shown that much of the setup miss is skew of the gated
 integrators (``runs/top_clock_tree.rst``), so the top goes back to its
 clock-tree stage with the gates aligned before it is routed again.
 

@@ -73,7 +73,7 @@ Open, with the pending rows in `signoff/pending`:
   (FF) on global-route parasitics. The repair at global route stopped the
   incremental router (GRT-0228), so hold is not repaired after the tree.
   The first detailed route of the top was stopped in its first pass
-  (`runs/top_route.rst`), since most of the setup miss turned out to be
+  (`runs/top_route.rst`), since much of the setup miss turned out to be
   skew of the gated integrators; the top goes back to its clock tree with
   the gates aligned.
 * The top's sign-off run, flat timing on the routed design, the top's scan
