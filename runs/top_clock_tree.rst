@@ -132,9 +132,21 @@ integrator, both on the 5_m branch or its gate copy), close to its -53 ps
 with ideal clocks. The stage also buffered eight inputs of the top that
 were still bare after hold repair (``apb_*`` and ``scan_in[0]``).
 
+Global route of that database, however, read far worse than the same
+stage without the copies (-159.8 ps and -76.5 ps)::
+
+    GRT SS  setup WNS  -350.4 ps  TNS -105523.6 ps   hold WNS  -163.1 ps  TNS -10647.5 ps
+    GRT FF  setup WNS    -5.1 ps  TNS      -9.5 ps   hold WNS  -156.8 ps  TNS -28425.3 ps
+
+Hold of -163 ps at SS points at clock skew on global-route parasitics, not
+at the data paths. The cause is not known yet; global routes of both clock
+trees with the worst paths reported are the next step.
+
 Open
 ----
 
+* With the gates copied, global route reads -350 ps of setup and -163 ps
+  of hold; the cause is not known yet.
 * The level integrators miss setup by 61 ps at SS with the gates aligned.
   The add and saturation of one integrator, spread over the spine, is the
   stage to shorten: by keeping its cells together in placement, or, with

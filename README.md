@@ -66,8 +66,10 @@ Open, with the pending rows in `signoff/pending`:
   run by hand on the same placed top) the stage ends at -61.2 ps
   (TNS -868 ps), hold +21.1 ps SS and +4.6 ps FF, and a register spread of
   66.7 ps. The rest is the level integrator's own loop, -53 ps already at
-  placement with ideal clocks. The head path of finding O2 missed by 9.9 ps
-  (`runs/top_clock_tree.rst`).
+  placement with ideal clocks. On global-route parasitics, though, that
+  database reads -350 ps of setup and -163 ps of hold, against -160 and
+  -77 ps without the copies; the cause is not known yet. The head path of
+  finding O2 missed by 9.9 ps (`runs/top_clock_tree.rst`).
 * The top's global route is clean (0 overflow after 15 iterations, left to
   the detailed router otherwise) at -159.8 ps of setup and -76.5 ps of hold
   (FF) on global-route parasitics. The repair at global route stopped the
