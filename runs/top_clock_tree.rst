@@ -138,15 +138,32 @@ stage without the copies (-159.8 ps and -76.5 ps)::
     GRT SS  setup WNS  -350.4 ps  TNS -105523.6 ps   hold WNS  -163.1 ps  TNS -10647.5 ps
     GRT FF  setup WNS    -5.1 ps  TNS      -9.5 ps   hold WNS  -156.8 ps  TNS -28425.3 ps
 
-Hold of -163 ps at SS points at clock skew on global-route parasitics, not
-at the data paths. The cause is not known yet; global routes of both clock
-trees with the worst paths reported are the next step.
+Hold of -163 ps at SS points at clock skew. Global routes of both clock
+trees, measured the same way as after the tree, show that the tree itself
+grows slower and wider once its wires follow their global routes instead of
+the M5 estimate of the clock stage:
+
+=============================== =============== ===============
+SS, top's 4,156 registers       one gate        gate copies
+=============================== =============== ===============
+after the tree (estimate)       424.3 ps mean,  451.2 ps mean,
+                                98.6 ps spread  66.7 ps spread
+at global route                 517.0 ps mean,  618.2 ps mean,
+                                151.5 ps spread 285.8 ps spread
+=============================== =============== ===============
+
+So the alignment holds only as far as the clock stage's wire estimate
+does. Which branches drift, and why the copies drift more, is the next
+question; the clock stage could also align on global-route parasitics of
+the clock nets.
 
 Open
 ----
 
-* With the gates copied, global route reads -350 ps of setup and -163 ps
-  of hold; the cause is not known yet.
+* At global route the top's clock tree is about 100 to 170 ps slower and
+  its spread grows to 152 ps (one gate) or 286 ps (gate copies), against
+  the clock stage's estimate. The alignment has to hold on routed clock
+  wires.
 * The level integrators miss setup by 61 ps at SS with the gates aligned.
   The add and saturation of one integrator, spread over the spine, is the
   stage to shorten: by keeping its cells together in placement, or, with
