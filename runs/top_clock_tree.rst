@@ -153,9 +153,31 @@ at global route                 517.0 ps mean,  618.2 ps mean,
 =============================== =============== ===============
 
 So the alignment holds only as far as the clock stage's wire estimate
-does. Which branches drift, and why the copies drift more, is the next
-question; the clock stage could also align on global-route parasitics of
-the clock nets.
+does. The branch means at global route (SS, tile pairs given at their clk
+pins) show where it breaks:
+
+============ ============== ==============
+branches     one gate       gate copies
+============ ============== ==============
+columns 0-3  504 to 544 ps  570 to 723 ps
+columns 4-7  455 to 506 ps  501 to 536 ps
+tiles 0-3    338 to 342 ps  408 to 527 ps
+tiles 4-7    280 to 304 ps  333 to 341 ps
+============ ============== ==============
+
+Two causes show in the worst paths. First, the trunk's west half is slow
+once routed: each of the two buffers from the spine's centre to the west
+quarter point takes 98.2 and 83.6 ps at global route, about twice the
+estimate. Second, repair after the tree had resized and swapped trunk
+buffers to SLVT (``clk_trunk_l1_0_1`` is a BUFx16f_ASAP7_75t_SL), because
+the trunk's own buffers are plain instances that the resizer may change.
+With the copies, the taps of columns 2 and 3 carry the copies' delay
+buffers and enable fan-out as well, and drift most.
+
+The next clock stage should mark the trunk (its buffers and nets) as not
+to be touched by repair, route the trunk with a non-default rule on M6 and
+M7, and align on the global-route parasitics of the clock nets rather than
+on the M5 estimate.
 
 Open
 ----

@@ -70,7 +70,9 @@ Open, with the pending rows in `signoff/pending`:
   database reads -350 ps of setup and -163 ps of hold, against -160 and
   -77 ps without the copies: there the top's register spread grows to
   286 ps (152 ps without the copies), so the alignment has to be made on
-  routed clock wires, not on the clock stage's M5 estimate. The head path of
+  routed clock wires, not on the clock stage's M5 estimate. The trunk's
+  west half routes slow, and repair had resized trunk buffers; the record
+  lists the changes for the next clock stage. The head path of
   finding O2 missed by 9.9 ps (`runs/top_clock_tree.rst`).
 * The top's global route is clean (0 overflow after 15 iterations, left to
   the detailed router otherwise) at -159.8 ps of setup and -76.5 ps of hold
