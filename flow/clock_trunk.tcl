@@ -284,5 +284,18 @@ proc rxeq_match_branches {tile_latency corner {buffer BUFx4_ASAP7_75t_L} {max_ad
     if {[string match tiles_* $branch]} { set mean [expr {$mean + $tile_latency}] }
     lappend lines [format "%-9s after: registers %.1f ps" $branch $mean]
   }
+
+  # Timing repair must not resize or swap the trunk once it is aligned: it had swapped trunk
+  # buffers to SLVT, which moved whole columns.
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clk_(trunk|tap|branch|delay)_} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach it [$inst getITerms] {
+      if {[$it isOutputSignal] && [$it getNet] ne "NULL"} { [$it getNet] setDoNotTouch 1 }
+    }
+    incr held
+  }
+  lappend lines "trunk cells held against repair: $held"
   return $lines
 }

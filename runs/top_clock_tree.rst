@@ -174,10 +174,13 @@ the trunk's own buffers are plain instances that the resizer may change.
 With the copies, the taps of columns 2 and 3 carry the copies' delay
 buffers and enable fan-out as well, and drift most.
 
-The next clock stage should mark the trunk (its buffers and nets) as not
-to be touched by repair, route the trunk with a non-default rule on M6 and
-M7, and align on the global-route parasitics of the clock nets rather than
-on the M5 estimate.
+The flow now marks the trunk, tap, branch and delay buffers and their nets
+as not to be touched once they are aligned (commit after b3d5736). On the
+placed top that gave the same clock stage as before (-61.2 ps, spread
+66.7 ps, 118 cells held), since repair had left the trunk alone in that
+run; in the first run it had swapped four trunk buffers to SLVT. Still to
+do: route the trunk with a non-default rule on M6 and M7, and align on the
+global-route parasitics of the clock nets rather than on the M5 estimate.
 
 Open
 ----
