@@ -175,7 +175,7 @@ With the copies, the taps of columns 2 and 3 carry the copies' delay
 buffers and enable fan-out as well, and drift most.
 
 The flow now marks the trunk, tap, branch and delay buffers and their nets
-as not to be touched once they are aligned (commit after b3d5736). On the
+as not to be touched once they are aligned (commit 231ad78). On the
 placed top that gave the same clock stage as before (-61.2 ps, spread
 66.7 ps, 118 cells held), since repair had left the trunk alone in that
 run; in the first run it had swapped four trunk buffers to SLVT. Still to
