@@ -23,7 +23,7 @@ the top placed and given its clock tree at 27f0f78 and globally routed at
 | --- | --- | --- | --- |
 | core clock, setup at SS with 5% OCV | 853.333 ps | tile +48.4 ps routed (sign-off: +48.4 ps); top -111.0 ps after its clock tree, on the LMS integrators | `build/tile/8_eco.timing.txt`, `build/top/5_cts.timing.txt` |
 | hold at SS and FF, 8 ps uncertainty | no violation | tile +25.1 ps SS, +8.1 ps FF routed (sign-off: +8.1 ps); top +13.9 ps SS, +4.4 ps FF after its clock tree | same |
-| core skew across the hierarchy | at most 100 ps | 98.6 ps over the top's registers at SS after repair (68.6 ps before it); the tiles' registers lie inside that range; flat timing not run on the routed top yet | `build/top/5_cts.timing.txt` |
+| core skew across the hierarchy | at most 100 ps | 98.6 ps over the top's registers at SS after repair (68.6 ps before it), the tiles' registers inside that range; 151.5 ps on global-route parasitics; flat timing not run on a routed top yet | `build/top/5_cts.timing.txt`, `runs/top_clock_tree.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
@@ -95,19 +95,20 @@ Open, with the pending rows in `signoff/pending`:
   rebuilds both levels (the tile's detailed routing alone takes about
   80 minutes on eight threads) before its checks.
 
-Two flow changes are committed but not yet in the build that the figures
+Three flow changes are committed but not yet in the build that the figures
 above come from: the clock-tree stage buffers any input that still reaches
 logic directly after hold repair (the tile's pending `electrical` item),
-and the top's clock gates are copied per strip and aligned with the
-branches (`runs/top_clock_tree.rst`). Both take effect at the next rebuild
-of the tile and the top.
+the top's clock gates are copied per strip and aligned with the branches,
+and the aligned trunk is held against repair (`runs/top_clock_tree.rst`).
+They take effect at the next rebuild of the tile and the top.
 
 ### RTL freeze
 
 The RTL is frozen at commit 1a4e439, the last commit that touched `rtl/`.
 From here on an RTL change needs a reason from a report, a review finding
-or a failing test, written in its commit message. The LMS integrator stage may call for the first such change if the
-rebuilt clock tree does not close it.
+or a failing test, written in its commit message. The LMS integrator
+stage may call for the first such change if the rebuilt clock tree does
+not close it.
 
 ## Layout of the repository
 
