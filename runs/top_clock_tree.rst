@@ -178,9 +178,28 @@ The flow now marks the trunk, tap, branch and delay buffers and their nets
 as not to be touched once they are aligned (commit 231ad78). On the
 placed top that gave the same clock stage as before (-61.2 ps, spread
 66.7 ps, 118 cells held), since repair had left the trunk alone in that
-run; in the first run it had swapped four trunk buffers to SLVT. Still to
-do: route the trunk with a non-default rule on M6 and M7, and align on the
-global-route parasitics of the clock nets rather than on the M5 estimate.
+run; in the first run it had swapped four trunk buffers to SLVT.
+
+Trunk wires at global route
+---------------------------
+
+A trial gave the 19 trunk and tap nets a non-default rule of twice the
+width and spacing on M4 to M7 (``RXEQ_TRUNK_NDR=1``, off by default). It
+helped a little (SS, global-route parasitics, gate copies):
+
+=========================== ============= ============= =============
+                            setup WNS     hold WNS      reg. spread
+=========================== ============= ============= =============
+default wires               -350.4 ps     -163.1 ps     285.8 ps
+trunk at 2x width/spacing   -309.9 ps     -125.7 ps     253.4 ps
+=========================== ============= ============= =============
+
+The trunk's buffers, each driving up to 90 um of wire, are what drift.
+Placement estimates give every segment about 50 ps; routed, the segments
+toward the west take 140, 97, 115 and 87 ps (``clk_trunk_l1_0_1`` to
+``clk_tap_2_1``), the east ones 119, 55, 54 and 49 ps. Shorter segments
+(``RXEQ_TRUNK_SPAN``, default 90 um) and aligning on global-route
+parasitics are the next steps.
 
 Open
 ----
