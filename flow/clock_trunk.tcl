@@ -8,7 +8,7 @@
 set rxeq_trunk_buffer BUFx16f_ASAP7_75t_L
 set rxeq_branch_buffer BUFx4_ASAP7_75t_L
 # longest trunk wire between two buffers (um)
-set rxeq_trunk_span [rxeq_env RXEQ_TRUNK_SPAN 90.0]
+set rxeq_trunk_span [rxeq_env RXEQ_TRUNK_SPAN 40.0]
 
 proc rxeq_tiles {} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -186,7 +186,7 @@ proc rxeq_clock_trunk {} {
     }
   }
   # trunk wires at twice the width and spacing, so that routed and estimated delays stay close
-  if {[rxeq_env RXEQ_TRUNK_NDR 0]} {
+  if {[rxeq_env RXEQ_TRUNK_NDR 1]} {
     create_ndr -name rxeq_trunk -width {M4:0.048 M5:0.048 M6:0.064 M7:0.064} \
       -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
     set count 0

@@ -184,8 +184,7 @@ Trunk wires at global route
 ---------------------------
 
 A trial gave the 19 trunk and tap nets a non-default rule of twice the
-width and spacing on M4 to M7 (``RXEQ_TRUNK_NDR=1``, off by default). It
-helped a little (SS, global-route parasitics, gate copies):
+width and spacing on M4 to M7 (``RXEQ_TRUNK_NDR=1``). It helped a little (SS, global-route parasitics, gate copies):
 
 =========================== ============= ============= =============
                             setup WNS     hold WNS      reg. spread
@@ -197,9 +196,21 @@ trunk at 2x width/spacing   -309.9 ps     -125.7 ps     253.4 ps
 The trunk's buffers, each driving up to 90 um of wire, are what drift.
 Placement estimates give every segment about 50 ps; routed, the segments
 toward the west take 140, 97, 115 and 87 ps (``clk_trunk_l1_0_1`` to
-``clk_tap_2_1``), the east ones 119, 55, 54 and 49 ps. Shorter segments
-(``RXEQ_TRUNK_SPAN``, default 90 um) and aligning on global-route
-parasitics are the next steps.
+``clk_tap_2_1``), the east ones 119, 55, 54 and 49 ps. A second trial kept the rule and cut the segments to at most 40 um
+(``RXEQ_TRUNK_SPAN=40``), which adds trunk buffers (43 trunk and tap nets):
+
+=========================== ============= ============= =============
+                            setup WNS     hold WNS      reg. spread
+=========================== ============= ============= =============
+clock stage (estimate)      -64.9 ps      +10.3 ps      85.0 ps
+global route, SS            -154.3 ps     -26.9 ps      159.3 ps
+global route, FF            +102.0 ps     -37.9 ps      93.8 ps
+=========================== ============= ============= =============
+
+At global route the branches now lie between 556 and 651 ps and the tile
+registers between 571 and 626 ps at SS. Both settings are now the flow's
+defaults. The spread at SS is still over 100 ps, so aligning on
+global-route parasitics of the clock nets remains the next step.
 
 Open
 ----

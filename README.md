@@ -71,8 +71,11 @@ Open, with the pending rows in `signoff/pending`:
   -77 ps without the copies: there the top's register spread grows to
   286 ps (152 ps without the copies), so the alignment has to be made on
   routed clock wires, not on the clock stage's M5 estimate. The trunk's
-  west half routes slow, and repair had resized trunk buffers; the record
-  lists the changes for the next clock stage. The head path of
+  west half routes slow, and repair had resized trunk buffers. With the
+  trunk held against repair, at twice the width and spacing and with
+  buffers at most 40 um apart (now the defaults), the same stage reads
+  -154.3 ps of setup, -37.9 ps of hold and a spread of 159 ps at SS on
+  global-route parasitics; aligning on those parasitics is next. The head path of
   finding O2 missed by 9.9 ps (`runs/top_clock_tree.rst`).
 * The top's global route is clean (0 overflow after 15 iterations, left to
   the detailed router otherwise) at -159.8 ps of setup and -76.5 ps of hold
@@ -95,11 +98,12 @@ Open, with the pending rows in `signoff/pending`:
   rebuilds both levels (the tile's detailed routing alone takes about
   80 minutes on eight threads) before its checks.
 
-Three flow changes are committed but not yet in the build that the figures
+Four flow changes are committed but not yet in the build that the figures
 above come from: the clock-tree stage buffers any input that still reaches
 logic directly after hold repair (the tile's pending `electrical` item),
 the top's clock gates are copied per strip and aligned with the branches,
-and the aligned trunk is held against repair (`runs/top_clock_tree.rst`).
+the aligned trunk is held against repair, and the trunk runs at twice the
+width and spacing with buffers at most 40 um apart (`runs/top_clock_tree.rst`).
 They take effect at the next rebuild of the tile and the top.
 
 ### RTL freeze
