@@ -74,7 +74,7 @@ Open, with the pending rows in `signoff/pending`:
   west half routes slow, and repair had resized trunk buffers. With the
   trunk held against repair, at twice the width and spacing and with
   buffers at most 40 um apart (now the defaults), the same stage reads
-  -154.3 ps of setup, -37.9 ps of hold and a spread of 159 ps at SS on
+  -154.3 ps of setup at SS, -37.9 ps of hold at FF and a spread of 159 ps at SS on
   global-route parasitics; aligning on those parasitics is next. The head path of
   finding O2 missed by 9.9 ps (`runs/top_clock_tree.rst`).
 * The top's global route is clean (0 overflow after 15 iterations, left to
