@@ -57,7 +57,7 @@ Open, with the pending rows in `signoff/pending`:
 
 * The tile's inputs `la_entry[0]` and `la_entry[2]` reach logic without an
   input buffer (sign-off `electrical`). The ECO that added the buffers on
-  the routed tile stopped on DRT-1231, so they go into placement at the
+  the routed tile stopped on DRT-1231, so the clock-tree stage adds them at the
   next rebuild of the tile.
 * The top's LMS integrators (tap, level and DFE) missed setup by up to
   111 ps at SS after the clock tree, 267 endpoints in all. About 50 ps of
