@@ -30,7 +30,9 @@ check() {
 
 # the signoff command, tile first: the top's levels check reads the tile's report
 check signoff_tile signoff run signoff/rxeq_tile.toml -j "$jobs" --out "$out/rxeq_tile"
-check signoff_top signoff run signoff/rxeq_top.toml -j "$jobs" --out "$out/rxeq_top"
+# the top's signoff run goes on in the background while the own checks run beside it
+check signoff_top signoff run signoff/rxeq_top.toml -j "$jobs" --out "$out/rxeq_top" &
+top_pid=$!
 
 # own checks
 check scan_tile tb/scan_shift.sh -o "$out/scan_tile" tile
@@ -43,6 +45,7 @@ check targets_top env RXEQ_LEVEL=top RXEQ_BUILD="$build/top" RXEQ_LIBDIR="$build
   NUM_THREADS="$threads" RXEQ_CHECK_DB="$build/top/8_eco.odb" RXEQ_CHECK_TILE_DB="$build/tile/8_eco.odb" \
   openroad -no_init -exit flow/check_floorplan.tcl
 check own_faults tests/faults/run.sh
+wait "$top_pid"
 check ir_sum python3 flow/ir_sum.py --tile "$out/rxeq_tile/report.json" --top "$out/rxeq_top/report.json"
 
 python3 flow/signoff_summary.py "$results" "$out/rxeq_tile/report.json" "$out/rxeq_top/report.json" \
