@@ -257,7 +257,11 @@ proc rxeq_pin_arrival {pin corner} {
 # of a branch or at the tiles' registers (clk pin plus the tile's insertion delay). A branch whose
 # registers are early gets buffers ahead of its branch buffer, a column whose tiles are early gets
 # them ahead of the two tiles' clk pins, until each is within half a buffer. Returns report lines.
-proc rxeq_match_branches {tile_latency corner {buffer BUFx4_ASAP7_75t_L} {max_added 12}} {
+#
+# With a dict of wanted means (branch -> ps on the placement estimate, from
+# rxeq_grt_targets), each branch is brought to its own wanted mean instead of the common target.
+# Delay buffers only ever add delay; a buffer goes in while a branch is more than 12 ps short.
+proc rxeq_match_branches {tile_latency corner {wanted {}} {tag ""} {buffer BUFx4_ASAP7_75t_L} {max_added 12}} {
   array set tile [rxeq_tiles]
   set lines {}
   estimate_parasitics -placement
@@ -266,27 +270,29 @@ proc rxeq_match_branches {tile_latency corner {buffer BUFx4_ASAP7_75t_L} {max_ad
     lassign $values mean count
     if {[string match tiles_* $branch]} { set mean [expr {$mean + $tile_latency}] }
     set target [expr {max($target, $mean)}]
-    lappend lines [format "%-9s before: registers %.1f ps (%d)" $branch $mean $count]
+    set line [format "%-9s before: registers %.1f ps (%d)" $branch $mean $count]
+    if {[dict exists $wanted $branch]} { append line [format ", wanted %.1f ps" [dict get $wanted $branch]] }
+    lappend lines $line
   }
-  lappend lines [format "target %.1f ps" $target]
+  if {![dict size $wanted]} { lappend lines [format "target %.1f ps" $target] }
   for {set round 0} {$round < $max_added} {incr round} {
     set added 0
     dict for {branch values} [rxeq_column_arrivals $corner] {
       lassign $values mean count
+      if {[string match tiles_* $branch]} { set mean [expr {$mean + $tile_latency}] }
+      set goal [expr {[dict exists $wanted $branch] ? [dict get $wanted $branch] : $target}]
+      if {$goal - $mean <= 12.0} continue
       if {[string match tiles_* $branch]} {
-        if {$target - ($mean + $tile_latency) <= 12.0} continue
         set c [lindex [split $branch _] 1]
         set loads [list [sta::find_pin "[$tile([expr {2 * $c}]) getName]/clk"] [sta::find_pin "[$tile([expr {2 * $c + 1}]) getName]/clk"]]
       } elseif {[string match gate:* $branch]} {
-        if {$target - $mean <= 12.0} continue
         set loads [list [sta::find_pin "[string range $branch 5 end]/CLK"]]
       } else {
-        if {$target - $mean <= 12.0} continue
         set loads [get_pins clk_branch_$branch/A]
       }
       set label [string map {gate: gate_ . _ [ _ ] _ \\ {}} $branch]
       insert_buffer -buffer_cell $buffer -load_pins $loads \
-        -buffer_name clk_delay_${label}_$round -net_name clk_delay_${label}_${round}_out
+        -buffer_name clk_delay${tag}_${label}_$round -net_name clk_delay${tag}_${label}_${round}_out
       incr added
     }
     if {!$added} break
@@ -297,9 +303,12 @@ proc rxeq_match_branches {tile_latency corner {buffer BUFx4_ASAP7_75t_L} {max_ad
     if {[string match tiles_* $branch]} { set mean [expr {$mean + $tile_latency}] }
     lappend lines [format "%-9s after: registers %.1f ps" $branch $mean]
   }
+  return $lines
+}
 
-  # Timing repair must not resize or swap the trunk once it is aligned: it had swapped trunk
-  # buffers to SLVT, which moved whole columns.
+# Timing repair must not resize or swap the trunk once it is aligned: it had swapped trunk
+# buffers to SLVT, which moved whole columns.
+proc rxeq_hold_trunk {} {
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^clk_(trunk|tap|branch|delay)_} [$inst getName]]} continue
@@ -309,6 +318,44 @@ proc rxeq_match_branches {tile_latency corner {buffer BUFx4_ASAP7_75t_L} {max_ad
     }
     incr held
   }
-  lappend lines "trunk cells held against repair: $held"
-  return $lines
+  return "trunk cells held against repair: $held"
+}
+
+# The clock stage estimates clock wires on M5, but after global routing the big branches came out
+# up to 60 ps later than the small ones (register spread 159 ps at SS, against 67 to 99 ps on the
+# estimate). A trial global route measures each branch's mean arrival on global-route parasitics;
+# the result is the mean that each branch should reach on the placement estimate so that all
+# branches end at the latest one on global-route parasitics. Returns {wanted lines}.
+proc rxeq_grt_targets {tile_latency corner iterations} {
+  lassign [rxeq_env RXEQ_GRT_ADJUST "0.30 0.25 0.15"] adjust_m2 adjust_m3 adjust_upper
+  set_global_routing_layer_adjustment M2 $adjust_m2
+  set_global_routing_layer_adjustment M3 $adjust_m3
+  set_global_routing_layer_adjustment M4-$::rxeq_max_layer $adjust_upper
+  set args [list -congestion_iterations $iterations -allow_congestion]
+  if {[rxeq_env RXEQ_GRT_RESISTANCE_AWARE 0]} { lappend args -resistance_aware }
+  global_route {*}$args
+  estimate_parasitics -global_routing
+  set routed [rxeq_column_arrivals $corner]
+  set lines [list "trial global route, $iterations iterations:" {*}[rxeq_clock_lines]]
+  estimate_parasitics -placement
+  set placed [rxeq_column_arrivals $corner]
+  set target 0.0
+  dict for {branch values} $routed {
+    set mean [lindex $values 0]
+    if {[string match tiles_* $branch]} { set mean [expr {$mean + $tile_latency}] }
+    set target [expr {max($target, $mean)}]
+  }
+  set wanted {}
+  dict for {branch values} $routed {
+    set mean [lindex $values 0]
+    set est [lindex [dict get $placed $branch] 0]
+    if {[string match tiles_* $branch]} {
+      set mean [expr {$mean + $tile_latency}]
+      set est [expr {$est + $tile_latency}]
+    }
+    dict set wanted $branch [expr {$est + $target - $mean}]
+    lappend lines [format "%-9s global route %.1f ps, estimate %.1f ps, short by %.1f ps" $branch $mean $est [expr {$target - $mean}]]
+  }
+  lappend lines [format "target on global-route parasitics %.1f ps" $target]
+  return [list $wanted $lines]
 }

@@ -29,9 +29,18 @@ estimate_parasitics -placement
 set match_lines {}
 if {$rxeq_level eq "top"} {
   set_propagated_clock [all_clocks]
-  set match_lines [rxeq_match_branches [rxeq_env RXEQ_TILE_LATENCY_SS] SS]
-  foreach line $match_lines { puts "MATCH $line" }
+  set tile_latency [rxeq_env RXEQ_TILE_LATENCY_SS]
+  set match_lines [rxeq_match_branches $tile_latency SS]
   detailed_placement
+  # then again on the offsets that a trial global route shows (RXEQ_TRUNK_GRT_ITERATIONS=0 skips)
+  set iterations [rxeq_env RXEQ_TRUNK_GRT_ITERATIONS 5]
+  if {$iterations > 0} {
+    lassign [rxeq_grt_targets $tile_latency SS $iterations] wanted grt_lines
+    lappend match_lines {*}$grt_lines {*}[rxeq_match_branches $tile_latency SS $wanted _g]
+    detailed_placement
+  }
+  lappend match_lines [rxeq_hold_trunk]
+  foreach line $match_lines { puts "MATCH $line" }
 }
 
 # The port budgets count from the tree's mean arrival, so the SDC is read again now that it exists.

@@ -19,6 +19,10 @@ if {!$resume} {
   set_global_routing_layer_adjustment M4-$rxeq_max_layer $adjust_upper
   pin_access
   set grt_args [list -congestion_iterations [rxeq_env RXEQ_GRT_ITERATIONS 100] -congestion_report_file $grt.congestion.rpt -verbose]
+  # RXEQ_GRT_RESISTANCE_AWARE=1: layer assignment by wire resistance. Without it the top's long
+  # nets and clock branches stayed on M2 to M4 (setup -154 ps, register spread 159 ps at SS on
+  # the global-route estimate; with it -31 ps and 106 ps, on the same clock-tree database).
+  if {[rxeq_env RXEQ_GRT_RESISTANCE_AWARE 0]} { lappend grt_args -resistance_aware }
   # RXEQ_GRT_ALLOW_CONGESTION=1 leaves the last overflow to the detailed router
   if {[rxeq_env RXEQ_GRT_ALLOW_CONGESTION 0]} { lappend grt_args -allow_congestion }
   if {[catch {global_route {*}$grt_args} err]} {
@@ -41,8 +45,26 @@ if {!$resume} {
     rxeq_write_summary $grt.timing.txt "global route, SDC [file tail $rxeq_sdc]" $lines
     error [format "setup WNS %.1f ps at global route is below %s ps: stopped before detailed route" $setup_wns $setup_floor]
   }
-  # RXEQ_GRT_REPAIR=0 skips it (incremental global routing failed with GRT-0228 on the top)
-  if {[rxeq_env RXEQ_GRT_REPAIR 1] && ($setup_wns < 0 || $hold_wns < 0)} {
+  # RXEQ_GRT_REPAIR=1 repairs with the incremental global router. On the top that router stopped
+  # with GRT-0228 (an edge usage of 65535), so RXEQ_GRT_REPAIR=full repairs on the global-route
+  # estimate, legalizes, and then routes every net again from scratch. 0 skips the repair.
+  set repair_mode [rxeq_env RXEQ_GRT_REPAIR 1]
+  if {$repair_mode eq "full" && ($setup_wns < 0 || $hold_wns < 0)} {
+    repair_design
+    repair_timing -setup -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    rxeq_global_connect
+    lappend lines "after repair on the global-route estimate:" {*}[rxeq_corner_slacks]
+    pin_access
+    if {[catch {global_route {*}$grt_args} err]} {
+      rxeq_write_db $grt.failed.odb
+      error "second global route left overflow ($err); see $grt.congestion.rpt and $grt.failed.odb"
+    }
+    estimate_parasitics -global_routing
+    lappend lines "after the second global route:" {*}[rxeq_corner_slacks]
+  } elseif {$repair_mode ne "0" && $repair_mode ne "full" && ($setup_wns < 0 || $hold_wns < 0)} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -skip_last_gasp
