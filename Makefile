@@ -236,8 +236,10 @@ TOP_GRT_SETUP_FLOOR ?= -200
 # repairs on the global-route estimate and then routes every net again (route.tcl).
 TOP_GRT_REPAIR ?= full
 # iterations of the clock stage's trial global route, on which the branches are aligned again
-# (0: alignment on the clock stage's wire estimate only)
-TOP_TRUNK_GRT_ITERATIONS ?= 5
+# (0: alignment on the clock stage's wire estimate only). Off: on the placed top of the trunk
+# trial, the register spread on the route stage's global route grew from 105.5 to 159.7 ps at SS
+# with it, since the trial's routes of the delayed branches did not hold in the full route.
+TOP_TRUNK_GRT_ITERATIONS ?= 0
 # the routed tile's mean insertion delay at SS, from its route summary
 TILE_LATENCY_SS = $(shell sed -n 's/^SS  insertion delay mean \([0-9.]*\) ps.*/\1/p' $(T)/8_eco.timing.txt)
 ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_TILE_LATENCY_SS=$(TILE_LATENCY_SS) RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)" \
@@ -261,7 +263,7 @@ $(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/route.tcl > $(P)/7_route.log 2>&1 \
 	  || { tail -30 $(P)/7_route.log; exit 1; }
 $(P)/8_eco.stamp: $(P)/7_route.stamp FORCE
-	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
+	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
 	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" $(TOOLS)
 $(P)/8_eco.odb: $(P)/8_eco.stamp | $(P)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \

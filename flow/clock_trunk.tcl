@@ -359,3 +359,118 @@ proc rxeq_grt_targets {tile_latency corner iterations} {
   lappend lines [format "target on global-route parasitics %.1f ps" $target]
   return [list $wanted $lines]
 }
+
+# Clock group of a register's clock pin (a dbITerm) on the built tree: the first branch buffer or
+# clock gate above it, found by walking up through the tree's buffers. Returns the branch name
+# (as in rxeq_branch_of), gate:NAME, trunk, or "" when the walk finds neither.
+proc rxeq_clock_group {it} {
+  set net [$it getNet]
+  for {set step 0} {$step < 40} {incr step} {
+    if {$net eq "NULL"} { return "" }
+    set drv [$net getFirstOutput]
+    if {$drv eq "NULL"} { return trunk }
+    set inst [$drv getInst]
+    set name [$inst getName]
+    if {[regexp {^clk_branch_(.+)$} $name -> branch]} { return $branch }
+    if {[string match ICG* [[$inst getMaster] getName]]} { return gate:$name }
+    if {[regexp {^clk_(trunk|tap)_} $name]} { return trunk }
+    set in [$inst findITerm A]
+    if {$in eq "NULL"} { return "" }
+    set net [$in getNet]
+  }
+  return ""
+}
+
+# Clock arrivals by group at one corner, on whatever parasitics are loaded:
+# {group {min max mean count}}, the tiles of column c as tiles_c with the tile's own insertion
+# delay added to their clk pins.
+proc rxeq_group_arrivals {corner tile_latency} {
+  array set tile [rxeq_tiles]
+  sta::worst_slack_cmd max
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set t [rxeq_pin_arrival $pin $corner]
+    if {$t eq ""} continue
+    set it [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    if {$it eq "NULL"} { error "clock groups: no pin [get_full_name $pin]" }
+    set group [rxeq_clock_group $it]
+    if {$group eq ""} { error "clock groups: [get_full_name $pin] has no branch buffer or clock gate above it" }
+    lappend times($group) $t
+  }
+  for {set c 0} {$c < 8} {incr c} {
+    foreach k [list [expr {2 * $c}] [expr {2 * $c + 1}]] {
+      set t [rxeq_pin_arrival [sta::find_pin "[$tile($k) getName]/clk"] $corner]
+      if {$t eq ""} { error "clock groups: no clk arrival at [$tile($k) getName]/clk at $corner" }
+      lappend times(tiles_$c) [expr {$t + $tile_latency}]
+    }
+  }
+  set result {}
+  foreach group [lsort [array names times]] {
+    set list $times($group)
+    dict set result $group [list [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] \
+      [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] [llength $list]]
+  }
+  return $result
+}
+
+# Skew ECO on the routed top: the register spread (latest less earliest arrival over the top's
+# registers and the tiles' registers) is brought under 'limit' less 'margin' by delay buffers
+# ahead of the early groups. A group gets a buffer while its earliest register is below the goal
+# and its latest register stays below the overall latest. Returns report lines; the new buffers
+# are named clk_skew_*.
+proc rxeq_eco_skew {tile_latency corner limit margin {buffer BUFx4_ASAP7_75t_L} {rounds 6}} {
+  array set tile [rxeq_tiles]
+  set groups [rxeq_group_arrivals $corner $tile_latency]
+  set hi 0.0; set lo 1e9
+  dict for {group v} $groups {
+    lassign $v gmin gmax
+    set hi [expr {max($hi, $gmax)}]; set lo [expr {min($lo, $gmin)}]
+  }
+  set goal [expr {$hi - ($limit - $margin)}]
+  set lines [list [format "clock groups at %s: earliest %.1f ps, latest %.1f ps, spread %.1f ps; goal: every group from %.1f ps" \
+    $corner $lo $hi [expr {$hi - $lo}] $goal]]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    dict for {group v} [rxeq_group_arrivals $corner $tile_latency] {
+      lassign $v gmin gmax
+      if {$gmin >= $goal || $hi - $gmax < 25.0} continue
+      if {[string match tiles_* $group]} {
+        set c [lindex [split $group _] 1]
+        set loads [list [sta::find_pin "[$tile([expr {2 * $c}]) getName]/clk"] [sta::find_pin "[$tile([expr {2 * $c + 1}]) getName]/clk"]]
+      } elseif {[string match gate:* $group]} {
+        set loads [list [sta::find_pin "[string range $group 5 end]/CLK"]]
+      } elseif {$group eq "trunk"} {
+        continue
+      } else {
+        set loads [get_pins clk_branch_$group/A]
+      }
+      # the trunk's cells and nets are held against repair; the skew ECO may change them
+      set db_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+      set held [list $db_net]
+      foreach it [$db_net getITerms] { lappend held [$it getInst] }
+      set held [lmap object $held { if {[$object isDoNotTouch]} { $object setDoNotTouch 0; set object } else continue }]
+      set label [string map {gate: gate_ . _ [ _ ] _ \\ {}} $group]
+      insert_buffer -buffer_cell $buffer -load_pins $loads \
+        -buffer_name clk_skew_${label}_$round -net_name clk_skew_${label}_${round}_out
+      foreach object $held { $object setDoNotTouch 1 }
+      lappend lines [format "  round %d: %s (%.1f to %.1f ps) gets a delay buffer" $round $group $gmin $gmax]
+      incr added
+    }
+    if {!$added} break
+  }
+  set hi 0.0; set lo 1e9
+  dict for {group v} [rxeq_group_arrivals $corner $tile_latency] {
+    lassign $v gmin gmax
+    set hi [expr {max($hi, $gmax)}]; set lo [expr {min($lo, $gmin)}]
+  }
+  lappend lines [format "after the skew ECO (new nets without parasitics): earliest %.1f ps, latest %.1f ps, spread %.1f ps" \
+    $lo $hi [expr {$hi - $lo}]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_skew_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+  return $lines
+}

@@ -33,7 +33,7 @@ if {$rxeq_level eq "top"} {
   set match_lines [rxeq_match_branches $tile_latency SS]
   detailed_placement
   # then again on the offsets that a trial global route shows (RXEQ_TRUNK_GRT_ITERATIONS=0 skips)
-  set iterations [rxeq_env RXEQ_TRUNK_GRT_ITERATIONS 5]
+  set iterations [rxeq_env RXEQ_TRUNK_GRT_ITERATIONS 0]
   if {$iterations > 0} {
     lassign [rxeq_grt_targets $tile_latency SS $iterations] wanted grt_lines
     lappend match_lines {*}$grt_lines {*}[rxeq_match_branches $tile_latency SS $wanted _g]

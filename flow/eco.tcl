@@ -1,6 +1,10 @@
-# Stage 8: ECO on the routed database. The nets of the detailed router's last violations lose
-# their wires and are routed again, then the database is extracted. Reads 7_route.odb and
-# 7_route.drc.rpt, writes 8_eco.odb and 8_eco.spef.
+# Stage 8: ECO on the routed database. With the routed stage's extraction loaded for each corner,
+# the top's early clock groups get delay buffers until the register spread is within the skew
+# target (RXEQ_ECO_SKEW=0 leaves this out), and hold misses are repaired by delay buffers
+# (RXEQ_ECO_HOLD=0 leaves this out); only the new and resized cells move. Their nets and the
+# nets of the detailed router's last violations lose their wires and are routed again, then the
+# database is extracted. Reads 7_route.odb, 7_route.spef and 7_route.drc.rpt, writes 8_eco.odb
+# and 8_eco.spef.
 source [file join [file dirname [info script]] common.tcl]
 source $rxeq_flow_dir/corners.tcl
 rxeq_read_corners
@@ -31,26 +35,99 @@ proc drc_nets {path} {
 set names [drc_nets $rxeq_build/7_route.drc.rpt]
 set lines [list "nets of the router's violations: [llength $names]"]
 set violations 0
-if {[llength $names]} {
+
+# skew and hold on the routed stage's extraction
+set hold_margin [rxeq_env RXEQ_HOLD_MARGIN 5]
+set hold_eco [rxeq_env RXEQ_ECO_HOLD 1]
+set skew_eco [expr {$rxeq_level eq "top" && [rxeq_env RXEQ_ECO_SKEW 1]}]
+# the skew target of the requirements, less a margin for the ECO's own estimate
+set skew_limit 100.0
+set skew_margin [rxeq_env RXEQ_ECO_SKEW_MARGIN 15]
+if {$hold_eco || $skew_eco} {
+  foreach corner {SS FF} { read_spef -corner $corner $rxeq_build/7_route.spef }
+  lappend lines "routed stage, extracted parasitics:" {*}[rxeq_corner_slacks] {*}[rxeq_clock_lines]
+}
+if {$skew_eco} {
+  source $rxeq_flow_dir/clock_trunk.tcl
+  set tile_latency [rxeq_env RXEQ_TILE_LATENCY_SS]
+  set hi 0.0; set lo 1e9
+  dict for {group v} [rxeq_group_arrivals SS $tile_latency] {
+    set lo [expr {min($lo, [lindex $v 0])}]; set hi [expr {max($hi, [lindex $v 1])}]
+  }
+  set skew_eco [expr {$hi - $lo > $skew_limit - $skew_margin}]
+  lappend lines [format "register spread at SS with the tiles' registers: %.1f ps" [expr {$hi - $lo}]]
+}
+set hold_eco [expr {$hold_eco && [worst_slack -min] < 0}]
+
+if {[llength $names] || $hold_eco || $skew_eco} {
   lassign [rxeq_env RXEQ_GRT_ADJUST "0.30 0.25 0.15"] adjust_m2 adjust_m3 adjust_upper
   set_global_routing_layer_adjustment M2 $adjust_m2
   set_global_routing_layer_adjustment M3 $adjust_m3
   set_global_routing_layer_adjustment M4-$rxeq_max_layer $adjust_upper
   global_route -start_incremental
 
+  if {$hold_eco || $skew_eco} {
+    # what stands before the repair, and how it is placed
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    }
+    remove_fillers
+    if {$skew_eco} {
+      lappend lines {*}[rxeq_eco_skew $tile_latency SS $skew_limit $skew_margin]
+    }
+    # hold, with the skew ECO's buffers in place
+    if {[worst_slack -min] < 0} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+    # only new and resized cells move: the rest is locked while the placer legalizes
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} { lappend changed $inst; continue }
+      lassign [dict get $before $name] master status
+      if {[[$inst getMaster] getName] ne $master} { lappend changed $inst; continue }
+      if {$status in {PLACED LOCKED}} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq "PLACED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    check_placement
+    set touched 0
+    foreach inst $changed {
+      foreach it [$inst getITerms] {
+        set net [$it getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        lappend names [$net getName]
+      }
+      incr touched
+    }
+    lappend lines "skew and hold repair (hold margin $hold_margin ps): $touched new or resized cells"
+  }
+
+  set rerouted 0
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} { lappend lines "  $name: not a signal net, left as it is"; continue }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    lappend lines "  $name: routed again"
+    if {[incr rerouted] <= 20} { lappend lines "  $name: routed again" }
   }
+  lappend lines "nets routed again: $rerouted"
   global_route -end_incremental
   detailed_route -output_drc $rpt.drc.rpt -droute_end_iter [rxeq_env RXEQ_DRT_END_ITER 64] -verbose 1
   if {[file exists $rpt.drc.rpt]} {
     set fh [open $rpt.drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $fh]]
     close $fh
+  }
+  if {$hold_eco || $skew_eco} {
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    check_placement
   }
 } else {
   file delete -force $rpt.drc.rpt
