@@ -153,7 +153,11 @@ TILE_HOLD_MARGIN ?= 12
 # global-route layer adjustments on M2, M3 and above: at 0.20 on M2 or more, one gcell by the
 # tile's input pins kept an overflow
 TILE_GRT_ADJUST ?= 0.10 0.10 0.10
-ENV_tile_back := RXEQ_HOLD_MARGIN=$(TILE_HOLD_MARGIN)
+# last detailed-route iteration: the tile routed clean at iteration 27 (commit 9270724); at commit
+# 6c009c8 it held 2 violations from iteration 32 on and sat for 28 minutes in iteration 43. The
+# ECO stage routes the nets of any violation left again.
+TILE_DRT_END_ITER ?= 30
+ENV_tile_back := RXEQ_HOLD_MARGIN=$(TILE_HOLD_MARGIN) RXEQ_DRT_END_ITER=$(TILE_DRT_END_ITER)
 VARS_tile_back := "env=$(ENV_tile_back)"
 $(T)/5_cts.stamp: $(T)/4_place.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(T)/4_place.stamp \
