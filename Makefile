@@ -290,9 +290,12 @@ top-gds: $(P)/rxeq_top.gds
 
 # full sign-off: both levels built to GDS, the signoff command on the tile and the top, and the
 # project's own checks (flow/signoff.sh writes build/signoff/summary.txt)
-.PHONY: signoff
-signoff: handoff
-	BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) SIGNOFF_J=$(SIGNOFF_J) flow/signoff.sh
+# With make -j2 the tile's phase runs while the top is built.
+.PHONY: signoff signoff-tile
+signoff-tile: $(T)/10_views.done
+	BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) SIGNOFF_J=$(SIGNOFF_J) flow/signoff.sh tile
+signoff: handoff signoff-tile
+	BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) SIGNOFF_J=$(SIGNOFF_J) flow/signoff.sh top
 
 # the project's own checks, each on a bad input that it must fail
 .PHONY: own-faults
