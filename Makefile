@@ -339,3 +339,13 @@ clean-stamps:
 	rm -f $(T)/*.stamp $(P)/*.stamp
 
 FORCE:
+
+# cell maps of the routed levels (flow/layout_map.tcl): build/<level>/8_eco_map.png
+.PHONY: pictures
+pictures: $(T)/8_eco_map.png $(P)/8_eco_map.png
+$(T)/8_eco_map.png: $(FLOW)/layout_map.tcl | $(T)/8_eco.odb
+	RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=1 RXEQ_MAP_DB=$(T)/8_eco.odb RXEQ_MAP_OUT=$@ \
+	  RXEQ_MAP_BIN=1.0 RXEQ_MAP_SCALE=14 $(OR) $(FLOW)/layout_map.tcl > $(T)/8_eco_map.log 2>&1 || { tail -5 $(T)/8_eco_map.log; exit 1; }
+$(P)/8_eco_map.png: $(FLOW)/layout_map.tcl | $(P)/8_eco.odb
+	RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=1 RXEQ_MAP_DB=$(P)/8_eco.odb RXEQ_MAP_OUT=$@ \
+	  $(OR) $(FLOW)/layout_map.tcl > $(P)/8_eco_map.log 2>&1 || { tail -5 $(P)/8_eco_map.log; exit 1; }

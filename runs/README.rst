@@ -22,6 +22,10 @@ top, scan chains, stitched      27f0f78  placement -53.0     -569.5    -8.2     
 top, trunk, three branches      27f0f78  clock     -111.0    -5,599    +4.4      n/a       n/a         4,690 (see top_clock_tree)
 top, global route, no repair    007d591  global    -159.8    -17,625   -76.5     0         n/a         4,690 (see top_route)
 top, gates copied and aligned   9bf4747  clock     -61.2     -868.1    +4.6      n/a       n/a         4,658 (by hand, build/h_top2)
+top, trunk 2x wires, 40 um      b930c8c  global    -154.3    -21,080   -37.9     n/a       n/a         4,690 (by hand, build/h_top5)
+top, resistance-aware GRT       afcd75c  global    -31.3     -426.8    -2.3      0         n/a         4,690 (see top_route2)
+top, repair, second GRT         afcd75c  global    -7.3      -39.5     +3.8      0         n/a         4,698 (see top_route2)
+top, trial-route alignment      afcd75c  global    -24.0     -205.0    -1.0      n/a       n/a         4,763 (not kept, top_route2)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 The first two rows ran on RTL from the working tree near e279c39, while the
@@ -44,6 +48,9 @@ Records
   gate's enable.
 * ``top_route.rst``: the top's global route and the start of its detailed
   route.
+* ``top_route2.rst``: global route by wire resistance, repair on its
+  estimate, the alignment on a trial route, and the routed top's ECO.
+* ``clean_signoff.rst``: the clean ``make signoff`` runs.
 
 Pictures of the last placements and of the routed tile are in
 ``pictures/``. Cells of the top are

@@ -1,0 +1,91 @@
+Top: global route by wire resistance, repair on its estimate, routed ECO
+========================================================================
+
+Runs by hand on the placed top of the trunk trial (``build/h_top5``: the
+placement of commit 27f0f78 and the clock stage of commit b930c8c, trunk at
+twice the width and spacing with buffers at most 40 um apart), with the
+tile views of commit 9270724. Six threads. Timing at SS and FF with the
+functional SDC, 5% derate, on global-route parasitics unless said otherwise.
+
+Cause of the miss at global route
+---------------------------------
+
+The worst paths at global route (-154.3 ps) were not the integrators any
+more but long wires: one buffer of the timing-error detector drove its
+wire for 222.6 ps, and the tiles' window inputs of columns 6 and 7, the
+broadcast coefficients and the decision outputs missed by 50 to 150 ps.
+The global router had put most of the top's wiring on M2 and M4 (21% and
+25% of their resources used, M7 3%), the layers of highest resistance.
+``global_route -resistance_aware`` assigns layers by wire resistance. On
+the same clock-tree database:
+
+=============================== ============ ============ ============ ============
+global route                    setup SS     hold SS      hold FF      spread SS
+=============================== ============ ============ ============ ============
+default layer assignment        -154.3 ps    -26.9 ps     -37.9 ps     159.3 ps
+``-resistance_aware``           -31.3 ps     +7.7 ps      -2.3 ps      105.5 ps
+=============================== ============ ============ ============ ============
+
+The register spread, which the clock stage's M5 estimate put at 85 ps,
+comes to 105.5 ps once the clock branches follow the same layer
+assignment. The route stage now routes the top that way
+(``TOP_GRT_RESISTANCE_AWARE = 1``, commit afcd75c).
+
+Repair at global route
+----------------------
+
+The incremental global router had stopped the repair at global route with
+GRT-0228 (``runs/top_route.rst``). The route stage now repairs on the first
+global route's estimate, legalizes, and routes every net again from scratch
+(``TOP_GRT_REPAIR = full``). On the first attempt, without the resistance-aware
+assignment, ``repair_design`` alone took setup from -154.3 to -303.8 ps
+(62 slew repairs on long wires) and the repair ended at -205.8 ps; that run
+was stopped. With it (``build/h_top6/top/6_grt.timing.txt``)::
+
+    after global route:
+    SS  setup WNS   -31.3 ps  TNS    -426.8 ps   hold WNS     7.7 ps  TNS      0.0 ps
+    FF  setup WNS   251.8 ps  TNS       0.0 ps   hold WNS    -2.3 ps  TNS     -2.3 ps
+    after repair on the global-route estimate:
+    SS  setup WNS    -3.6 ps  TNS      -3.6 ps   hold WNS    22.7 ps  TNS      0.0 ps
+    FF  setup WNS   251.8 ps  TNS       0.0 ps   hold WNS     8.0 ps  TNS      0.0 ps
+    after the second global route:
+    SS  setup WNS    -7.3 ps  TNS     -39.5 ps   hold WNS    22.8 ps  TNS      0.0 ps
+    FF  setup WNS   248.0 ps  TNS       0.0 ps   hold WNS     3.8 ps  TNS      0.0 ps
+    SS  insertion delay mean 568.1 ps, min 529.4 ps, max 636.1 ps, spread 106.7 ps over 4156 registers
+
+The repair resized 17 cells, added 39 buffers and 64 hold buffers. Both
+global routes ended with 0 overflow; each took about 20 minutes.
+
+Alignment on a trial global route: tried, not kept
+--------------------------------------------------
+
+The clock stage can also run a short global route (5 iterations) after its
+alignment, measure each branch's mean arrival there, and add delay buffers
+so that every branch would end on the latest one (``TOP_TRUNK_GRT_ITERATIONS``).
+On the same placed top, with the resistance-aware assignment in both
+routes, the trial showed the branches between 547.6 and 639.8 ps, the
+latest being the level integrators' gate copy of column 3. After the
+added buffers, the route stage's global route read a spread of 159.7 ps at
+SS (setup -24.0 ps, hold -1.0 ps), against 105.5 ps without the step: the
+delayed branches routed differently in the full route. The step is off by
+default (commit 7613bfb).
+
+Skew and hold by ECO
+--------------------
+
+The ECO stage (``flow/eco.tcl``, commit 7613bfb) now reads the routed
+stage's extraction for each corner. On the top it groups every register by
+the branch buffer or clock gate above it and gives the early groups delay
+buffers until the spread over the top's and the tiles' registers is within
+100 ps less 15 ps, then repairs hold; only new and resized cells move, and
+their nets are routed again. The grouping and the buffer insertion ran on
+the global-route database above; the stage has not yet run on a routed top.
+
+Open
+----
+
+* The detailed route of ``build/h_top6`` is running; its result and the
+  ECO on it follow in this record.
+* The clean ``make signoff`` started at commit 6c009c8 routes the top
+  without the resistance-aware assignment and without repair at global
+  route, since it began before these changes.
