@@ -53,5 +53,10 @@ Records
 * ``clean_signoff.rst``: the clean ``make signoff`` runs.
 
 Pictures of the last placements and of the routed tile are in
-``pictures/``. Cells of the top are
-too small to show at that scale, so its picture shows the floorplan.
+``pictures/``. Cells of the top are too small to show in the GUI's picture
+of the whole top, so ``top_place.png`` shows the floorplan;
+``flow/layout_map.tcl`` bins the cells instead: ``top_grt_map.png`` (the
+top after repair at global route, ``build/h_top6``, commit afcd75c) and
+``tile_route_map.png`` (the routed tile of commit 9270724). In these maps
+the blocks are dark blue, the cells grey to red by how full each square
+micron is, clock cells cyan and hold buffers magenta.

@@ -9,27 +9,34 @@ decisions to the PCS and one Mueller-Muller timing error to the CDR. Sign-sign
 LMS adapts the taps, the DFE tap and the eight tracked levels. The block is
 `rxeq_top`, which holds sixteen copies of the hardened tile `rxeq_tile`.
 
-![placed top](runs/pictures/top_place.png)
+![top at global route](runs/pictures/top_grt_map.png)
+
+Cell map of the top after repair at global route (`build/h_top6`, commit
+afcd75c; `flow/layout_map.tcl`): the sixteen tiles in dark blue, the top's
+logic in the spine between them (grey to red by how full each square
+micron is), clock cells in cyan and hold buffers in magenta, most of those
+along the south band by the ADC inputs.
 
 ## Targets and results
 
-Figures come from the working build of this session, at the commits named
-in `runs/README.rst`: the tile routed at 9270724 and signed off at 007d591,
-the top placed and given its clock tree at 27f0f78 and globally routed at
-007d591. Timing is at SS with
-5% OCV; routed figures use parasitics extracted by OpenRCX.
+Figures come from the working build at the commits named in
+`runs/README.rst`: the tile routed at 9270724 and signed off at 007d591;
+the top placed at 27f0f78, given its clock tree at b930c8c and globally
+routed and repaired at afcd75c (by hand, `runs/top_route2.rst`). Timing
+is at SS with 5% OCV; routed figures use parasitics extracted by OpenRCX,
+global-route figures the global router's estimate.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +48.4 ps routed (sign-off: +48.4 ps); top -111.0 ps after its clock tree, on the LMS integrators | `build/tile/8_eco.timing.txt`, `build/top/5_cts.timing.txt` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +25.1 ps SS, +8.1 ps FF routed (sign-off: +8.1 ps); top +13.9 ps SS, +4.4 ps FF after its clock tree | same |
-| core skew across the hierarchy | at most 100 ps | 98.6 ps over the top's registers at SS after repair (68.6 ps before it), the tiles' registers inside that range; 151.5 ps on global-route parasitics; flat timing not run on a routed top yet | `build/top/5_cts.timing.txt`, `runs/top_clock_tree.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +48.4 ps routed (sign-off: +48.4 ps); top -7.3 ps at global route after repair (-31.3 ps before it), not yet detail-routed | `build/tile/8_eco.timing.txt`, `runs/top_route2.rst` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +25.1 ps SS, +8.1 ps FF routed (sign-off: +8.1 ps); top +22.8 ps SS, +3.8 ps FF at global route after repair | same |
+| core skew across the hierarchy | at most 100 ps | 106.7 ps over the top's registers at SS at global route (the tiles' registers inside that range); flat timing not run on a routed top yet | `runs/top_route2.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
 | bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass, RTL and the tile's netlist | sign-off `bench`, `gatesim` |
-| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,412 per tile routed | synthesis, `runs/ntaps.rst` |
-| SLVT share | at most 35% | tile 6.1% routed; top 6.9% after its tree | routing, clock tree |
+| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,412 per tile routed, 34,784 top at global route | synthesis, `runs/ntaps.rst` |
+| SLVT share | at most 35% | tile 6.1% routed; top 6.9% at global route | routing |
 | tile utilization | 58% at start | 58% target, 61.8% routed (73.008 x 73.440 um) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
 | outline | about 4:1 | 676.9 x 180.9 um, 3.74:1 | floorplan |
@@ -42,69 +49,60 @@ the top placed and given its clock tree at 27f0f78 and globally routed at
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 1a4e439
-(below). Closed: the specification, interface and design review; the RTL
-of tile and top at NTAPS = 16; the bit-exact model, its cases and studies;
-both benches with coverage and mutants above their bars; the SDC of both
-levels and modes; the tile from synthesis to GDS and its abstract (LEF and
-a Liberty model for SS, TT and FF, each written from the routed tile in a
+The design is **not signed off**, and no `make signoff` from a clean
+checkout has finished. The RTL is frozen at commit 1a4e439 (below).
+Closed: the specification, interface and design review; the RTL of tile
+and top at NTAPS = 16; the bit-exact model, its cases and studies; both
+benches with coverage and mutants above their bars; the SDC of both levels
+and modes; the tile from synthesis to GDS and its abstract (LEF and a
+Liberty model for SS, TT and FF, each written from the routed tile in a
 session of its own); the top's scan chains, its clock trunk and its clock
-tree; the project's own sign-off scripts, each seen to fail on a bad input
-(`make own-faults`); and CI (`make ci`, which now runs coverage too; it
-passed in a fresh clone with an empty HOME at the landing commit).
+tree; the top's global route with repair; the project's own sign-off
+scripts, each seen to fail on a bad input (`make own-faults`); and CI
+(`make ci`, which runs coverage too).
 
 Open, with the pending rows in `signoff/pending`:
 
+* **Top detailed route.** The top's first detailed pass leaves 73,445
+  violations (56 minutes on 12 threads), mostly shorts and end-of-line
+  keep-outs on M2 and M4 in the spine, where the global route had every
+  track (layer adjustment 0.0). We stopped it in its second pass, since it
+  could not have reached GDS and sign-off in this session. Two trials with
+  more headroom on M2 to M4 are measuring the first pass
+  (`runs/top_route2.rst`). Until the top routes, its sign-off run, flat
+  timing, scan shift, targets and the IR sum of both levels wait, and so
+  do review findings O2 and B4.
+* **Clean `make signoff`.** The run of commit 6c009c8 was stopped after
+  2 h 23 min, with the tile's detailed route stuck in iteration 43 on 2
+  violations (`runs/clean_signoff.rst`). The tile's detailed route now ends
+  at iteration 30 and the ECO stage routes any net left in violation, and
+  `make -j2 signoff` runs the tile's checks while the top is built. At the
+  present run times (tile about 2 hours to its views, top about 4 hours to
+  GDS, sign-off about 1 hour) a clean run does not fit in one session yet;
+  the top's detailed route is the stage to shorten.
+* **Top skew.** The register spread at global route is 106.7 ps at SS,
+  over the 100 ps target. The ECO stage now gives the early clock groups
+  delay buffers on the routed top's extraction and then repairs hold
+  (commit 7613bfb); it has run on a global-route database, not yet on a
+  routed top. An alignment on a trial global route in the clock stage
+  made the spread worse (159.7 ps) and is off.
 * The tile's inputs `la_entry[0]` and `la_entry[2]` reach logic without an
-  input buffer (sign-off `electrical`). The ECO that added the buffers on
-  the routed tile stopped on DRT-1231, so the clock-tree stage adds them at the
-  next rebuild of the tile.
-* The top's LMS integrators (tap, level and DFE) missed setup by up to
-  111 ps at SS after the clock tree, 267 endpoints in all. About 50 ps of
-  that was skew: the gated integrators were not aligned with the step
-  registers that feed them. With the gates copied and aligned (committed;
-  run by hand on the same placed top) the stage ends at -61.2 ps
-  (TNS -868 ps), hold +21.1 ps SS and +4.6 ps FF, and a register spread of
-  66.7 ps. The rest is the level integrator's own loop, -53 ps already at
-  placement with ideal clocks. On global-route parasitics, though, that
-  database reads -350 ps of setup and -163 ps of hold, against -160 and
-  -77 ps without the copies: there the top's register spread grows to
-  286 ps (152 ps without the copies), so the alignment has to be made on
-  routed clock wires, not on the clock stage's M5 estimate. The trunk's
-  west half routes slow, and repair had resized trunk buffers. With the
-  trunk held against repair, at twice the width and spacing and with
-  buffers at most 40 um apart (now the defaults), the same stage reads
-  -154.3 ps of setup at SS, -37.9 ps of hold at FF and a spread of 159 ps at SS on
-  global-route parasitics; aligning on those parasitics is next. The head path of
-  finding O2 missed by 9.9 ps (`runs/top_clock_tree.rst`).
-* The top's global route is clean (0 overflow after 15 iterations, left to
-  the detailed router otherwise) at -159.8 ps of setup and -76.5 ps of hold
-  (FF) on global-route parasitics. The repair at global route stopped the
-  incremental router (GRT-0228), so hold is not repaired after the tree.
-  The first detailed route of the top was stopped in its first pass
-  (`runs/top_route.rst`), since much of the setup miss turned out to be
-  skew of the gated integrators; the top goes back to its clock tree with
-  the gates aligned.
-* The top's sign-off run, flat timing on the routed design, the top's scan
-  shift and the IR sum of both levels wait for the routed top. Review
-  findings O2 and B4 wait for the same runs.
-* Detailed routing of the tile takes 80 minutes at the 0.10 layer
-  adjustment that clears its pin-corner overflow (`runs/tile_grid_route2.rst`).
+  input buffer (sign-off `electrical`) in the routed tile of commit
+  9270724; the clock-tree stage now adds the buffers, and a clean build of
+  the tile at commit ad9df4e is checking that (`runs/clean_signoff.rst`).
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
   `tb/fourstate.sh gaps +lines=700`, which `make signoff` does not run.
-* One `make signoff` from a clean checkout has not been run yet. It
-  rebuilds both levels (the tile's detailed routing alone takes about
-  80 minutes on eight threads) before its checks.
 
-Four flow changes are committed but not yet in the build that the figures
-above come from: the clock-tree stage buffers any input that still reaches
-logic directly after hold repair (the tile's pending `electrical` item),
-the top's clock gates are copied per strip and aligned with the branches,
-the aligned trunk is held against repair, and the trunk runs at twice the
-width and spacing with buffers at most 40 um apart (`runs/top_clock_tree.rst`).
-They take effect at the next rebuild of the tile and the top.
+What changed in the top's route stage (`runs/top_route2.rst`): the global
+router had put the top's long nets and clock branches on M2 and M4, the
+most resistive layers, which gave -154.3 ps of setup, -37.9 ps of hold at
+FF and 159 ps of spread. Layer assignment by resistance
+(`TOP_GRT_RESISTANCE_AWARE`) took that to -31.3 ps, -2.3 ps and 105.5 ps on
+the same clock tree. Repair now runs on that estimate and the stage then
+routes every net again (`TOP_GRT_REPAIR = full`), since the incremental
+router had stopped with GRT-0228.
 
 ### RTL freeze
 
@@ -147,6 +145,9 @@ with the floorplan check, and `signoff run --early` on both levels.
 `make` builds both levels to placement from the committed files,
 `make top-gds` and `make handoff` build both to GDS and collect the hand-off
 views (GDS, LEF, the tile's Liberty models, netlists, SPEF and SDC) in
-`build/handoff`, and `make signoff` runs the signoff command on the tile and
-then the top, followed by the project's own checks (`flow/signoff.sh`,
-summary in `build/signoff/summary.txt`).
+`build/handoff`, and `make -j2 signoff` runs the signoff command and the
+project's own checks on the tile as soon as the tile is routed
+(`make signoff-tile`), and on the top once it has its GDS
+(`flow/signoff.sh`, summary in `build/signoff/summary.txt`).
+`make pictures` writes cell maps of both routed levels
+(`flow/layout_map.tcl`).
