@@ -37,7 +37,11 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        15 in one cycle (about 650 um). Only the tail of word n-1 gets a
        register at the west end.
      - bench runs on tiles 14 and 15 (every run); placed timing of the
-       path at SS in the top's placement run
+       path at SS in the top's placement run. At global route it missed by
+       up to 152 ps with the default layer assignment; with layer
+       assignment by resistance and repair, no path of the top misses by
+       more than 7.3 ps there (``runs/top_route2.rst``). Not yet timed on
+       a routed top
    * - L1
      - A gap in ``adc_valid`` left head and tail inconsistent, and in
        four-state simulation an X head reached E.
@@ -75,8 +79,10 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
      - The register was removed (see O1). No stage is a bare wire across
        the tile boundary.
      - hold at FF on the routed top and flat timing across the hierarchy;
-       the top's first detailed route was stopped (``runs/top_route.rst``),
-       so neither check has run yet (``flow/flat_timing.tcl`` is ready)
+       neither has run yet, since the top's detailed routes so far were
+       stopped (``runs/top_route.rst``, ``runs/top_route2.rst``). At global
+       route after repair, hold at FF is +3.8 ps over the whole top
+       (``flow/flat_timing.tcl`` is ready)
    * - O3
      - Tile 14's window also reaches sample 32.
      - moderate

@@ -81,11 +81,40 @@ buffers until the spread over the top's and the tiles' registers is within
 their nets are routed again. The grouping and the buffer insertion ran on
 the global-route database above; the stage has not yet run on a routed top.
 
+Detailed route
+--------------
+
+The detailed route of ``build/h_top6`` ran from that database
+(``RXEQ_ROUTE_START=grt``), first on six threads, then again on twelve.
+Its first pass took 56 minutes on twelve threads and left 73,445
+violations::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1133      0   1259      0    452      0    176      0
+    EOL                  0   3707      0    755      0   1315      0    152      0    164      0     15
+    Metal Spacing       27   2222      0   1807      0   2012      0    235      0    521      0    118
+    Recheck             15   2809      0   1567      0    515      0    399      0    337      0     78
+    Short                0  14803    329   1574     28   5699     71    625     70   2007     38     52
+    eolKeepOut           0  14353      0   2805      0   7346      0    912      0    893      0     46
+
+The tile, with its layer adjustment of 0.10, leaves about 9,000 after its
+first pass and takes about 80 minutes in all on eight threads. The top's
+global route had every track of every layer (adjustment 0.0), and its
+violations sit on M2 and M4 in the spine, where the top's 35,000 cells
+stand. We stopped the route in its second pass: at that rate it could not
+have reached GDS and sign-off in the session.
+
+Two trials on the same repaired database measure the first pass with more
+headroom in the global route (M2, M3, M4 and above): 0.30, 0.20, 0.15 and
+0.50, 0.30, 0.25 (``build/h_drt``); their result follows here.
+
 Open
 ----
 
-* The detailed route of ``build/h_top6`` is running; its result and the
-  ECO on it follow in this record.
-* The clean ``make signoff`` started at commit 6c009c8 routes the top
-  without the resistance-aware assignment and without repair at global
-  route, since it began before these changes.
+* The top's detailed route: its run time decides whether a clean
+  ``make signoff`` fits in a session.
+* The ECO stage's skew and hold steps have not yet run on a routed top.
+* The clean ``make signoff`` started at commit 6c009c8 would have routed
+  the top without the resistance-aware assignment and without repair at
+  global route, since it began before these changes; it was stopped in the
+  tile's detailed route (``runs/clean_signoff.rst``).
