@@ -104,9 +104,24 @@ violations sit on M2 and M4 in the spine, where the top's 35,000 cells
 stand. We stopped the route in its second pass: at that rate it could not
 have reached GDS and sign-off in the session.
 
-Two trials on the same repaired database measure the first pass with more
-headroom in the global route (M2, M3, M4 and above): 0.30, 0.20, 0.15 and
-0.50, 0.30, 0.25 (``build/h_drt``); their result follows here.
+Two trials on the same repaired database give the global route more
+headroom (adjustments on M2, M3, M4 and above): 0.30, 0.20, 0.15 and
+0.50, 0.30, 0.25 (``build/h_drt``, five threads each). With 0.0 the
+router cleared its overflow within 11 extra iterations. In both trials
+overflow was left after all 15 extra iterations, and the router started
+its 15 iterations over again, three times in the first trial (about an
+hour) and twice in the second by the time of this record. So the spine
+has too few tracks for the wiring that the top puts into it, not just
+too little spacing between wires.
+
+Horizontal layers carry the spine's traffic: the top's broadcasts,
+windows and decisions run east to west, on M2, M4 and M6 (M8 carries the
+power grid). The spine is 20 um high, 555 tracks on M2, 416 on M4 and 312 on M6, and the
+top's own cells sit in it at about half their area. Taking demand out of
+the spine is a floorplan change (a taller spine, or wiring over the tiles
+on M6, which is 16% used), and needs a new top placement; it is the next
+step for the top's detailed route. The trials' first detailed pass is
+running and follows here.
 
 Open
 ----

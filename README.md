@@ -67,11 +67,15 @@ Open, with the pending rows in `signoff/pending`:
   violations (56 minutes on 12 threads), mostly shorts and end-of-line
   keep-outs on M2 and M4 in the spine, where the global route had every
   track (layer adjustment 0.0). We stopped it in its second pass, since it
-  could not have reached GDS and sign-off in this session. Two trials with
-  more headroom on M2 to M4 are measuring the first pass
-  (`runs/top_route2.rst`). Until the top routes, its sign-off run, flat
-  timing, scan shift, targets and the IR sum of both levels wait, and so
-  do review findings O2 and B4.
+  could not have reached GDS and sign-off in this session. With more
+  headroom (0.30 on M2 and 0.50 on M2) the global router keeps an
+  overflow through round after round of iterations: the 20 um spine has
+  too few horizontal tracks for the top's east-west wiring
+  (`runs/top_route2.rst`). The next step is a floorplan change (a taller
+  spine, or more of the top's wiring over the tiles on M6) and a new top
+  placement. Until the top routes, its sign-off run, flat timing, scan
+  shift, targets and the IR sum of both levels wait, and so do review
+  findings O2 and B4.
 * **Clean `make signoff`.** The run of commit 6c009c8 was stopped after
   2 h 23 min, with the tile's detailed route stuck in iteration 43 on 2
   violations (`runs/clean_signoff.rst`). The tile's detailed route now ends
