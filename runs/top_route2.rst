@@ -110,9 +110,10 @@ headroom (adjustments on M2, M3, M4 and above): 0.30, 0.20, 0.15 and
 router cleared its overflow within 11 extra iterations. In both trials
 overflow was left after all 15 extra iterations, and the router started
 its 15 iterations over again, three times in the first trial (about an
-hour) and twice in the second by the time of this record. So the spine
-has too few tracks for the wiring that the top puts into it, not just
-too little spacing between wires.
+hour) and twice in the second by the time of this record. This points at
+too few tracks in the spine for the wiring that the top puts into it,
+rather than too little spacing between wires; the trials' final
+congestion reports will show where.
 
 Horizontal layers carry the spine's traffic: the top's broadcasts,
 windows and decisions run east to west, on M2, M4 and M6 (M8 carries the

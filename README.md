@@ -69,8 +69,8 @@ Open, with the pending rows in `signoff/pending`:
   track (layer adjustment 0.0). We stopped it in its second pass, since it
   could not have reached GDS and sign-off in this session. With more
   headroom (0.30 on M2 and 0.50 on M2) the global router keeps an
-  overflow through round after round of iterations: the 20 um spine has
-  too few horizontal tracks for the top's east-west wiring
+  overflow through round after round of iterations, which points at too
+  few horizontal tracks in the 20 um spine for the top's east-west wiring
   (`runs/top_route2.rst`). The next step is a floorplan change (a taller
   spine, or more of the top's wiring over the tiles on M6) and a new top
   placement. Until the top routes, its sign-off run, flat timing, scan
