@@ -119,7 +119,27 @@ if {[llength $names] || $hold_eco || $skew_eco} {
   }
   lappend lines "nets routed again: $rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $rpt.drc.rpt -droute_end_iter [rxeq_env RXEQ_DRT_END_ITER 64] -verbose 1
+  # The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not
+  # touch, as on the tile with 1,287 hold buffers (a flop's SE pin): that net loses its wires
+  # too, and the router runs again, at most five times.
+  for {set attempt 1} {1} {incr attempt} {
+    # the router's messages are kept (and still printed) to find the pin it names
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $rpt.drc.rpt -droute_end_iter [rxeq_env RXEQ_DRT_END_ITER 64] -verbose 1} err]
+    set messages [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} { error $err }
+    set pin_name [string map {\\ {}} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "$err (no instance for $pin_name)" }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} { error "$err (no net on $pin_name)" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend lines "detailed route stopped on $pin_name (DRT-1231): [$net getName] routed again"
+    puts "ECO: $pin_name has no access point; [$net getName] loses its wires, detailed route again"
+  }
   if {[file exists $rpt.drc.rpt]} {
     set fh [open $rpt.drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $fh]]
