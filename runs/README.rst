@@ -26,6 +26,7 @@ top, trunk 2x wires, 40 um      b930c8c  global    -154.3    -21,080   -37.9    
 top, resistance-aware GRT       afcd75c  global    -31.3     -426.8    -2.3      0         n/a         4,690 (see top_route2)
 top, repair, second GRT         afcd75c  global    -7.3      -39.5     +3.8      0         n/a         4,698 (see top_route2)
 top, trial-route alignment      afcd75c  global    -24.0     -205.0    -1.0      n/a       n/a         4,763 (not kept, top_route2)
+tile, clean checkout            ad9df4e  route     +20.0     0         +9.9      0         0           3,290 (see clean_signoff)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 The first two rows ran on RTL from the working tree near e279c39, while the

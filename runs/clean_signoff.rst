@@ -38,5 +38,25 @@ Changes that followed from it:
 Commit ad9df4e, the tile's phase
 --------------------------------
 
-``make signoff-tile`` from a fresh clone on three threads, beside the
-detailed route of the rehearsal top: the result follows in this record.
+``make signoff-tile`` from a fresh clone on three threads
+(``SIGNOFF_J=3``), beside the detailed route of the rehearsal top and the
+global-route trials. The tile took 2 h 38 min from the clone to its views
+(synthesis to clock tree in 10 minutes; the rest mostly detailed route on
+three threads, clean after iteration 27, within the new limit of 30).
+``build/tile/8_eco.timing.txt`` of that run::
+
+    nets of the router's violations: 0
+    detailed route after the ECO: 0 DRC violations
+    extracted parasitics (OpenRCX):
+    SS  setup WNS    20.0 ps  TNS       0.0 ps   hold WNS    26.6 ps  TNS      0.0 ps
+    FF  setup WNS   145.3 ps  TNS       0.0 ps   hold WNS     9.9 ps  TNS      0.0 ps
+    SS  insertion delay mean 176.0 ps, min 166.0 ps, max 182.5 ps, spread 16.4 ps over 2029 registers
+    standard cells (no taps, no fill) 24414, buffers 3385
+    SLVT 1484 (6.1%)
+    std cell area 3290.2 um2, utilization 61.8%
+
+Setup at SS is 28 ps less than the tile of commit 9270724 (+48.4 ps), on
+a path from ``la_entry[0]``, one of the two inputs that now get an input
+buffer in the clock-tree stage. The tile's phase of ``flow/signoff.sh``
+(signoff run, scan shift, four-state run, targets, fault checks) was
+running at the time of this record.
