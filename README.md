@@ -92,8 +92,11 @@ Open, with the pending rows in `signoff/pending`:
   made the spread worse (159.7 ps) and is off.
 * The tile's inputs `la_entry[0]` and `la_entry[2]` reach logic without an
   input buffer (sign-off `electrical`) in the routed tile of commit
-  9270724; the clock-tree stage now adds the buffers, and a clean build of
-  the tile at commit ad9df4e is checking that (`runs/clean_signoff.rst`).
+  9270724; the clock-tree stage now adds the buffers. The tile built from
+  a clean checkout at commit ad9df4e (`make signoff-tile`, three threads,
+  2 h 38 min to its views) routed with 0 DRC violations, +20.0 ps of setup
+  at SS and +9.9 ps of hold at FF; its sign-off phase was still running at
+  this landing (`runs/clean_signoff.rst`).
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
