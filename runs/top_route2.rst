@@ -81,6 +81,17 @@ buffers until the spread over the top's and the tiles' registers is within
 their nets are routed again. The grouping and the buffer insertion ran on
 the global-route database above; the stage has not yet run on a routed top.
 
+To exercise the hold repair on a routed database, a copy of the stage
+whose trigger was raised to 20 ps ran on the routed tile of commit
+9270724 (``/tmp``, three threads, hold margin 20 ps). The repair inserted
+1,287 hold buffers, and the placer moved only those (1,287 cells, 2.3 um
+on average, 14.7 um at most) with every other cell locked. The detailed
+route then stopped on DRT-1231 (``Pin digit_one[25]$_DFF_P_/SE does not
+have access point``), as an earlier ECO on the tile had. The stage now
+keeps the router's messages, takes the wires off the named pin's net and
+runs the router again, up to five times (commit 7815d42); that run was
+still going at the time of this record.
+
 Detailed route
 --------------
 
