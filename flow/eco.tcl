@@ -129,9 +129,11 @@ if {[llength $names] || $hold_eco || $skew_eco} {
     set messages [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} { error $err }
-    set pin_name [string map {\\ {}} $pin_name]
+    # the router prints the database's name, whose brackets may carry backslashes
     set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
     if {$inst eq "NULL"} { error "$err (no instance for $pin_name)" }
     set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
     if {$net eq "NULL"} { error "$err (no net on $pin_name)" }
