@@ -89,8 +89,11 @@ on average, 14.7 um at most) with every other cell locked. The detailed
 route then stopped on DRT-1231 (``Pin digit_one[25]$_DFF_P_/SE does not
 have access point``), as an earlier ECO on the tile had. The stage now
 keeps the router's messages, takes the wires off the named pin's net and
-runs the router again, up to five times (commit 7815d42); that run was
-still going at the time of this record.
+runs the router again, up to five times (commit 7815d42). Its first run
+stopped again, since it looked the instance up without the backslashes
+that the database keeps in bracketed names (``digit_one\[25\]$_DFF_P_``);
+commit 2c32b86 looks up the name as printed. That run was still going at
+the time of this record.
 
 Detailed route
 --------------
