@@ -15,7 +15,7 @@ more but long wires: one buffer of the timing-error detector drove its
 wire for 222.6 ps, and the tiles' window inputs of columns 6 and 7, the
 broadcast coefficients and the decision outputs missed by 50 to 150 ps.
 The global router had put most of the top's wiring on M2 and M4 (21% and
-25% of their resources used, M7 3%), the layers of highest resistance.
+25% of their resources used, M7 3%), lower layers of higher resistance.
 ``global_route -resistance_aware`` assigns layers by wire resistance. On
 the same clock-tree database:
 

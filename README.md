@@ -57,7 +57,7 @@ benches with coverage and mutants above their bars; the SDC of both levels
 and modes; the tile from synthesis to GDS and its abstract (LEF and a
 Liberty model for SS, TT and FF, each written from the routed tile in a
 session of its own); the top's scan chains, its clock trunk and its clock
-tree; the top's global route with repair; the project's own sign-off
+tree; the project's own sign-off
 scripts, each seen to fail on a bad input (`make own-faults`); and CI
 (`make ci`, which runs coverage too).
 
@@ -68,7 +68,7 @@ Open, with the pending rows in `signoff/pending`:
   keep-outs on M2 and M4 in the spine, where the global route had every
   track (layer adjustment 0.0). We stopped it in its second pass, since it
   could not have reached GDS and sign-off in this session. With more
-  headroom (0.30 on M2 and 0.50 on M2) the global router keeps an
+  headroom (0.30 or 0.50 on M2) the global router keeps an
   overflow through round after round of iterations, which points at too
   few horizontal tracks in the 20 um spine for the top's east-west wiring
   (`runs/top_route2.rst`). The next step is a floorplan change (a taller
@@ -103,8 +103,8 @@ Open, with the pending rows in `signoff/pending`:
   `tb/fourstate.sh gaps +lines=700`, which `make signoff` does not run.
 
 What changed in the top's route stage (`runs/top_route2.rst`): the global
-router had put the top's long nets and clock branches on M2 and M4, the
-most resistive layers, which gave -154.3 ps of setup, -37.9 ps of hold at
+router had put the top's long nets and clock branches on M2 and M4, lower
+layers of higher resistance, which gave -154.3 ps of setup, -37.9 ps of hold at
 FF and 159 ps of spread. Layer assignment by resistance
 (`TOP_GRT_RESISTANCE_AWARE`) took that to -31.3 ps, -2.3 ps and 105.5 ps on
 the same clock tree. Repair now runs on that estimate and the stage then
@@ -115,9 +115,10 @@ router had stopped with GRT-0228.
 
 The RTL is frozen at commit 1a4e439, the last commit that touched `rtl/`.
 From here on an RTL change needs a reason from a report, a review finding
-or a failing test, written in its commit message. The LMS integrator
-stage may call for the first such change if the rebuilt clock tree does
-not close it.
+or a failing test, written in its commit message. No RTL change has been
+made since. At global route after repair the worst path of the top is an
+LMS level integrator at -7.3 ps (`runs/top_route2.rst`), which the routed
+top will decide.
 
 ## Layout of the repository
 
