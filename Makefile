@@ -103,7 +103,7 @@ $(LIBDIR)/libs.done: $(LIBDIR)/libs.stamp
 define synth_rule
 # $(1) build folder, $(2) top module, $(3) files, $(4) includes, $(5) black boxes, $(6) level
 $(1)/1_synth.stamp: $(LIBDIR)/libs.stamp FORCE | $(1)
-	@$$(STAMP) $$@ --file $(FLOW)/synth.tcl $(FLOW)/cellcount.py $(FLOW)/config.mk $(LIBDIR)/libs.stamp $(3) \
+	@$$(STAMP) $$@ --file $(FLOW)/synth.tcl $(FLOW)/cellcount.py $(LIBDIR)/libs.stamp $(3) \
 	  --var top=$(2) "bb=$(5)" period=$(PERIOD_PS) "vt=$(LOGIC_VT)" $(TOOLS)
 $(1)/1_synth.v: $(1)/1_synth.stamp | $(LIBDIR)/libs.done
 	cd $(SRC) && TMPDIR=/tmp RXEQ_TOP=$(2) RXEQ_FILES="$(3)" RXEQ_INCS="$(4)" RXEQ_BLACKBOX="$(5)" \
@@ -135,7 +135,8 @@ ENV_tile := RXEQ_TILE_UTIL=$(TILE_UTIL) RXEQ_PLACE_DENSITY=$(TILE_DENSITY) RXEQ_
 TOP_PLACE_REPAIR_TIMING ?= 1
 ENV_top  := RXEQ_TOP_WEST=$(TOP_WEST) RXEQ_TOP_CHANNEL=$(TOP_CHANNEL) RXEQ_TOP_EAST=$(TOP_EAST) \
             RXEQ_TOP_SPINE=$(TOP_SPINE) RXEQ_TOP_BAND=$(TOP_BAND) RXEQ_TILE_HALO=$(TOP_HALO) \
-            RXEQ_PLACE_DENSITY=$(TOP_DENSITY) RXEQ_PLACE_REPAIR_TIMING=$(TOP_PLACE_REPAIR_TIMING)
+            RXEQ_PLACE_DENSITY=$(TOP_DENSITY) RXEQ_PLACE_REPAIR_TIMING=$(TOP_PLACE_REPAIR_TIMING) \
+            RXEQ_PLACE_PADDING=$(TOP_PADDING)
 VARS_tile := "env=$(ENV_tile)"
 VARS_top  := "env=$(ENV_top)"
 
@@ -246,14 +247,14 @@ TOP_GRT_REPAIR ?= full
 TOP_TRUNK_GRT_ITERATIONS ?= 0
 # the routed tile's mean insertion delay at SS, from its route summary
 TILE_LATENCY_SS = $(shell sed -n 's/^SS  insertion delay mean \([0-9.]*\) ps.*/\1/p' $(T)/8_eco.timing.txt)
-ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_TILE_LATENCY_SS=$(TILE_LATENCY_SS) RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)" \
+ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_PLACE_PADDING=$(TOP_PADDING) RXEQ_TILE_LATENCY_SS=$(TILE_LATENCY_SS) RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)" \
                RXEQ_GRT_SETUP_FLOOR=$(TOP_GRT_SETUP_FLOOR) RXEQ_GRT_ALLOW_CONGESTION=1 \
                RXEQ_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) RXEQ_GRT_REPAIR=$(TOP_GRT_REPAIR) \
                RXEQ_TRUNK_GRT_ITERATIONS=$(TOP_TRUNK_GRT_ITERATIONS) RXEQ_GRT_RESISTANCE_AWARE=$(TOP_GRT_RESISTANCE_AWARE)
 $(P)/5_cts.stamp: $(P)/4_place.stamp $(T)/10_views.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/4_place.stamp \
 	  $(T)/10_views.stamp $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" \
-	  "trunk_grt=$(TOP_TRUNK_GRT_ITERATIONS)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" $(TOOLS)
+	  "trunk_grt=$(TOP_TRUNK_GRT_ITERATIONS)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" "padding=$(TOP_PADDING)" $(TOOLS)
 $(P)/5_cts.odb: $(P)/5_cts.stamp | $(P)/4_place.odb $(T)/10_views.done
 	test -n "$(TILE_LATENCY_SS)" || { echo "no tile insertion delay in $(T)/8_eco.timing.txt"; exit 1; }
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
@@ -261,14 +262,14 @@ $(P)/5_cts.odb: $(P)/5_cts.stamp | $(P)/4_place.odb $(T)/10_views.done
 	  || { tail -30 $(P)/5_cts.log; exit 1; }
 $(P)/7_route.stamp: $(P)/5_cts.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/route.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/5_cts.stamp \
-	  $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" "floor=$(TOP_GRT_SETUP_FLOOR)" "iterations=$(TOP_GRT_ITERATIONS)" allow_congestion=1 "grt_repair=$(TOP_GRT_REPAIR)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" $(TOOLS)
+	  $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" "floor=$(TOP_GRT_SETUP_FLOOR)" "iterations=$(TOP_GRT_ITERATIONS)" allow_congestion=1 "grt_repair=$(TOP_GRT_REPAIR)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" "padding=$(TOP_PADDING)" $(TOOLS)
 $(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/route.tcl > $(P)/7_route.log 2>&1 \
 	  || { tail -30 $(P)/7_route.log; exit 1; }
 $(P)/8_eco.stamp: $(P)/7_route.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
-	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" $(TOOLS)
+	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" "padding=$(TOP_PADDING)" $(TOOLS)
 $(P)/8_eco.odb: $(P)/8_eco.stamp | $(P)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/eco.tcl > $(P)/8_eco.log 2>&1 \

@@ -92,6 +92,14 @@ proc rxeq_load {odb} {
   rxeq_set_rc
   rxeq_dont_use
   rxeq_routing_layers
+  rxeq_padding
+}
+
+# Sites kept free on each side of every cell in placement and legalization (RXEQ_PLACE_PADDING);
+# the padding is not kept in the database, so each stage that legalizes sets it again.
+proc rxeq_padding {} {
+  set sites [rxeq_env RXEQ_PLACE_PADDING 0]
+  if {$sites > 0} { set_placement_padding -global -left $sites -right $sites }
 }
 
 # Supply connections of every instance, new repair buffers too.

@@ -13,6 +13,8 @@ TOP_SPINE        ?= 20
 TOP_BAND         ?= 6
 TOP_HALO         ?= 1.08
 TOP_DENSITY      ?= 0.60
+# sites kept free on each side of the top's cells
+TOP_PADDING      ?= 0
 # setup repair after placement (0: repair_design only)
 PLACE_REPAIR_TIMING ?= 0
 # corners of the tile's timing model

@@ -24,6 +24,7 @@ proc rxeq_load_built {odb} {
   rxeq_clock_wires
   rxeq_dont_use
   rxeq_routing_layers
+  rxeq_padding
   estimate_parasitics -placement
   set ::clock_tree_built 1
   read_sdc $rxeq_sdc

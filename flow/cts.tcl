@@ -9,6 +9,7 @@ rxeq_set_rc
 rxeq_clock_wires
 rxeq_dont_use
 rxeq_routing_layers
+rxeq_padding
 
 # clock tree
 set tree_args {-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

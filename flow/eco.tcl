@@ -13,6 +13,7 @@ rxeq_set_rc
 rxeq_clock_wires
 rxeq_dont_use
 rxeq_routing_layers
+rxeq_padding
 set ::clock_tree_built 1
 read_sdc $rxeq_sdc
 set_propagated_clock [all_clocks]

@@ -78,6 +78,8 @@ if {!$resume} {
   lappend lines {*}[rxeq_clock_lines] {*}[rxeq_cell_lines]
   rxeq_write_summary $grt.timing.txt "global route, SDC [file tail $rxeq_sdc], global-route parasitics" $lines
   rxeq_write_db $grt.odb
+  # RXEQ_ROUTE_STOP=grt ends the run here, to judge a change at global route
+  if {[rxeq_env RXEQ_ROUTE_STOP route] eq "grt"} { exit }
 }
 
 # detailed route
