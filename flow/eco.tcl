@@ -1,7 +1,8 @@
 # Stage 8: ECO on the routed database. With the routed stage's extraction loaded for each corner,
 # the top's early clock groups get delay buffers until the register spread is within the skew
-# target (RXEQ_ECO_SKEW=0 leaves this out), and hold misses are repaired by delay buffers
-# (RXEQ_ECO_HOLD=0 leaves this out); only the new and resized cells move. Their nets and the
+# target (RXEQ_ECO_SKEW=0 leaves this out), setup misses are repaired (RXEQ_ECO_SETUP=0 leaves
+# this out), and hold misses by delay buffers (RXEQ_ECO_HOLD=0 leaves this out); only the new
+# and resized cells move. Their nets and the
 # nets of the detailed router's last violations lose their wires and are routed again, then the
 # database is extracted. Reads 7_route.odb, 7_route.spef and 7_route.drc.rpt, writes 8_eco.odb
 # and 8_eco.spef.
@@ -44,10 +45,8 @@ set skew_eco [expr {$rxeq_level eq "top" && [rxeq_env RXEQ_ECO_SKEW 1]}]
 # the skew target of the requirements, less a margin for the ECO's own estimate
 set skew_limit 100.0
 set skew_margin [rxeq_env RXEQ_ECO_SKEW_MARGIN 15]
-if {$hold_eco || $skew_eco} {
-  foreach corner {SS FF} { read_spef -corner $corner $rxeq_build/7_route.spef }
-  lappend lines "routed stage, extracted parasitics:" {*}[rxeq_corner_slacks] {*}[rxeq_clock_lines]
-}
+foreach corner {SS FF} { read_spef -corner $corner $rxeq_build/7_route.spef }
+lappend lines "routed stage, extracted parasitics:" {*}[rxeq_corner_slacks] {*}[rxeq_clock_lines]
 if {$skew_eco} {
   source $rxeq_flow_dir/clock_trunk.tcl
   set tile_latency [rxeq_env RXEQ_TILE_LATENCY_SS]
@@ -59,15 +58,16 @@ if {$skew_eco} {
   lappend lines [format "register spread at SS with the tiles' registers: %.1f ps" [expr {$hi - $lo}]]
 }
 set hold_eco [expr {$hold_eco && [worst_slack -min] < 0}]
+set setup_eco [expr {[rxeq_env RXEQ_ECO_SETUP 1] && [worst_slack -max] < 0}]
 
-if {[llength $names] || $hold_eco || $skew_eco} {
+if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
   lassign [rxeq_env RXEQ_GRT_ADJUST "0.30 0.25 0.15"] adjust_m2 adjust_m3 adjust_upper
   set_global_routing_layer_adjustment M2 $adjust_m2
   set_global_routing_layer_adjustment M3 $adjust_m3
   set_global_routing_layer_adjustment M4-$rxeq_max_layer $adjust_upper
   global_route -start_incremental
 
-  if {$hold_eco || $skew_eco} {
+  if {$hold_eco || $skew_eco || $setup_eco} {
     # what stands before the repair, and how it is placed
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -77,7 +77,10 @@ if {[llength $names] || $hold_eco || $skew_eco} {
     if {$skew_eco} {
       lappend lines {*}[rxeq_eco_skew $tile_latency SS $skew_limit $skew_margin]
     }
-    # hold, with the skew ECO's buffers in place
+    # setup, then hold, with the skew ECO's buffers in place
+    if {[worst_slack -max] < 0} {
+      repair_timing -setup -skip_last_gasp
+    }
     if {[worst_slack -min] < 0} {
       repair_timing -hold -hold_margin $hold_margin
     }
@@ -107,7 +110,7 @@ if {[llength $names] || $hold_eco || $skew_eco} {
       }
       incr touched
     }
-    lappend lines "skew and hold repair (hold margin $hold_margin ps): $touched new or resized cells"
+    lappend lines "skew, setup and hold repair (hold margin $hold_margin ps): $touched new or resized cells"
   }
 
   set rerouted 0
@@ -148,7 +151,7 @@ if {[llength $names] || $hold_eco || $skew_eco} {
     set violations [regexp -all -line {^\s*violation type} [read $fh]]
     close $fh
   }
-  if {$hold_eco || $skew_eco} {
+  if {$hold_eco || $skew_eco || $setup_eco} {
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
     check_placement
   }
