@@ -227,9 +227,11 @@ top-place: $(P)/4_place.odb
 # top back end: designed clock trunk matched to the tile's insertion delay, routing, GDS with the
 # tiles' own GDS, and the top's LEF
 TOP_HOLD_MARGIN ?= 8
-# At 0.10 and even at 0.0 the global router kept about 60 overflowing gcells in the centre of the
-# spine and on M6 over tiles 6 and 7 after its iterations; the detailed router gets those.
-TOP_GRT_ADJUST ?= 0.0 0.0 0.0
+# With a 20 um spine and every track given to the global router (0.0), the detailed router's
+# first pass left 73,445 violations on M2 and M4 in the spine. The spine is now 28 um and the
+# cells are legalized with a site of padding, which lets the global router clear its overflow
+# with headroom on the lower layers.
+TOP_GRT_ADJUST ?= 0.30 0.20 0.15
 TOP_GRT_ITERATIONS ?= 15
 # layer assignment by wire resistance at global route (and in the clock stage's trial route)
 TOP_GRT_RESISTANCE_AWARE ?= 1

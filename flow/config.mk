@@ -9,12 +9,12 @@ TILE_DENSITY     ?= 0.68
 TOP_WEST         ?= 30
 TOP_CHANNEL      ?= 8
 TOP_EAST         ?= 5
-TOP_SPINE        ?= 20
+TOP_SPINE        ?= 28
 TOP_BAND         ?= 6
 TOP_HALO         ?= 1.08
 TOP_DENSITY      ?= 0.60
-# sites kept free on each side of the top's cells
-TOP_PADDING      ?= 0
+# sites kept free on each side of the top's cells at legalization
+TOP_PADDING      ?= 1
 # setup repair after placement (0: repair_design only)
 PLACE_REPAIR_TIMING ?= 0
 # corners of the tile's timing model
