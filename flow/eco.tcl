@@ -126,30 +126,51 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
   # The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not
   # touch, as on the tile with 1,287 hold buffers (a flop's SE pin): that net loses its wires
   # too, and the router runs again, at most five times.
-  for {set attempt 1} {1} {incr attempt} {
-    # the router's messages are kept (and still printed) to find the pin it names
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $rpt.drc.rpt -droute_end_iter [rxeq_env RXEQ_DRT_END_ITER 64] -verbose 1} err]
-    set messages [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} { error $err }
-    # the router prints the database's name, whose brackets may carry backslashes
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "$err (no instance for $pin_name)" }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL"} { error "$err (no net on $pin_name)" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    lappend lines "detailed route stopped on $pin_name (DRT-1231): [$net getName] routed again"
-    puts "ECO: $pin_name has no access point; [$net getName] loses its wires, detailed route again"
-  }
-  if {[file exists $rpt.drc.rpt]} {
-    set fh [open $rpt.drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $fh]]
-    close $fh
+  # Violations left at the end of a route send their signal nets back for another round from
+  # the global guides (RXEQ_ECO_ROUNDS rounds at most, RXEQ_ECO_ROUND_ITER iterations each):
+  # the tile's route of commit f9f40b8 held two M3 spacings to the supply's vias through 28
+  # iterations of the first round.
+  set rounds [rxeq_env RXEQ_ECO_ROUNDS 3]
+  set end_iteration [rxeq_env RXEQ_DRT_END_ITER 64]
+  for {set round 1} {1} {incr round} {
+    for {set attempt 1} {1} {incr attempt} {
+      # the router's messages are kept (and still printed) to find the pin it names
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $rpt.drc.rpt -droute_end_iter $end_iteration -verbose 1} err]
+      set messages [utl::teeStringEnd]
+      if {!$failed} break
+      if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} { error $err }
+      # the router prints the database's name, whose brackets may carry backslashes
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      if {$inst eq "NULL"} { error "$err (no instance for $pin_name)" }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL"} { error "$err (no net on $pin_name)" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      lappend lines "detailed route stopped on $pin_name (DRT-1231): [$net getName] routed again"
+      puts "ECO: $pin_name has no access point; [$net getName] loses its wires, detailed route again"
+    }
+    set violations 0
+    if {[file exists $rpt.drc.rpt]} {
+      set fh [open $rpt.drc.rpt]
+      set violations [regexp -all -line {^\s*violation type} [read $fh]]
+      close $fh
+    }
+    lappend lines "ECO route, round $round: $violations DRC violations"
+    if {$violations == 0 || $round >= $rounds} break
+    set again 0
+    foreach name [drc_nets $rpt.drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr again }
+    }
+    if {$again == 0} break
+    lappend lines "  $again nets of those violations routed again"
+    set end_iteration [rxeq_env RXEQ_ECO_ROUND_ITER 10]
   }
   if {$hold_eco || $skew_eco || $setup_eco} {
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

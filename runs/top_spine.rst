@@ -1,0 +1,78 @@
+Top: a taller spine and padded cells for the detailed router
+=============================================================
+
+The top's first detailed route (``runs/top_route2.rst``) left 73,445
+violations after its first pass, on M2 and M4 in the 20 um spine, where
+the global router had been given every track (adjustment 0.0). With
+headroom on the lower layers the global router could not clear its
+overflow, so the spine held more east-west wiring than its tracks carry
+once the cells' own pins are served.
+
+Trial placements
+----------------
+
+Three trial tops were placed, given their clock tree and globally routed
+(``/var/cache``, two threads each, commit 3d4adbe). They used stand-in
+tile views written from the clean checkout's placed tile, since its routed
+views were not ready: the same LEF as a routed tile, but timing models
+without the tile's clock tree. The tile's clock pin then carries the load
+of all 2,029 flops, so the trials' clock-tree and global-route timing is
+meaningless (setup about -2 ns) and only their placement timing and
+routing demand count. Every trial used layer adjustments of 0.30 on M2,
+0.20 on M3 and 0.15 above, and resistance-aware layer assignment.
+
+========= ======== ======== ============== =========================== ==============
+trial     spine    padding  placement WNS  global-route iterations     overflow left
+========= ======== ======== ============== =========================== ==============
+v1        28 um    none     +9.9 ps        29 (two rounds of 15)       3
+v2        28 um    1 site   +8.2 ps        15                          10
+v3        20 um    1 site   -38.1 ps       over 41, stopped            not reached
+========= ======== ======== ============== =========================== ==============
+
+Padding is applied at legalization only (``set_placement_padding``); the
+global placer does not read it, which is why v1 and v2 have the same
+global placement. Even so the padded trial cleared its overflow within the
+first round of iterations, while the unpadded one needed a second round.
+The 20 um spine did not converge even with padding. The taller spine also
+gave the LMS level integrators, the top's worst paths, room enough to meet
+timing at placement (+9.9 against -38.1 ps).
+
+Usage at the end of v2's global route (the whole die, tiles included)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1064837        242149           22.74%             0 /  0 /  0
+    M3             1465680        162239           11.07%             0 /  0 /  0
+    M4             1228439        353667           28.79%             1 /  0 /  1
+    M5             1182379        188581           15.95%             0 /  0 /  0
+    M6             1536532        296465           19.29%             1 /  0 /  9
+    M7             2543097        128150            5.04%             0 /  0 /  0
+
+The overflow left sits on M6 over the north tiles, one wire over in a few
+gcells beside a power strap, which the detailed router can take.
+
+Detailed route on the trial
+---------------------------
+
+A detailed route of v2 (five threads) was stopped in its first pass, when
+the real top started. Its count of violations at each tenth of the first
+pass, against the earlier top at the same points:
+
+=========== ================ ==================
+first pass  20 um, 0.0       v2: 28 um, padded
+=========== ================ ==================
+30%         (not kept)       6,867
+50%         (not kept)       9,594
+70%         (not kept)       13,864
+100%        73,445           not reached
+=========== ================ ==================
+
+At that rate the first pass ends near 20,000 violations, a little over a
+quarter of the earlier count.
+
+Change
+------
+
+Commit f9f40b8 sets ``TOP_SPINE = 28``, ``TOP_PADDING = 1`` and
+``TOP_GRT_ADJUST = 0.30 0.20 0.15``. The die grows from 676.9 x 180.9 to
+676.9 x 188.5 um (3.59:1), still about 4:1, and the tiles and channels are
+unchanged.
