@@ -53,21 +53,19 @@ gcells beside a power strap, which the detailed router can take.
 Detailed route on the trial
 ---------------------------
 
-A detailed route of v2 (five threads) was stopped in its first pass, when
-the real top started. Its count of violations at each tenth of the first
-pass, against the earlier top at the same points:
+A detailed route of v2 (five threads) ran its first pass in 1 h 45 min
+(8 h 19 min of CPU) and left 28,643 violations, against 73,445 for the
+20 um spine with no headroom::
 
-=========== ================ ==================
-first pass  20 um, 0.0       v2: 28 um, padded
-=========== ================ ==================
-30%         (not kept)       6,867
-50%         (not kept)       9,594
-70%         (not kept)       13,864
-100%        73,445           not reached
-=========== ================ ==================
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    228      0    609      0    132      0     89      0
+    EOL                  0   1207      0    186      0    331      0     25      0     23      0      3
+    Metal Spacing        6    483      0    815      0    627      0     70      0    132      0     23
+    Recheck             15   4205      0   3564      0   1642      0    924      0    706      0    258
+    Short                0   1755     77    418     28   1027     35    350     26    379     20     43
+    eolKeepOut           0   5485      0    682      0   1692      0    184      0    129      0      9
 
-At that rate the first pass ends near 20,000 violations, a little over a
-quarter of the earlier count.
+M2 still holds the most (13,100, of which 4,200 are rechecks).
 
 Change
 ------
