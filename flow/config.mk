@@ -12,9 +12,9 @@ TOP_EAST         ?= 5
 TOP_SPINE        ?= 28
 TOP_BAND         ?= 6
 TOP_HALO         ?= 1.08
-# The top's cells filled the middle of the spine at 0.60 and left the channels and west end
-# empty, and its first detailed pass left 28,643 violations there; 0.45 spreads them.
-TOP_DENSITY      ?= 0.45
+# 0.45 spread the top's cells along the spine but raised M2 demand at global route and cost
+# 35 ps of setup at placement (runs/top_spine.rst)
+TOP_DENSITY      ?= 0.60
 # sites kept free on each side of the top's cells at legalization
 TOP_PADDING      ?= 1
 # setup repair after placement (0: repair_design only)
