@@ -1,9 +1,11 @@
 # Cell map of a placed or routed level as a PNG. At the scale of the whole top, the GUI's picture
 # shows no standard cell, so this map bins them instead: grey to red for the share of each bin
 # that cells fill (fill and tap cells left out), cyan where a clock cell stands, magenta where a
-# hold buffer stands, and the hardened blocks in dark blue.
+# hold buffer stands, and the hardened blocks in dark blue. With a detailed router's report,
+# its violations are drawn on top, yellow to white by their count in each bin.
 #   RXEQ_MAP_DB   database to read          RXEQ_MAP_OUT   PNG to write
 #   RXEQ_MAP_BIN  bin size in um (default 1) RXEQ_MAP_SCALE pixels a bin (default 3)
+#   RXEQ_MAP_DRC  detailed router's violation report (optional)
 source [file join [file dirname [info script]] common.tcl]
 read_db [rxeq_env RXEQ_MAP_DB]
 set out [rxeq_env RXEQ_MAP_OUT]
@@ -53,13 +55,33 @@ foreach inst [$block getInsts] {
   if {$kind eq "clock"} { set mark($i,$j) clock } elseif {$kind eq "hold" && ![info exists mark($i,$j)]} { set mark($i,$j) hold }
 }
 
+# router's violations, by the centre of each marker
+array set drc {}
+set violations 0
+set drc_path [rxeq_env RXEQ_MAP_DRC none]
+if {$drc_path ne "none"} {
+  set fh [open $drc_path]
+  foreach line [split [read $fh] "\n"] {
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
+    set i [expr {min($nx - 1, max(0, int(($x0 + $x1) / 2 / $bin)))}]
+    set j [expr {min($ny - 1, max(0, int(($y0 + $y1) / 2 / $bin)))}]
+    if {[info exists drc($i,$j)]} { incr drc($i,$j) } else { set drc($i,$j) 1 }
+    incr violations
+  }
+  close $fh
+  if {$violations == 0} { puts "WARNING: no violation markers read from $drc_path" }
+}
+
 # PNG rows, top row first (north up)
 set raw ""
 for {set j [expr {$ny - 1}]} {$j >= 0} {incr j -1} {
   set row ""
   for {set i 0} {$i < $nx} {incr i} {
     set m [expr {[info exists mark($i,$j)] ? $mark($i,$j) : ""}]
-    if {$m eq "block"} {
+    if {[info exists drc($i,$j)]} {
+      set v [expr {min(255, 120 + 15 * $drc($i,$j))}]
+      set px [binary format c3 [list 255 255 [expr {$v > 200 ? $v : 0}]]]
+    } elseif {$m eq "block"} {
       set px [binary format c3 {20 30 90}]
     } elseif {$m eq "clock"} {
       set px [binary format c3 {0 230 230}]
@@ -94,5 +116,5 @@ set fh [open $out.tmp wb]
 puts -nonewline $fh $png
 close $fh
 file rename -force $out.tmp $out
-puts [format "layout map %s: %d x %d bins of %.1f um; %d cells, %d clock cells, %d hold buffers, %d blocks" \
-  $out $nx $ny $bin [dict get $counts cells] [dict get $counts clock] [dict get $counts hold] [dict get $counts blocks]]
+puts [format "layout map %s: %d x %d bins of %.1f um; %d cells, %d clock cells, %d hold buffers, %d blocks, %d violations" \
+  $out $nx $ny $bin [dict get $counts cells] [dict get $counts clock] [dict get $counts hold] [dict get $counts blocks] $violations]

@@ -67,10 +67,31 @@ A detailed route of v2 (five threads) ran its first pass in 1 h 45 min
 
 M2 still holds the most (13,100, of which 4,200 are rechecks).
 
+Placement density
+-----------------
+
+At a density of 0.60 the top's cells fill the middle of the spine (from
+column 2 to column 6) while the channels and the west end stay almost
+empty. Two more trials (v4 and v5, three threads, the same stand-in views,
+global route straight after placement with no clock tree) compared 0.45
+with 0.60 on the 28 um spine with padding:
+
+=========== ============== ============== ==================== ============
+density     placement WNS  overflow left  M2 usage             M4 usage
+=========== ============== ============== ==================== ============
+0.60 (v5)   +8.2 ps        3              23.2%                29.1%
+0.45 (v4)   -26.4 ps       7              25.2%                29.9%
+=========== ============== ============== ==================== ============
+
+At 0.45 the cells spread along the whole spine, but the longer wires
+raised the global router's demand on M2 and the LMS integrators lost
+35 ps, so the density stays at 0.60 (commit abc965e).
+
 Change
 ------
 
 Commit f9f40b8 sets ``TOP_SPINE = 28``, ``TOP_PADDING = 1`` and
-``TOP_GRT_ADJUST = 0.30 0.20 0.15``. The die grows from 676.9 x 180.9 to
+``TOP_GRT_ADJUST = 0.30 0.20 0.15``, and commit c716c6f ends the top's
+detailed route at iteration 30, as the tile's does. The die grows from 676.9 x 180.9 to
 676.9 x 188.5 um (3.59:1), still about 4:1, and the tiles and channels are
 unchanged.
