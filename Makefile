@@ -249,8 +249,9 @@ TOP_DRT_END_ITER ?= 30
 # trial, the register spread on the route stage's global route grew from 105.5 to 159.7 ps at SS
 # with it, since the trial's routes of the delayed branches did not hold in the full route.
 TOP_TRUNK_GRT_ITERATIONS ?= 0
-# the routed tile's mean insertion delay at SS, from its route summary
-TILE_LATENCY_SS = $(shell sed -n 's/^SS  insertion delay mean \([0-9.]*\) ps.*/\1/p' $(T)/8_eco.timing.txt)
+# the routed tile's mean insertion delay at SS, from its ECO summary (the last figure, after the
+# ECO; the summary also gives the routed stage's)
+TILE_LATENCY_SS = $(shell sed -n 's/^SS  insertion delay mean \([0-9.]*\) ps.*/\1/p' $(T)/8_eco.timing.txt | tail -n 1)
 ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_PLACE_PADDING=$(TOP_PADDING) RXEQ_TILE_LATENCY_SS=$(TILE_LATENCY_SS) RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)" \
                RXEQ_GRT_SETUP_FLOOR=$(TOP_GRT_SETUP_FLOOR) RXEQ_GRT_ALLOW_CONGESTION=1 \
                RXEQ_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) RXEQ_GRT_REPAIR=$(TOP_GRT_REPAIR) RXEQ_DRT_END_ITER=$(TOP_DRT_END_ITER) \
