@@ -27,7 +27,15 @@ top, resistance-aware GRT       afcd75c  global    -31.3     -426.8    -2.3     
 top, repair, second GRT         afcd75c  global    -7.3      -39.5     +3.8      0         n/a         4,698 (see top_route2)
 top, trial-route alignment      afcd75c  global    -24.0     -205.0    -1.0      n/a       n/a         4,763 (not kept, top_route2)
 tile, clean checkout            ad9df4e  route     +20.0     0         +9.9      0         0           3,290 (see clean_signoff)
+top, spine 28 trial, padded     3d4adbe  placement +8.2      0         -8.2      10        28,643 (1)  4,292 (see top_spine, stand-in views)
+top, density 0.45 trial         3d10d99  placement -26.4     -293.7    -8.2      7         n/a         (see top_spine, stand-in views)
+tile, clean checkout            776eee5  route     +21.0     0         +7.8      0         2 (2)       3,290 (see clean_signoff)
+top, clean checkout             abc965e  placement +0.4      0         -8.3      n/a       n/a         (see clean_signoff)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
+
+(1) after the first pass of the detailed router, which was stopped in its
+second. (2) two places, counted six times in the report after three
+rounds of the ECO stage.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the
@@ -52,12 +60,15 @@ Records
 * ``top_route2.rst``: global route by wire resistance, repair on its
   estimate, the alignment on a trial route, and the routed top's ECO.
 * ``clean_signoff.rst``: the clean ``make signoff`` runs.
+* ``top_spine.rst``: the 28 um spine, padding and density trials for the
+  top's detailed route.
 
 Pictures of the last placements and of the routed tile are in
 ``pictures/``. Cells of the top are too small to show in the GUI's picture
 of the whole top, so ``top_place.png`` shows the floorplan;
 ``flow/layout_map.tcl`` bins the cells instead: ``top_grt_map.png`` (the
 top after repair at global route, ``build/h_top6``, commit afcd75c) and
-``tile_route_map.png`` (the routed tile of commit 9270724). In these maps
+``tile_route_map.png`` (the routed tile of the clean checkout at commit
+776eee5, with the router's two violations in yellow). In these maps
 the blocks are dark blue, the cells grey to red by how full each square
 micron is, clock cells cyan and hold buffers magenta.

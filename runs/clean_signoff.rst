@@ -60,3 +60,56 @@ a path from ``la_entry[0]``, one of the two inputs that now get an input
 buffer in the clock-tree stage. The tile's phase of ``flow/signoff.sh``
 (signoff run, scan shift, four-state run, targets, fault checks) was
 running at the time of this record.
+
+Commits 776eee5 (tile) and abc965e (top)
+----------------------------------------
+
+The build folder did not survive into this session, so the tile was built
+again from a fresh clone on eight threads (``make -j2 tile-views
+top-synth``). The clone was restarted twice in the tile's early stages, to
+take the top's padding setting (commit 3d4adbe) and the ECO stage's setup
+repair (commit 9f26efb), and once in its ECO stage, to take the ECO's
+rerouting rounds (commit 776eee5); each restart kept the stages whose
+inputs had not changed. Later commits touched only the top's settings,
+so the tile's stages stood. Times on eight threads: synthesis of both
+levels 2 min, floorplan to placement 4 min, clock tree 2 min, detailed
+route 1 h 46 min, ECO 1 h 26 min, GDS and views 2 min.
+
+The detailed route went from 9,000 or so violations after its first pass
+to 3 at iteration 30, all M3 spacings between signal nets and the
+supply's via stacks near the north-west corner. The ECO stage routed
+their three nets again and left two, then ran two more rounds of ten
+iterations on the two nets left, which kept the same two places
+(``build/tile/8_eco.timing.txt``)::
+
+    ECO route, round 1: 2 DRC violations
+    ECO route, round 2: 4 DRC violations
+    ECO route, round 3: 6 DRC violations
+    extracted parasitics (OpenRCX):
+    SS  setup WNS    21.0 ps  TNS       0.0 ps   hold WNS    26.3 ps  TNS      0.0 ps
+    FF  setup WNS   145.1 ps  TNS       0.0 ps   hold WNS     7.8 ps  TNS      0.0 ps
+    SS  insertion delay mean 176.7 ps, min 165.7 ps, max 184.0 ps, spread 18.3 ps over 2029 registers
+
+The two nets belong to hold buffers by the input pins
+(``hold1751``, ``hold2881``), in the densest corner of the tile's hold
+buffers. The tile's sign-off phase (``SIGNOFF_J=3``) then gave::
+
+    FAIL  routing      5 of 6 items passed, 382 s
+            fail rules/Metal_Spacing/M3: 2 in .../routing/violations.txt: VDD and net1751 at 0.677 66.960 um, VSS and net2881 at 5.566 67.770 um
+    PASS  drc          3 of 3 items passed, 1209 s
+            note: the deck ran on 36 of the die's 64 windows; --seed draws others
+    FAIL  record       14 of 15 items passed, 0 s
+            fail setup_slack_ns: 0.023117, recorded as 0.048443 (within 0.0171)
+    SIGNOFF FAIL rxeq_tile (not signed off): 24 passed; failed: routing, record; ...
+
+Every other check passed, electrical among them now that ``la_entry[0]``
+and ``[2]`` have their input buffers, and static IR drop read 0.90% on
+VDD. The record holds the figures of the tile of commit 9270724, and was
+written again from this build (``signoff run --record``). The routing row
+stands in ``signoff/pending``.
+
+The first top clock-tree run of this clone stopped at once: the ECO
+summary now gives the tile's insertion delay twice (routed stage and after
+the ECO), and the Makefile passed both to the top. Commit 3561b61 takes
+the last one, and the top was started again from its placement
+(``make handoff``), setup +0.4 ps at SS at placement.
