@@ -75,7 +75,7 @@ so the tile's stages stood. Times on eight threads: synthesis of both
 levels 2 min, floorplan to placement 4 min, clock tree 2 min, detailed
 route 1 h 46 min, ECO 1 h 26 min, GDS and views 2 min.
 
-The detailed route went from 9,000 or so violations after its first pass
+The detailed route went from 9,043 violations after its first pass
 to 3 at iteration 30, all M3 spacings between signal nets and the
 supply's via stacks near the north-west corner. The ECO stage routed
 their three nets again and left two, then ran two more rounds of ten
