@@ -113,3 +113,14 @@ summary now gives the tile's insertion delay twice (routed stage and after
 the ECO), and the Makefile passed both to the top. Commit 3561b61 takes
 the last one, and the top was started again from its placement
 (``make handoff``), setup +0.4 ps at SS at placement.
+
+The clock stage of that top (``build/top/5_cts.log``)::
+
+    SS  setup WNS    -4.2 ps  TNS      -4.8 ps   hold WNS    23.2 ps  TNS      0.0 ps
+    FF  setup WNS   235.7 ps  TNS       0.0 ps   hold WNS     5.8 ps  TNS      0.0 ps
+    SS  insertion delay mean 554.0 ps, min 540.7 ps, max 627.1 ps, spread 86.3 ps over 4156 registers
+    standard cells (no taps, no fill) 34518, buffers 7462
+
+The register spread on the clock stage's estimate is 86.3 ps at SS, against
+101.3 ps for the 28 um spine's clock stage in the last session and 106.7
+ps at global route on the 20 um spine.

@@ -21,22 +21,23 @@ that are left in yellow, at the north-west corner.
 
 Figures come from the build of a fresh clone (`runs/clean_signoff.rst`):
 the tile built and signed off at commit 776eee5 (eight threads), the top
-placed from commit abc965e with the floorplan of `runs/top_spine.rst`.
+placed from commit abc965e with the floorplan of `runs/top_spine.rst` and
+given its clock tree at commit 3561b61.
 The top of this floorplan has not been routed yet; its earlier figures
 (20 um spine, commit afcd75c) are in `runs/top_route2.rst`. Timing is at
 SS with 5% OCV; routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top +0.4 ps at placement (28 um spine), -7.3 ps at global route on the 20 um spine | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +3.8 ps FF at global route on the 20 um spine | same, `runs/top_route2.rst` |
-| core skew across the hierarchy | at most 100 ps | 106.7 ps over the top's registers at SS at global route on the 20 um spine; flat timing not run on a routed top yet | `runs/top_route2.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -4.2 ps after its clock tree (28 um spine), -7.3 ps at global route on the 20 um spine | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +5.8 ps FF after its clock tree | same, `runs/top_route2.rst` |
+| core skew across the hierarchy | at most 100 ps | 86.3 ps over the top's registers at SS after the clock tree (28 um spine; 106.7 ps at global route on the 20 um spine); flat timing not run on a routed top yet | `runs/top_route2.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
 | bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass, RTL and the tile's netlist | sign-off `bench`, `gatesim` |
 | cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,414 per tile routed | synthesis, `runs/ntaps.rst` |
-| SLVT share | at most 35% | tile 6.1% routed; top 6.8% at placement | routing, placement |
+| SLVT share | at most 35% | tile 6.1% routed; top 6.6% after the clock tree | routing, clock tree |
 | tile utilization | 58% at start | 58% target, 61.8% routed (73.008 x 73.440 um) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
 | outline | about 4:1 | 676.9 x 188.5 um, 3.59:1 (28 um spine) | floorplan |
