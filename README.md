@@ -88,7 +88,8 @@ Open, with the pending rows in `signoff/pending`:
   20 minutes for the signoff command. The top's detailed route is the
   stage that keeps a clean run from fitting in one session.
 * **Top skew.** The register spread at global route was 106.7 ps at SS on
-  the 20 um spine, over the 100 ps target. The ECO stage gives the early
+  the 20 um spine, over the 100 ps target; on the 28 um spine it is
+  86.3 ps after the clock tree, on that stage's estimate. The ECO stage gives the early
   clock groups delay buffers on the routed top's extraction and then
   repairs setup and hold (commits 7613bfb and 9f26efb); it has not yet run
   on a routed top.
