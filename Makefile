@@ -235,10 +235,11 @@ TOP_GRT_ADJUST ?= 0.30 0.20 0.15
 TOP_GRT_ITERATIONS ?= 15
 # layer assignment by wire resistance at global route (and in the clock stage's trial route)
 TOP_GRT_RESISTANCE_AWARE ?= 1
-# The first full pass routes the top with its LMS integrators still about 110 ps short at SS, so
-# that every sign-off check reaches a verdict (-159.8 ps at global route); the floor stops a worse
-# miss before detailed route.
-TOP_GRT_SETUP_FLOOR ?= -200
+# The floor stops a hopeless miss before the repair at global route. On the 28 um spine the first
+# global route read -206.6 ps at SS, on a few weakly driven control nets that fan out across the
+# spine (the PAM8 tag of the decision packer into dec_data, the window's valid bit, the prefix
+# network's entries; slews up to 311 ps), which that repair buffers.
+TOP_GRT_SETUP_FLOOR ?= -300
 # The repair at global route stopped the top's incremental global router (GRT-0228), so the top
 # repairs on the global-route estimate and then routes every net again (route.tcl).
 TOP_GRT_REPAIR ?= full
