@@ -124,3 +124,20 @@ The clock stage of that top (``build/top/5_cts.log``)::
 The register spread on the clock stage's estimate is 86.3 ps at SS, against
 101.3 ps for the 28 um spine's clock stage in the last session and 106.7
 ps at global route on the 20 um spine.
+
+Its first global route (``TOP_GRT_ADJUST = 0.30 0.20 0.15``) ended with 14
+overflowing gcells after 15 iterations (8 on M6, 4 on M4, 2 on M2) and
+-206.6 ps of setup at SS, below the stage's floor of -200 ps, so the stage
+stopped before its repair::
+
+    GRT SS  setup WNS  -206.6 ps  TNS  -22654.0 ps   hold WNS   -23.2 ps  TNS    -35.5 ps
+    GRT FF  setup WNS   127.1 ps  TNS       0.0 ps   hold WNS   -37.7 ps  TNS   -221.6 ps
+
+The worst paths are a few control nets that fan out across the spine
+with weak drivers, not the LMS integrators: the PAM8 tag of the decision
+packer into 96 bits of ``dec_data`` (an INVx4 driving 58 fF at a slew of
+311 ps, -206.6 ps), the prefix network's block entries into the
+``la_entry`` registers (-173 ps, 11 endpoints) and the window's valid bit
+into the history and the tiles' windows (-120 ps, 63 endpoints). The
+repair at global route is there for such nets, so the floor went to -300
+ps (commit eed26d2) and the route stage ran again.
