@@ -135,7 +135,7 @@ stopped before its repair::
 
 The worst paths are a few control nets that fan out across the spine
 with weak drivers, not the LMS integrators: the PAM8 tag of the decision
-packer into 96 bits of ``dec_data`` (an INVx4 driving 58 fF at a slew of
+packer into ``dec_data`` (61 endpoints; an INVx4 driving 58 fF at a slew of
 311 ps, -206.6 ps), the prefix network's block entries into the
 ``la_entry`` registers (-173 ps, 11 endpoints) and the window's valid bit
 into the history and the tiles' windows (-120 ps, 63 endpoints). The
