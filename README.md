@@ -46,7 +46,7 @@ SS with 5% OCV; routed figures use parasitics extracted by OpenRCX.
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean; top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: every check passes but `routing` (2 M3 spacings, pending) and `record` (figures of the earlier tile, re-recorded from this build); top not run yet | `build/signoff/rxeq_tile/report.json` |
+| sign-off | SIGNOFF PASS at both levels | tile: every check passes but `routing` (2 M3 spacings, pending); `record` failed on the earlier tile's figures and was written again from this build; top not run yet | `build/signoff/rxeq_tile/report.json` |
 
 ## Status
 
@@ -70,7 +70,11 @@ Open, with the pending rows in `signoff/pending`:
   abc965e). On a trial placement that cut the first pass to 28,643
   violations, still too many to route in a session: its second pass had
   reached a fifth of the die in 28 minutes on five threads. The top of the
-  clean checkout was in its clock-tree stage at this landing. What holds
+  clean checkout has its clock tree (setup -4.2 ps, register spread 86.3 ps
+  at SS). Its first global route read -206.6 ps on a few long, weakly
+  driven control nets, below the stage's floor, and left 14 overflowing
+  gcells; with the floor at -300 ps its repair at global route was running
+  at this landing (`runs/clean_signoff.rst`). What holds
   the remaining violations is not known yet, since the trial was stopped
   before the router wrote its report; the layout map now draws the
   router's violations (`RXEQ_MAP_DRC`) for the next run. Until the top
