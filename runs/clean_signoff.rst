@@ -104,9 +104,14 @@ buffers. The tile's sign-off phase (``SIGNOFF_J=3``) then gave::
 
 Every other check passed, electrical among them now that ``la_entry[0]``
 and ``[2]`` have their input buffers, and static IR drop read 0.90% on
-VDD. The record holds the figures of the tile of commit 9270724, and was
-written again from this build (``signoff run --record``). The routing row
-stands in ``signoff/pending``.
+VDD. The record held the figures of the tile of commit 9270724, and was
+written again from this build (``signoff run --record``, commit ef31bd4).
+With that record and the routing row in ``signoff/pending``, the tile's
+phase (``flow/signoff.sh tile``) ran again::
+
+    OPEN  routing      5 of 6 items passed, 523 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF OPEN rxeq_tile (not signed off): 25 passed; open: routing; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
 
 The first top clock-tree run of this clone stopped at once: the ECO
 summary now gives the tile's insertion delay twice (routed stage and after

@@ -46,7 +46,7 @@ SS with 5% OCV; routed figures use parasitics extracted by OpenRCX.
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean; top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: every check passes but `routing` (2 M3 spacings, pending); `record` failed on the earlier tile's figures and was written again from this build; top not run yet | `build/signoff/rxeq_tile/report.json` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 25 checks pass and `routing` is open (2 M3 spacings, pending); top not run yet | `build/signoff/rxeq_tile/report.json` |
 
 ## Status
 
