@@ -40,8 +40,11 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        path at SS in the top's placement run. At global route it missed by
        up to 152 ps with the default layer assignment; with layer
        assignment by resistance and repair, no path of the top misses by
-       more than 7.3 ps there (``runs/top_route2.rst``). Not yet timed on
-       a routed top
+       more than 7.3 ps there (``runs/top_route2.rst``). On the 28 um
+       spine with layer headroom it misses by 144.4 ps at global route
+       after repair, from slower wire stages and about 130 ps of clock
+       skew against tile 15 (``runs/clean_signoff.rst``). Not yet timed
+       on a routed top
    * - L1
      - A gap in ``adc_valid`` left head and tail inconsistent, and in
        four-state simulation an X head reached E.

@@ -146,3 +146,29 @@ packer into ``dec_data`` (61 endpoints; an INVx4 driving 58 fF at a slew of
 into the history and the tiles' windows (-120 ps, 63 endpoints). The
 repair at global route is there for such nets, so the floor went to -300
 ps (commit eed26d2) and the route stage ran again.
+
+The repair on the global-route estimate took setup from -206.6 ps to
+-144.4 ps (29 endpoints left, TNS -1,650.8 ps; 92 buffers for 86 slew
+violations, 123 buffers and 688 resized cells for setup). What is left is
+the head of the next word (review finding O2): the window's valid bit in
+the spine of column 3 to the windows of tile 15, about 650 um east. On the
+first global route that path reads::
+
+     1   24.3   40.3   97.3 1082.8 v place9713/Y (BUFx6f_ASAP7_75t_SL)
+     1   22.5   43.6   83.0 1165.8 v place9712/Y (BUFx6f_ASAP7_75t_SL)
+     1   19.4   24.8   59.2 1225.0 v place9711/Y (BUFx6f_ASAP7_75t_SL)
+     1   22.9   30.2   79.8 1304.7 v place9710/Y (BUFx6f_ASAP7_75t_SL)
+               128.6   41.5 1346.2 v g_tile[15].u_tile/win_data[106] (rxeq_tile)
+                            -145.6   slack (VIOLATED)
+
+Two things add up. Each buffered stage of the head wire takes 60 to 100
+ps, slower than the 45 to 60 ps per 100 um that the plan counted on M6
+and M7, which points at lower layers for these nets under the new layer
+headroom (on the 20 um spine with no headroom the same path was within
+7.3 ps). And the launching register is clocked at 665.7 ps, deep in
+column 3's spine branch (1,020 registers, three buffer levels below the
+branch), while tile 15's registers are clocked at about 536 ps (its pin at
+359.8 ps plus the tile's 176.7 ps), so the path loses about 130 ps to
+skew. The next steps for the top are an early branch for the window's
+head registers, within the 100 ps skew target, and routing priority for
+the head nets on M6 and M7.
