@@ -29,7 +29,7 @@ SS with 5% OCV; routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -4.2 ps after its clock tree (28 um spine), -7.3 ps at global route on the 20 um spine | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -4.2 ps after its clock tree and -144.4 ps at global route after repair (28 um spine; the O2 head path), -7.3 ps at global route on the 20 um spine | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile` |
 | hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +5.8 ps FF after its clock tree | same, `runs/top_route2.rst` |
 | core skew across the hierarchy | at most 100 ps | 86.3 ps over the top's registers at SS after the clock tree (28 um spine; 106.7 ps at global route on the 20 um spine); flat timing not run on a routed top yet | `runs/top_route2.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
@@ -73,8 +73,12 @@ Open, with the pending rows in `signoff/pending`:
   clean checkout has its clock tree (setup -4.2 ps, register spread 86.3 ps
   at SS). Its first global route read -206.6 ps on a few long, weakly
   driven control nets, below the stage's floor, and left 14 overflowing
-  gcells; with the floor at -300 ps its repair at global route was running
-  at this landing (`runs/clean_signoff.rst`). What holds
+  gcells; with the floor at -300 ps its repair at global route reached
+  -144.4 ps, all of it on the head of the next word (finding O2): slower
+  wire stages than on the 20 um spine and about 130 ps of clock skew
+  against tile 15 (`runs/clean_signoff.rst`). An early clock branch for
+  the window's head registers and routing priority for the head nets on
+  M6 and M7 are the next steps there. What holds
   the remaining violations is not known yet, since the trial was stopped
   before the router wrote its report; the layout map now draws the
   router's violations (`RXEQ_MAP_DRC`) for the next run. Until the top
