@@ -172,3 +172,7 @@ branch), while tile 15's registers are clocked at about 536 ps (its pin at
 skew. The next steps for the top are an early branch for the window's
 head registers, within the 100 ps skew target, and routing priority for
 the head nets on M6 and M7.
+
+An early sign-off run on the top's placement (``signoff run
+signoff/rxeq_top.toml --early build/top/4_place.odb``) passed its taps
+(31,183 cells on tapped rows), constraints, exceptions and SDC checks.
