@@ -176,3 +176,24 @@ the head nets on M6 and M7.
 An early sign-off run on the top's placement (``signoff run
 signoff/rxeq_top.toml --early build/top/4_place.odb``) passed its taps
 (31,183 cells on tapped rows), constraints, exceptions and SDC checks.
+
+After the repair the stage legalized and routed every net again. That
+second global route read much worse, on the data paths and on the clock
+(``build/top/7_route.log``)::
+
+    SUMMARY after the second global route:
+    SUMMARY SS  setup WNS  -229.9 ps  TNS  -27953.0 ps   hold WNS   -47.9 ps  TNS   -117.1 ps
+    SUMMARY FF  setup WNS     1.9 ps  TNS       0.0 ps   hold WNS   -42.7 ps  TNS  -5094.2 ps
+    SUMMARY SS  insertion delay mean 637.5 ps, min 550.7 ps, max 743.5 ps, spread 192.8 ps over 4156 registers
+    SUMMARY standard cells (no taps, no fill) 34940, buffers 7884
+
+The register spread grew from 86.3 ps on the clock stage's estimate to
+192.8 ps, and the mean insertion delay from 554.0 to 637.5 ps: the clock
+nets below the column branches, which may use M4 to M7, took slower
+routes under the new layer headroom. On the 20 um spine with no headroom
+the same stage ended at -7.3 ps and 106.7 ps. A detailed route from
+there could not give a top to sign off, so the run was stopped as its
+detailed route began. The layer headroom that eases the detailed router
+costs the top's clock and long nets their upper layers; the next top run
+needs the clock below the branches and the head nets held on M6 and M7
+before the headroom can stay.

@@ -29,9 +29,9 @@ SS with 5% OCV; routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -4.2 ps after its clock tree and -144.4 ps at global route after repair (28 um spine; the O2 head path), -7.3 ps at global route on the 20 um spine | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +5.8 ps FF after its clock tree | same, `runs/top_route2.rst` |
-| core skew across the hierarchy | at most 100 ps | 86.3 ps over the top's registers at SS after the clock tree (28 um spine; 106.7 ps at global route on the 20 um spine); flat timing not run on a routed top yet | `runs/top_route2.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -4.2 ps after its clock tree, -144.4 ps after repair at global route and -229.9 ps on the second global route (28 um spine with layer headroom), -7.3 ps on the 20 um spine without it | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +5.8 ps FF after its clock tree, -47.9 ps on the second global route | same, `runs/top_route2.rst` |
+| core skew across the hierarchy | at most 100 ps | top's registers at SS: 86.3 ps after the clock tree and 192.8 ps on the second global route (28 um spine with layer headroom), 106.7 ps at global route on the 20 um spine; flat timing not run on a routed top yet | `runs/top_route2.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
@@ -76,9 +76,13 @@ Open, with the pending rows in `signoff/pending`:
   gcells; with the floor at -300 ps its repair at global route reached
   -144.4 ps, all of it on the head of the next word (finding O2): slower
   wire stages than on the 20 um spine and about 130 ps of clock skew
-  against tile 15 (`runs/clean_signoff.rst`). An early clock branch for
-  the window's head registers and routing priority for the head nets on
-  M6 and M7 are the next steps there. What holds
+  against tile 15 (`runs/clean_signoff.rst`). The second global route
+  after the repair then read -229.9 ps, hold -47.9 ps and a register
+  spread of 192.8 ps at SS, since the clock nets below the column branches
+  took slower routes under the layer headroom, and the run was stopped
+  before its detailed route. The next top run needs the clock below the
+  branches and the head nets held on M6 and M7, and an early clock branch
+  for the window's head registers. What holds
   the remaining violations is not known yet, since the trial was stopped
   before the router wrote its report; the layout map now draws the
   router's violations (`RXEQ_MAP_DRC`) for the next run. Until the top
@@ -97,7 +101,8 @@ Open, with the pending rows in `signoff/pending`:
   stage that keeps a clean run from fitting in one session.
 * **Top skew.** The register spread at global route was 106.7 ps at SS on
   the 20 um spine, over the 100 ps target; on the 28 um spine it is
-  86.3 ps after the clock tree, on that stage's estimate. The ECO stage gives the early
+  86.3 ps after the clock tree, on that stage's estimate, and 192.8 ps on
+  the route stage's second global route. The ECO stage gives the early
   clock groups delay buffers on the routed top's extraction and then
   repairs setup and hold (commits 7613bfb and 9f26efb); it has not yet run
   on a routed top.
