@@ -32,7 +32,7 @@ top, density 0.45 trial         3d10d99  placement -26.4     -293.7    -8.2     
 tile, clean checkout            776eee5  route     +21.0     0         +7.8      0         2 (2)       3,290 (see clean_signoff)
 top, clean checkout             abc965e  placement +0.4      0         -8.3      n/a       n/a         (see clean_signoff)
 top, clean checkout             3561b61  clock     -4.2      -4.8      +5.8      n/a       n/a         4,665 (see clean_signoff)
-top, clean, GRT after repair    eed26d2  global    -229.9    -27,953   -47.9     n/a       n/a         4,736 (see clean_signoff; stopped)
+top, clean, GRT after repair    eed26d2  global    -229.9    -27,953   -47.9     11        n/a         4,736 (see clean_signoff; stopped)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
