@@ -229,9 +229,10 @@ top-place: $(P)/4_place.odb
 TOP_HOLD_MARGIN ?= 8
 # With a 20 um spine and every track given to the global router (0.0), the detailed router's
 # first pass left 73,445 violations on M2 and M4 in the spine. The spine is now 28 um and the
-# cells are legalized with a site of padding, which lets the global router clear its overflow
-# with headroom on the lower layers.
-TOP_GRT_ADJUST ?= 0.30 0.20 0.15
+# cells are legalized with a site of padding, and M2 and M3 keep headroom. Headroom on M4 to M7
+# (0.15) cost the long nets and the clock their upper layers: -206.6 ps at SS on the first global
+# route, against -7.4 ps with none there, on the same clock-tree database (runs/clean_signoff.rst).
+TOP_GRT_ADJUST ?= 0.30 0.20 0.0
 TOP_GRT_ITERATIONS ?= 15
 # layer assignment by wire resistance at global route (and in the clock stage's trial route)
 TOP_GRT_RESISTANCE_AWARE ?= 1

@@ -197,3 +197,29 @@ detailed route began. The layer headroom that eases the detailed router
 costs the top's clock and long nets their upper layers; the next top run
 needs the clock below the branches and the head nets held on M6 and M7
 before the headroom can stay.
+
+Global-route trials on the clock-tree database of this top
+----------------------------------------------------------
+
+The same ``build/top/5_cts.odb`` was routed globally four ways (three
+threads each, no repair, ``/var/cache``), to find what cost the long nets
+and the clock their speed: the layer headroom above M3, or the clock's
+layers (M4 to M7, or M6 and M7 alone):
+
+=================== ================ ============ =========== =========== ============= ==========
+M2 / M3 / M4-M7     clock layers     iterations   overflow    setup SS    hold FF       spread SS
+=================== ================ ============ =========== =========== ============= ==========
+0.30 / 0.20 / 0.15  M4 to M7         15           14          -206.6 ps   -37.7 ps      not written
+0.30 / 0.20 / 0.0   M4 to M7         8            0           -7.4 ps     +4.1 ps       106.6 ps
+0.30 / 0.20 / 0.0   M6 and M7        6            0           -7.6 ps     +5.2 ps       106.6 ps
+=================== ================ ============ =========== =========== ============= ==========
+
+The first row is the clean run's own first global route; the trial with
+headroom above M3 and the clock on M6 and M7 was stopped once the others
+had shown the cause. Headroom above M3 is what pushed the long nets down,
+and the clock's layers make no difference, so ``TOP_GRT_ADJUST``
+becomes ``0.30 0.20 0.0``. M2 then uses 21.2% of its tracks (24.6% with
+the headroom above) and the global router clears its overflow in 8
+iterations. The spread of 106.6 ps is for the ECO stage's skew step. A
+first detailed pass on that global route (twelve threads) was started to
+count its violations.
