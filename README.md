@@ -29,9 +29,9 @@ SS with 5% OCV; routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -4.2 ps after its clock tree, -144.4 ps after repair at global route and -229.9 ps on the second global route (28 um spine with layer headroom), -7.3 ps on the 20 um spine without it | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +5.8 ps FF after its clock tree, -47.9 ps on the second global route | same, `runs/top_route2.rst` |
-| core skew across the hierarchy | at most 100 ps | top's registers at SS: 86.3 ps after the clock tree and 192.8 ps on the second global route (28 um spine with layer headroom), 106.7 ps at global route on the 20 um spine; flat timing not run on a routed top yet | `runs/top_route2.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -4.2 ps after its clock tree, -7.4 ps at global route with no headroom above M3 (trial on that database; -206.6 ps with headroom there) | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +5.8 ps FF after its clock tree, +4.1 ps FF at global route (same trial) | same, `runs/top_route2.rst` |
+| core skew across the hierarchy | at most 100 ps | top's registers at SS: 86.3 ps after the clock tree, 106.6 ps at global route (same trial; 192.8 ps with headroom above M3 after repair); flat timing not run on a routed top yet | `runs/top_route2.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
@@ -63,31 +63,23 @@ tree; the project's own sign-off scripts, each seen to fail on a bad input
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Top detailed route.** On the 20 um spine the router's first pass left
-  73,445 violations on M2 and M4 in the spine. The spine is now 28 um, the
-  top's cells are legalized with a site of padding, and the global router
-  keeps headroom on M2 to M4 (`runs/top_spine.rst`, commits f9f40b8 to
-  abc965e). On a trial placement that cut the first pass to 28,643
-  violations, still too many to route in a session: its second pass had
-  reached a fifth of the die in 28 minutes on five threads. The top of the
-  clean checkout has its clock tree (setup -4.2 ps, register spread 86.3 ps
-  at SS). Its first global route read -206.6 ps on a few long, weakly
-  driven control nets, below the stage's floor, and left 14 overflowing
-  gcells; with the floor at -300 ps its repair at global route reached
-  -144.4 ps, all of it on the head of the next word (finding O2): slower
-  wire stages than on the 20 um spine and about 130 ps of clock skew
-  against tile 15 (`runs/clean_signoff.rst`). The second global route
-  after the repair then read -229.9 ps, hold -47.9 ps and a register
-  spread of 192.8 ps at SS, since the clock nets below the column branches
-  took slower routes under the layer headroom, and the run was stopped
-  before its detailed route. The next top run needs the clock below the
-  branches and the head nets held on M6 and M7, and an early clock branch
-  for the window's head registers. What holds
-  the remaining violations is not known yet, since the trial was stopped
-  before the router wrote its report; the layout map now draws the
-  router's violations (`RXEQ_MAP_DRC`) for the next run. Until the top
-  routes, its sign-off run, flat timing, scan shift, targets and the IR sum
-  of both levels wait, and so do review findings O2 and B4.
+* **Top route.** On the 20 um spine the router's first pass left 73,445
+  violations on M2 and M4 in the spine. The spine is now 28 um, the top's
+  cells are legalized with a site of padding, and the global router keeps
+  headroom on M2 and M3 (`runs/top_spine.rst`). The clean checkout's top
+  (`runs/clean_signoff.rst`) has its clock tree (setup -4.2 ps, register
+  spread 86.3 ps at SS). Its route stage, with headroom on M4 to M7 as
+  well, read -206.6 ps at its first global route and -229.9 ps, hold
+  -47.9 ps and a spread of 192.8 ps after repair and a second global
+  route, and was stopped before its detailed route. On the same
+  clock-tree database the global route with no headroom above M3 reads
+  -7.4 ps, hold +4.1 ps at FF, a spread of 106.6 ps and no overflow, so
+  that is now the setting (commit 9566758). The head of the next word
+  (finding O2) is the path to watch: it loses about 130 ps to clock skew
+  against tile 15 and needs its nets on M6 and M7. The top has not been
+  detail-routed on the new floorplan yet; until it is, its sign-off run,
+  flat timing, scan shift, targets and the IR sum of both levels wait,
+  and so do review findings O2 and B4.
 * **Tile routing.** The tile of the clean checkout (commit 776eee5) keeps
   two M3 spacings between the nets of two hold buffers and the supply's
   via stacks under the M5 straps at its north-west corner. The ECO stage's
@@ -101,8 +93,8 @@ Open, with the pending rows in `signoff/pending`:
   stage that keeps a clean run from fitting in one session.
 * **Top skew.** The register spread at global route was 106.7 ps at SS on
   the 20 um spine, over the 100 ps target; on the 28 um spine it is
-  86.3 ps after the clock tree, on that stage's estimate, and 192.8 ps on
-  the route stage's second global route. The ECO stage gives the early
+  86.3 ps after the clock tree, on that stage's estimate, and 106.6 ps at
+  global route with the new layer setting. The ECO stage gives the early
   clock groups delay buffers on the routed top's extraction and then
   repairs setup and hold (commits 7613bfb and 9f26efb); it has not yet run
   on a routed top.
