@@ -31,7 +31,7 @@ SS with 5% OCV; routed figures use parasitics extracted by OpenRCX.
 | --- | --- | --- | --- |
 | core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -4.2 ps after its clock tree, -7.4 ps at global route with no headroom above M3 (trial on that database; -206.6 ps with headroom there) | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile` |
 | hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +5.8 ps FF after its clock tree, +4.1 ps FF at global route (same trial) | same, `runs/top_route2.rst` |
-| core skew across the hierarchy | at most 100 ps | top's registers at SS: 86.3 ps after the clock tree, 106.6 ps at global route (same trial; 192.8 ps with headroom above M3 after repair); flat timing not run on a routed top yet | `runs/top_route2.rst` |
+| core skew across the hierarchy | at most 100 ps | top's registers at SS: 86.3 ps after the clock tree, 106.6 ps at global route (same trial; 192.8 ps with headroom above M3 after repair); flat timing not run on a routed top yet | `runs/clean_signoff.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
@@ -74,9 +74,9 @@ Open, with the pending rows in `signoff/pending`:
   route, and was stopped before its detailed route. On the same
   clock-tree database the global route with no headroom above M3 reads
   -7.4 ps, hold +4.1 ps at FF, a spread of 106.6 ps and no overflow, so
-  that is now the setting (commit 9566758). The head of the next word
-  (finding O2) is the path to watch: it loses about 130 ps to clock skew
-  against tile 15 and needs its nets on M6 and M7. The top has not been
+  that is now the setting (commit 9566758). Under the headroom the worst
+  path was the head of the next word (finding O2), which there also lost
+  about 130 ps to clock skew against tile 15. The top has not been
   detail-routed on the new floorplan yet; until it is, its sign-off run,
   flat timing, scan shift, targets and the IR sum of both levels wait,
   and so do review findings O2 and B4.
