@@ -43,8 +43,9 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        more than 7.3 ps there (``runs/top_route2.rst``). On the 28 um
        spine with layer headroom it misses by 144.4 ps at global route
        after repair, from slower wire stages and about 130 ps of clock
-       skew against tile 15 (``runs/clean_signoff.rst``). Not yet timed
-       on a routed top
+       skew against tile 15 (``runs/clean_signoff.rst``); with no
+       headroom above M3 no path of the top misses by more than 7.4 ps
+       at global route. Not yet timed on a routed top
    * - L1
      - A gap in ``adc_valid`` left head and tail inconsistent, and in
        four-state simulation an X head reached E.
