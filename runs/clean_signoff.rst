@@ -90,6 +90,14 @@ iterations on the two nets left, which kept the same two places
     FF  setup WNS   145.1 ps  TNS       0.0 ps   hold WNS     7.8 ps  TNS      0.0 ps
     SS  insertion delay mean 176.7 ps, min 165.7 ps, max 184.0 ps, spread 18.3 ps over 2029 registers
 
+A wider rip-up was tried by hand on a copy of ``8_eco.odb`` (three
+threads, ``/var/cache``): every net of every cell within 3 um of the two
+places, 559 nets, lost its wires and was routed again for 20 iterations.
+That left 13 violations, 9 of them again M3 spacings between signal
+wires and VDD via stacks under the M5 straps (at x = 5.85 and 11.04 um),
+so the fault lies in how the router meets those stacks in the crowded
+north band, not in the two nets.
+
 The two nets belong to hold buffers by the input pins
 (``hold1751``, ``hold2881``), in the densest corner of the tile's hold
 buffers. The tile's sign-off phase (``SIGNOFF_J=3``) then gave::

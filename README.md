@@ -83,8 +83,11 @@ Open, with the pending rows in `signoff/pending`:
 * **Tile routing.** The tile of the clean checkout (commit 776eee5) keeps
   two M3 spacings between the nets of two hold buffers and the supply's
   via stacks under the M5 straps at its north-west corner. The ECO stage's
-  rerouting rounds (commit 776eee5) left the same two places each time;
-  moving the two buffers off the strap stacks is the next fix. KLayout's
+  rerouting rounds (commit 776eee5) left the same two places each time,
+  and a wider rip-up by hand (559 nets) left 13 violations, most of them
+  the same M3 spacing at other straps. The fault lies where the router
+  meets the straps' via stacks in the crowded band of hold buffers by the
+  input pins; the tile's grid or that band needs the change. KLayout's
   deck passes on the windows it drew.
 * **Clean `make signoff`.** The tile takes about 3 h 20 min on eight threads
   from a fresh clone to its views, 1 h 46 min of it detailed route and
