@@ -228,6 +228,19 @@ had shown the cause. Headroom above M3 is what pushed the long nets down,
 and the clock's layers make no difference, so ``TOP_GRT_ADJUST``
 becomes ``0.30 0.20 0.0``. M2 then uses 21.2% of its tracks (24.6% with
 the headroom above) and the global router clears its overflow in 8
-iterations. The spread of 106.6 ps is for the ECO stage's skew step. A
-first detailed pass on that global route (twelve threads) was started to
-count its violations.
+iterations. The spread of 106.6 ps is for the ECO stage's skew step.
+
+A first detailed pass on that global route (twelve threads) took 49
+minutes and left 24,377 violations (28,643 on the padded trial with
+headroom above M3, 73,445 on the 20 um spine), then was stopped::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    367      0    776      0    183      0     72      0
+    EOL                  0      0   1087      0    134      0    419      0     41      0     63      0      1
+    Metal Spacing        7      0    428      0    649      0    931      0     97      0    189      0     28
+    Recheck             10      0   2605      0   1618      0    786      0    307      0    141      0     20
+    Short                0      2   1562     30    234     30   1770     45    483     28    754     15     15
+    eolKeepOut           0      0   5091      0    505      0   2279      0    245      0    324      0      6
+
+M2 end-of-line keep-outs (5,091) and M4 (2,279 keep-outs, 1,770 shorts)
+hold most of them.

@@ -74,7 +74,11 @@ Open, with the pending rows in `signoff/pending`:
   route, and was stopped before its detailed route. On the same
   clock-tree database the global route with no headroom above M3 reads
   -7.4 ps, hold +4.1 ps at FF, a spread of 106.6 ps and no overflow, so
-  that is now the setting (commit 9566758). Under the headroom the worst
+  that is now the setting (commit 9566758). A first detailed pass on that
+  global route took 49 minutes on twelve threads and left 24,377
+  violations, mostly M2 end-of-line keep-outs and M4 shorts, so the top
+  still needs fewer violations before its detailed route fits a session.
+  Under the headroom the worst
   path was the head of the next word (finding O2), which there also lost
   about 130 ps to clock skew against tile 15. The top has not been
   detail-routed on the new floorplan yet; until it is, its sign-off run,
