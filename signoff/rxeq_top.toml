@@ -111,5 +111,5 @@ reason = "snapshot registers of the core, held from the acknowledge until the ne
 # Feed points: the chip's bumps, each rail on a 43.2 um grid, one point on the nearest M9 strap
 # (flow/power_sources.tcl prints these lines from build/top/3_pdn.odb).
 [power]
-sources.VDD = [["M9", 8.000, 10.800], ["M9", 8.000, 54.000], ["M9", 8.000, 97.200], ["M9", 8.000, 140.400], ["M9", 51.200, 10.800], ["M9", 51.200, 54.000], ["M9", 51.200, 97.200], ["M9", 51.200, 140.400], ["M9", 94.400, 10.800], ["M9", 94.400, 54.000], ["M9", 94.400, 97.200], ["M9", 94.400, 140.400], ["M9", 137.600, 10.800], ["M9", 137.600, 54.000], ["M9", 137.600, 97.200], ["M9", 137.600, 140.400], ["M9", 180.800, 10.800], ["M9", 180.800, 54.000], ["M9", 180.800, 97.200], ["M9", 180.800, 140.400], ["M9", 224.000, 10.800], ["M9", 224.000, 54.000], ["M9", 224.000, 97.200], ["M9", 224.000, 140.400], ["M9", 267.200, 10.800], ["M9", 267.200, 54.000], ["M9", 267.200, 97.200], ["M9", 267.200, 140.400], ["M9", 310.400, 10.800], ["M9", 310.400, 54.000], ["M9", 310.400, 97.200], ["M9", 310.400, 140.400], ["M9", 353.600, 10.800], ["M9", 353.600, 54.000], ["M9", 353.600, 97.200], ["M9", 353.600, 140.400], ["M9", 396.800, 10.800], ["M9", 396.800, 54.000], ["M9", 396.800, 97.200], ["M9", 396.800, 140.400], ["M9", 440.000, 10.800], ["M9", 440.000, 54.000], ["M9", 440.000, 97.200], ["M9", 440.000, 140.400], ["M9", 483.200, 10.800], ["M9", 483.200, 54.000], ["M9", 483.200, 97.200], ["M9", 483.200, 140.400], ["M9", 526.400, 10.800], ["M9", 526.400, 54.000], ["M9", 526.400, 97.200], ["M9", 526.400, 140.400], ["M9", 569.600, 10.800], ["M9", 569.600, 54.000], ["M9", 569.600, 97.200], ["M9", 569.600, 140.400], ["M9", 612.800, 10.800], ["M9", 612.800, 54.000], ["M9", 612.800, 97.200], ["M9", 612.800, 140.400], ["M9", 656.000, 10.800], ["M9", 656.000, 54.000], ["M9", 656.000, 97.200], ["M9", 656.000, 140.400]]
+sources.VDD = [["M9", 8.000, 10.800], ["M9", 8.000, 54.000], ["M9", 8.000, 97.200], ["M9", 8.000, 140.400], ["M9", 8.000, 183.600], ["M9", 51.200, 10.800], ["M9", 51.200, 54.000], ["M9", 51.200, 97.200], ["M9", 51.200, 140.400], ["M9", 51.200, 183.600], ["M9", 94.400, 10.800], ["M9", 94.400, 54.000], ["M9", 94.400, 97.200], ["M9", 94.400, 140.400], ["M9", 94.400, 183.600], ["M9", 137.600, 10.800], ["M9", 137.600, 54.000], ["M9", 137.600, 97.200], ["M9", 137.600, 140.400], ["M9", 137.600, 183.600], ["M9", 180.800, 10.800], ["M9", 180.800, 54.000], ["M9", 180.800, 97.200], ["M9", 180.800, 140.400], ["M9", 180.800, 183.600], ["M9", 224.000, 10.800], ["M9", 224.000, 54.000], ["M9", 224.000, 97.200], ["M9", 224.000, 140.400], ["M9", 224.000, 183.600], ["M9", 267.200, 10.800], ["M9", 267.200, 54.000], ["M9", 267.200, 97.200], ["M9", 267.200, 140.400], ["M9", 267.200, 183.600], ["M9", 310.400, 10.800], ["M9", 310.400, 54.000], ["M9", 310.400, 97.200], ["M9", 310.400, 140.400], ["M9", 310.400, 183.600], ["M9", 353.600, 10.800], ["M9", 353.600, 54.000], ["M9", 353.600, 97.200], ["M9", 353.600, 140.400], ["M9", 353.600, 183.600], ["M9", 396.800, 10.800], ["M9", 396.800, 54.000], ["M9", 396.800, 97.200], ["M9", 396.800, 140.400], ["M9", 396.800, 183.600], ["M9", 440.000, 10.800], ["M9", 440.000, 54.000], ["M9", 440.000, 97.200], ["M9", 440.000, 140.400], ["M9", 440.000, 183.600], ["M9", 483.200, 10.800], ["M9", 483.200, 54.000], ["M9", 483.200, 97.200], ["M9", 483.200, 140.400], ["M9", 483.200, 183.600], ["M9", 526.400, 10.800], ["M9", 526.400, 54.000], ["M9", 526.400, 97.200], ["M9", 526.400, 140.400], ["M9", 526.400, 183.600], ["M9", 569.600, 10.800], ["M9", 569.600, 54.000], ["M9", 569.600, 97.200], ["M9", 569.600, 140.400], ["M9", 569.600, 183.600], ["M9", 612.800, 10.800], ["M9", 612.800, 54.000], ["M9", 612.800, 97.200], ["M9", 612.800, 140.400], ["M9", 612.800, 183.600], ["M9", 656.000, 10.800], ["M9", 656.000, 54.000], ["M9", 656.000, 97.200], ["M9", 656.000, 140.400], ["M9", 656.000, 183.600]]
 sources.VSS = [["M9", 27.600, 21.600], ["M9", 27.600, 64.800], ["M9", 27.600, 108.000], ["M9", 27.600, 151.200], ["M9", 70.800, 21.600], ["M9", 70.800, 64.800], ["M9", 70.800, 108.000], ["M9", 70.800, 151.200], ["M9", 114.000, 21.600], ["M9", 114.000, 64.800], ["M9", 114.000, 108.000], ["M9", 114.000, 151.200], ["M9", 157.200, 21.600], ["M9", 157.200, 64.800], ["M9", 157.200, 108.000], ["M9", 157.200, 151.200], ["M9", 200.400, 21.600], ["M9", 200.400, 64.800], ["M9", 200.400, 108.000], ["M9", 200.400, 151.200], ["M9", 243.600, 21.600], ["M9", 243.600, 64.800], ["M9", 243.600, 108.000], ["M9", 243.600, 151.200], ["M9", 286.800, 21.600], ["M9", 286.800, 64.800], ["M9", 286.800, 108.000], ["M9", 286.800, 151.200], ["M9", 330.000, 21.600], ["M9", 330.000, 64.800], ["M9", 330.000, 108.000], ["M9", 330.000, 151.200], ["M9", 373.200, 21.600], ["M9", 373.200, 64.800], ["M9", 373.200, 108.000], ["M9", 373.200, 151.200], ["M9", 416.400, 21.600], ["M9", 416.400, 64.800], ["M9", 416.400, 108.000], ["M9", 416.400, 151.200], ["M9", 459.600, 21.600], ["M9", 459.600, 64.800], ["M9", 459.600, 108.000], ["M9", 459.600, 151.200], ["M9", 502.800, 21.600], ["M9", 502.800, 64.800], ["M9", 502.800, 108.000], ["M9", 502.800, 151.200], ["M9", 546.000, 21.600], ["M9", 546.000, 64.800], ["M9", 546.000, 108.000], ["M9", 546.000, 151.200], ["M9", 589.200, 21.600], ["M9", 589.200, 64.800], ["M9", 589.200, 108.000], ["M9", 589.200, 151.200], ["M9", 632.400, 21.600], ["M9", 632.400, 64.800], ["M9", 632.400, 108.000], ["M9", 632.400, 151.200]]
