@@ -246,6 +246,9 @@ TOP_GRT_SETUP_FLOOR ?= -300
 TOP_GRT_REPAIR ?= full
 # last detailed-route iteration, as in the tile: the ECO stage routes the nets of what is left
 TOP_DRT_END_ITER ?= 30
+# rounds of the ECO's rerouting of what the router leaves (the tile keeps the default of three):
+# on the top each round runs the detailed router over the whole die again
+TOP_ECO_ROUNDS ?= 1
 # iterations of the clock stage's trial global route, on which the branches are aligned again
 # (0: alignment on the clock stage's wire estimate only). Off: on the placed top of the trunk
 # trial, the register spread on the route stage's global route grew from 105.5 to 159.7 ps at SS
@@ -257,7 +260,8 @@ TILE_LATENCY_SS = $(shell sed -n 's/^SS  insertion delay mean \([0-9.]*\) ps.*/\
 ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_PLACE_PADDING=$(TOP_PADDING) RXEQ_TILE_LATENCY_SS=$(TILE_LATENCY_SS) RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)" \
                RXEQ_GRT_SETUP_FLOOR=$(TOP_GRT_SETUP_FLOOR) RXEQ_GRT_ALLOW_CONGESTION=1 \
                RXEQ_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) RXEQ_GRT_REPAIR=$(TOP_GRT_REPAIR) RXEQ_DRT_END_ITER=$(TOP_DRT_END_ITER) \
-               RXEQ_TRUNK_GRT_ITERATIONS=$(TOP_TRUNK_GRT_ITERATIONS) RXEQ_GRT_RESISTANCE_AWARE=$(TOP_GRT_RESISTANCE_AWARE)
+               RXEQ_TRUNK_GRT_ITERATIONS=$(TOP_TRUNK_GRT_ITERATIONS) RXEQ_GRT_RESISTANCE_AWARE=$(TOP_GRT_RESISTANCE_AWARE) \
+               RXEQ_ECO_ROUNDS=$(TOP_ECO_ROUNDS)
 $(P)/5_cts.stamp: $(P)/4_place.stamp $(T)/10_views.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/4_place.stamp \
 	  $(T)/10_views.stamp $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" \
@@ -276,7 +280,7 @@ $(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
 	  || { tail -30 $(P)/7_route.log; exit 1; }
 $(P)/8_eco.stamp: $(P)/7_route.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
-	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" "padding=$(TOP_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" $(TOOLS)
+	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" "padding=$(TOP_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" "eco_rounds=$(TOP_ECO_ROUNDS)" $(TOOLS)
 $(P)/8_eco.odb: $(P)/8_eco.stamp | $(P)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/eco.tcl > $(P)/8_eco.log 2>&1 \
