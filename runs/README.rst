@@ -33,11 +33,14 @@ tile, clean checkout            776eee5  route     +21.0     0         +7.8     
 top, clean checkout             abc965e  placement +0.4      0         -8.3      n/a       n/a         (see clean_signoff)
 top, clean checkout             3561b61  clock     -4.2      -4.8      +5.8      n/a       n/a         4,665 (see clean_signoff)
 top, clean, GRT after repair    eed26d2  global    -229.9    -27,953   -47.9     11        n/a         4,736 (see clean_signoff; stopped)
+tile, hold buffers padded (3)   776eee5  clock     +21.7     0         +11.5     100       n/a         3,290 (see tile_hold_band; not kept)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
 second. (2) two places, counted six times in the report after three
-rounds of the ECO stage.
+rounds of the ECO stage. (3) the clock stage of commit 776eee5 with a
+site of padding on each side of the hold buffers, by hand; overflow from
+its global route.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the
@@ -64,6 +67,8 @@ Records
 * ``clean_signoff.rst``: the clean ``make signoff`` runs.
 * ``top_spine.rst``: the 28 um spine, padding and density trials for the
   top's detailed route.
+* ``tile_hold_band.rst``: the band of hold buffers by the tile's input pins,
+  where its two M3 spacings are, and a padding trial.
 
 Pictures of the last placements and of the routed tile are in
 ``pictures/``. Cells of the top are too small to show in the GUI's picture

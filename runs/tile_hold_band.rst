@@ -1,0 +1,58 @@
+Tile: the band of hold buffers by the input pins
+================================================
+
+The routed tile of the clean checkout (commit 776eee5) keeps two M3
+spacings between signal wires and the supply's via stacks under the M5
+straps at its north-west corner (``signoff/pending``). This record looks
+at the placement around them and at one trial to thin the band out.
+
+Placement around the two violations
+-----------------------------------
+
+``build/tile/8_eco.odb``, cells within 1.5 um of each marker:
+
+* (0.67, 66.96) um, next to the VDD strap at x = 0.564 to 0.684 um: the net
+  of ``hold1751`` (a BUFx2 at the tile's west edge, 66.15 um up) to an
+  XOR2 2 um east and 1.3 um north. The rows there are full from the edge
+  cells at x = 0 to past x = 2.5 um: scan flops (SDFHx1), BUFx2 hold
+  buffers, OA22 and XNOR2 cells, with no filler.
+* (5.57, 67.77) um, next to the VSS strap at x = 5.556 to 5.676 um: the net of
+  ``hold2881`` (at 9.2, 63.5 um) to ``hold1690`` (at 1.1, 72.1 um), a net
+  between two hold buffers 8 um apart. Within the window are 15
+  hold buffers among the digit registers of the look-ahead network, with
+  fillers of one or two sites at most.
+
+The clock stage's hold repair adds 2,124 BUFx2 hold buffers, most of them
+in the band by the input pins on the north edge (``pictures/tile_route_map.png``).
+The input budgets start at 0 ps for hold, so hold is the tile's job at
+its pins (the tile's functional SDC, inputs from top registers). In 4 x 4 um windows of the
+band above y = 57 um, the clock-tree database of commit 776eee5 has 25
+windows at 90% or more of their area in cells, the fullest at 98%, and
+80.1% on average over the band.
+
+Trial: a site of padding on each side of the hold buffers (not kept)
+--------------------------------------------------------------------
+
+The clock stage was run again on the same placed tile
+(``build/tile/4_place.odb`` of commit 776eee5) with
+``set_placement_padding -left 1 -right 1`` on every ``hold*`` instance
+before the last legalization (three threads, ``/var/cache``; with two
+sites six cells found no legal place and the stage stopped):
+
+=========================== ============= ============= =============== ============= ==========
+clock stage                 setup SS      hold FF       band windows    fullest       band mean
+                                                        >= 90%          window
+=========================== ============= ============= =============== ============= ==========
+commit 776eee5              +22.1 ps      +11.5 ps      25              98%           80.1%
+hold buffers padded, 1 site +21.7 ps      +11.5 ps      9               93%           79.1%
+=========================== ============= ============= =============== ============= ==========
+
+The band thinned out, but the global route of the padded tile (same
+settings as the route stage, 0.10 headroom on every layer) used 213,834
+of 683,093 resources (31.3%) against 197,941 (29.0%) before and ended
+with 100 overflows (M3 42, M5 39, M2 12, M4 7) where the tile of commit
+776eee5 had none. Pushing the hold buffers apart lengthens their chains
+from the pins; the padding was not kept. What is left to try is fewer
+hold buffers on these paths (a delay cell in place of a chain of BUFx2
+cells; the cells named ``*xp*``, which include the kit's hold buffers,
+are not used now) or a grid without via stacks in the band.
