@@ -143,7 +143,9 @@ proc rxeq_clock_trunk {} {
     lassign [$inst getLocation] x y_inst
     set branch [rxeq_branch_of $x $y_inst]
     # a clock gate starts its own tree, so it hangs on the tap, ahead of the column's trees
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[rxeq_is_lockup $inst]} {
+      dict lappend sinks [lindex [split $branch _] 0]_l $it
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
       dict lappend sinks tiles[lindex [split $branch _] 0] $it
     } else {
       dict lappend sinks $branch $it
@@ -181,6 +183,23 @@ proc rxeq_clock_trunk {} {
           foreach it $members { $it connect $branch }
           lappend branches [$branch getName]
           puts [format "clock trunk: column %d region %s, branch at (%.1f, %.1f) um, %d registers" $c $region $bx $by [llength $members]]
+        }
+        # The scan lockup latches open on the falling edge, which reaches them later than the
+        # rising edge reaches the registers beside them (about 55 ps at SS at the end of a column's
+        # tree). They get a buffer of their own on the tap, with no tree below it, so that the
+        # branch alignment can place their falling edge among the registers' rising edges.
+        if {[dict exists $sinks ${c}_l]} {
+          set members [dict get $sinks ${c}_l]
+          set sx 0.0; set sy 0.0
+          foreach it $members {
+            lassign [[$it getInst] getLocation] ix iy
+            set sx [expr {$sx + $ix}]; set sy [expr {$sy + $iy}]
+          }
+          set bx [rxeq_um [expr {$sx / [llength $members]}]]
+          set by [rxeq_um [expr {$sy / [llength $members]}]]
+          set branch [rxeq_trunk_buffer clk_branch_${c}_l $bx $by $tap $rxeq_branch_buffer]
+          foreach it $members { $it connect $branch }
+          puts [format "clock trunk: column %d, %d lockup latches on a buffer of their own at (%.1f, %.1f) um" $c [llength $members] $bx $by]
         }
       }
     }
@@ -221,10 +240,12 @@ proc rxeq_column_arrivals {corner} {
   foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
-    set t [rxeq_pin_arrival $pin $corner]
+    set t [rxeq_register_arrival $pin $corner]
     if {$t eq ""} continue
     lassign [$inst getLocation] x y
-    if {[dict exists $::rxeq_gate_of [$inst getName]]} {
+    if {[rxeq_is_lockup $inst]} {
+      lappend times([lindex [split [rxeq_branch_of $x $y] _] 0]_l) $t
+    } elseif {[dict exists $::rxeq_gate_of [$inst getName]]} {
       lappend times(gate:[dict get $::rxeq_gate_of [$inst getName]]) $t
     } else {
       lappend times([rxeq_branch_of $x $y]) $t
@@ -251,6 +272,21 @@ proc rxeq_pin_arrival {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $times clk $corner]} { return "" }
   return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# clk arrival (ps) of a register's active edge (a latch's opening edge), as the sign-off's
+# clock_arrival::latencies and the flat timing's core skew count it
+proc rxeq_register_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} { return "" }
+  set times [::clock_arrival::at_vertex $vertex $edge]
+  if {![dict exists $times clk $corner]} { return "" }
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc rxeq_is_lockup {inst} {
+  return [expr {[string match scan_lockup_* [$inst getName]] && [string match DLL* [[$inst getMaster] getName]]}]
 }
 
 # Delay buffers align every branch on one target: the latest mean arrival at the top's registers
@@ -390,7 +426,7 @@ proc rxeq_group_arrivals {corner tile_latency} {
   foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
-    set t [rxeq_pin_arrival $pin $corner]
+    set t [rxeq_register_arrival $pin $corner]
     if {$t eq ""} continue
     set it [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
     if {$it eq "NULL"} { error "clock groups: no pin [get_full_name $pin]" }

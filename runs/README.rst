@@ -34,13 +34,17 @@ top, clean checkout             abc965e  placement +0.4      0         -8.3     
 top, clean checkout             3561b61  clock     -4.2      -4.8      +5.8      n/a       n/a         4,665 (see clean_signoff)
 top, clean, GRT after repair    eed26d2  global    -229.9    -27,953   -47.9     11        n/a         4,736 (see clean_signoff; stopped)
 tile, hold buffers padded (3)   776eee5  clock     +21.7     0         +11.5     100       n/a         3,290 (see tile_hold_band; not kept)
+top, clean, second GRT          23fa7dd  global    -3.5      -5.7      +3.5      0         n/a         (see top_lockup_skew; spread 106.5 ps)
+top, latch branch trial         (4)      global    -5.8      -19.2     +6.1      0         n/a         4,673 (see top_lockup_skew; spread 46.9 ps)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
 second. (2) two places, counted six times in the report after three
 rounds of the ECO stage. (3) the clock stage of commit 776eee5 with a
 site of padding on each side of the hold buffers, by hand; overflow from
-its global route.
+its global route. (4) the clock stage and global route of the commit that
+gives the lockup latches their own branch, on the placement of the clean
+top, by hand.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the
@@ -67,6 +71,8 @@ Records
 * ``clean_signoff.rst``: the clean ``make signoff`` runs.
 * ``top_spine.rst``: the 28 um spine, padding and density trials for the
   top's detailed route.
+* ``top_lockup_skew.rst``: the scan lockup latches' falling edge and the
+  register spread; a branch of their own for them.
 * ``tile_hold_band.rst``: the band of hold buffers by the tile's input pins,
   where its two M3 spacings are, and a padding trial.
 
