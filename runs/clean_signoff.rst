@@ -244,3 +244,61 @@ headroom above M3, 73,445 on the 20 um spine), then was stopped::
 
 M2 end-of-line keep-outs (5,091) and M4 (2,279 keep-outs, 1,770 shorts)
 hold most of them.
+
+Commit 23fa7dd, the top's route stage
+-------------------------------------
+
+The same clone, brought to commit 23fa7dd (no headroom above M3 at global
+route, one ECO rerouting round on the top), ran ``make top-gds`` on twelve
+threads from the top's clock stage on. The clock stage read as before
+(setup -4.2 ps at SS, hold +5.8 ps at FF, spread 86.3 ps). The route
+stage (``build/top/7_route.log``)::
+
+    GRT after global route:
+    GRT SS  setup WNS    -7.4 ps  TNS     -33.1 ps   hold WNS    20.5 ps  TNS      0.0 ps
+    GRT FF  setup WNS   238.8 ps  TNS       0.0 ps   hold WNS     4.1 ps  TNS      0.0 ps
+    SUMMARY after repair on the global-route estimate:
+    SUMMARY SS  setup WNS     1.6 ps  TNS       0.0 ps   hold WNS    25.7 ps  TNS      0.0 ps
+    SUMMARY FF  setup WNS   238.8 ps  TNS       0.0 ps   hold WNS     8.0 ps  TNS      0.0 ps
+    SUMMARY after the second global route:
+    SUMMARY SS  setup WNS    -3.5 ps  TNS      -5.7 ps   hold WNS    22.5 ps  TNS      0.0 ps
+    SUMMARY FF  setup WNS   244.3 ps  TNS       0.0 ps   hold WNS     3.5 ps  TNS      0.0 ps
+    SUMMARY SS  insertion delay mean 554.7 ps, min 520.3 ps, max 626.7 ps, spread 106.5 ps over 4156 registers
+
+Both global routes ended with no overflow (10 min 36 s and 12 min 57 s;
+11.9% of the resources used). The register spread of 106.5 ps comes from
+the scan lockup latches' falling edge (``top_lockup_skew.rst``), whose fix
+came after this run. The detailed route, iteration by iteration:
+
+========= ============= ============
+iteration violations    minutes
+========= ============= ============
+0         25,594        52
+1         8,420         68
+2         7,598         29
+3         1,400         21
+4         654           11
+5         354           10
+========= ============= ============
+
+Iteration 0 left 19,881 violations in its workers and 25,594 once the
+whole die was checked, as on the global-route trial of commit 9566758
+(24,377). From iteration 3 on the count falls by about half each iteration.
+
+The scripts after the route stage had not yet run on a top of this
+floorplan, so they ran by hand on the database of a global-route trial of
+the clean top (``6_grt.odb`` of the trial with no headroom above M3, no
+detailed wires, no top SPEF), with the routed tile of commit 776eee5
+(``/var/cache``, two threads):
+
+* ``flow/gds.tcl``: the top's GDS with the tile's GDS (134 child cells)
+  and the netlist;
+* ``flow/abstract.tcl`` with ``RXEQ_WRITE_LEF=1``: the top's LEF;
+* ``tb/scan_shift.sh top`` on that netlist and the tile's: all nine chains
+  shift (4,087 to 5,354 elements in the clk chains, 446 in the pclk
+  chain; 37,048 scan flops, none on no chain or on two), PASS in 204 s;
+* ``flow/flat_timing.tcl`` with ``RXEQ_FLAT_TOP_SPEF=none``: all four
+  sessions ran to a verdict in 47 minutes (one job, two threads). With no
+  parasitics on the top's wires the figures only show that the script
+  reads this top: hold -27.7 ps at SS and -24.1 ps at FF, core skew
+  118.9 ps at SS (37.6 ps at FF).

@@ -20,18 +20,20 @@ that are left in yellow, at the north-west corner.
 ## Targets and results
 
 Figures come from the build of a fresh clone (`runs/clean_signoff.rst`):
-the tile built and signed off at commit 776eee5 (eight threads), the top
-placed from commit abc965e with the floorplan of `runs/top_spine.rst` and
-given its clock tree at commit 3561b61.
-The top of this floorplan has not been routed yet; its earlier figures
-(20 um spine, commit afcd75c) are in `runs/top_route2.rst`. Timing is at
-SS with 5% OCV; routed figures use parasitics extracted by OpenRCX.
+the tile built and signed off at commit 776eee5 (eight threads; its
+sign-off phase run again at commit 23fa7dd with the same result), the top
+placed from commit abc965e with the floorplan of `runs/top_spine.rst`,
+given its clock tree at commit 3561b61 and run through its route stage
+with the settings of commit 23fa7dd (twelve threads). Commit 96ce473 then
+changed the top's clock stage (`runs/top_lockup_skew.rst`); its figures
+are from a trial on the same placement. Timing is at SS with 5% OCV;
+routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -4.2 ps after its clock tree, -7.4 ps at global route with no headroom above M3 (trial on that database; -206.6 ps with headroom there) | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +5.8 ps FF after its clock tree, +4.1 ps FF at global route (same trial) | same, `runs/top_route2.rst` |
-| core skew across the hierarchy | at most 100 ps | top's registers at SS: 86.3 ps after the clock tree, 106.6 ps at global route (same trial; 192.8 ps with headroom above M3 after repair); flat timing not run on a routed top yet | `runs/clean_signoff.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -3.5 ps at its second global route (commit 23fa7dd), -5.8 ps with the lockup-latch branch (trial, commit 96ce473) | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile`, `runs/clean_signoff.rst` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +3.5 ps FF at its second global route (+6.1 ps in the trial) | same |
+| core skew across the hierarchy | at most 100 ps | top's registers at SS: 106.5 ps at the second global route of commit 23fa7dd, set by the scan lockup latches' falling edge; 46.9 ps with their own branch (trial, commit 96ce473); flat timing not run on a routed top yet | `runs/top_lockup_skew.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
@@ -46,7 +48,7 @@ SS with 5% OCV; routed figures use parasitics extracted by OpenRCX.
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean; top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 25 checks pass and `routing` is open (2 M3 spacings, pending); top not run yet | `build/signoff/rxeq_tile/report.json` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 25 checks pass and `routing` is open (2 M3 spacings, pending), run again at commit 23fa7dd; top not run yet | `build/signoff/rxeq_tile/report.json` |
 
 ## Status
 
@@ -63,48 +65,45 @@ tree; the project's own sign-off scripts, each seen to fail on a bad input
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Top route.** On the 20 um spine the router's first pass left 73,445
-  violations on M2 and M4 in the spine. The spine is now 28 um, the top's
-  cells are legalized with a site of padding, and the global router keeps
-  headroom on M2 and M3 (`runs/top_spine.rst`). The clean checkout's top
-  (`runs/clean_signoff.rst`) has its clock tree (setup -4.2 ps, register
-  spread 86.3 ps at SS). Its route stage, with headroom on M4 to M7 as
-  well, read -206.6 ps at its first global route and -229.9 ps, hold
-  -47.9 ps and a spread of 192.8 ps after repair and a second global
-  route, and was stopped before its detailed route. On the same
-  clock-tree database the global route with no headroom above M3 reads
-  -7.4 ps, hold +4.1 ps at FF, a spread of 106.6 ps and no overflow, so
-  that is now the setting (commit 9566758). A first detailed pass on that
-  global route took 49 minutes on twelve threads and left 24,377
-  violations, mostly M2 end-of-line keep-outs and M4 shorts, so the top
-  still needs fewer violations before its detailed route fits a session.
-  Under the headroom the worst
-  path was the head of the next word (finding O2), which there also lost
-  about 130 ps to clock skew against tile 15. The top has not been
-  detail-routed on the new floorplan yet; until it is, its sign-off run,
-  flat timing, scan shift, targets and the IR sum of both levels wait,
-  and so do review findings O2 and B4.
+* **Top route.** The clean checkout's top (settings of commit 23fa7dd:
+  28 um spine, a site of padding, headroom on M2 and M3 only) reached its
+  detailed route with setup -3.5 ps at SS, hold +3.5 ps at FF and no
+  overflow after repair and a second global route. Its detailed route on
+  twelve threads went from 25,594 violations after the first pass to 354
+  after the sixth (52, 68, 29, 21, 11 and 10 minutes; table in
+  `runs/clean_signoff.rst`); the run goes on to iteration 30 and the ECO
+  stage. Once routed, the top's sign-off run, flat timing, scan shift on
+  the routed netlist, targets and the IR sum of both levels follow, and so
+  do review findings O2 and B4. Scan shift through all nine chains passes
+  on the netlist of a global-route trial of the clean top with the routed
+  tile's netlist, and the GDS, LEF and flat-timing scripts ran on it (a
+  check of the scripts, not of the routed top).
+* **Top skew.** The register spread on the route stage's global route is
+  106.5 ps at SS. Its latest sinks are the sixteen scan lockup latches,
+  whose falling (opening) edge arrives 45 to 58 ps after their rising
+  edge; without them the top's registers span 51.0 ps. Commit 96ce473
+  gives the latches a branch buffer of their own on each tap and aligns
+  every register at its active edge, as the sign-off and the flat timing
+  measure it: on the same placement the spread is 46.9 ps at the second
+  global route (`runs/top_lockup_skew.rst`). It enters with the top's next
+  clock stage; the top now in its route stage was built before it.
 * **Tile routing.** The tile of the clean checkout (commit 776eee5) keeps
   two M3 spacings between the nets of two hold buffers and the supply's
-  via stacks under the M5 straps at its north-west corner. The ECO stage's
-  rerouting rounds (commit 776eee5) left the same two places each time,
-  and a wider rip-up by hand (559 nets) left 13 violations, most of them
-  the same M3 spacing at other straps. The fault lies where the router
-  meets the straps' via stacks in the crowded band of hold buffers by the
-  input pins; the tile's grid or that band needs the change. KLayout's
-  deck passes on the windows it drew.
+  via stacks under the M5 straps at its north-west corner, in the band of
+  2,124 hold buffers by the input pins, where 4 x 4 um windows are up to
+  98% full. The ECO stage's rerouting rounds left the same two places, a
+  wider rip-up by hand left 13 of the same kind, and a site of padding on
+  each hold buffer thinned the band but left 100 overflows at global
+  route (`runs/tile_hold_band.rst`). Fewer, slower hold cells on those
+  paths or a grid without via stacks in the band are what is left to try.
+  KLayout's deck passes on the windows it drew.
 * **Clean `make signoff`.** The tile takes about 3 h 20 min on eight threads
   from a fresh clone to its views, 1 h 46 min of it detailed route and
-  1 h 26 min the ECO's three rerouting rounds; its sign-off phase takes
-  20 minutes for the signoff command. The top's detailed route is the
-  stage that keeps a clean run from fitting in one session.
-* **Top skew.** The register spread at global route was 106.7 ps at SS on
-  the 20 um spine, over the 100 ps target; on the 28 um spine it is
-  86.3 ps after the clock tree, on that stage's estimate, and 106.6 ps at
-  global route with the new layer setting. The ECO stage gives the early
-  clock groups delay buffers on the routed top's extraction and then
-  repairs setup and hold (commits 7613bfb and 9f26efb); it has not yet run
-  on a routed top.
+  1 h 26 min the ECO's three rerouting rounds; its signoff command took
+  20 minutes on three jobs, and 57 minutes on two beside the top's
+  detailed route. The top's detailed route
+  took 3 h 10 min for its first six iterations on twelve threads, so the
+  whole flow does not fit in one session.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
