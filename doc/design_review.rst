@@ -45,7 +45,9 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        after repair, from slower wire stages and about 130 ps of clock
        skew against tile 15 (``runs/clean_signoff.rst``); with no
        headroom above M3 no path of the top misses by more than 7.4 ps
-       at global route. Not yet timed on a routed top
+       at global route, and by more than 3.5 ps after the route stage's
+       repair and second global route (commit 23fa7dd). Not yet timed on
+       a routed top
    * - L1
      - A gap in ``adc_valid`` left head and tail inconsistent, and in
        four-state simulation an X head reached E.
