@@ -244,8 +244,11 @@ TOP_GRT_SETUP_FLOOR ?= -300
 # The repair at global route stopped the top's incremental global router (GRT-0228), so the top
 # repairs on the global-route estimate and then routes every net again (route.tcl).
 TOP_GRT_REPAIR ?= full
-# last detailed-route iteration, as in the tile: the ECO stage routes the nets of what is left
-TOP_DRT_END_ITER ?= 30
+# last detailed-route iteration: the ECO stage routes the nets of what is left. On the clean top of
+# commit 23fa7dd (twelve threads) iterations 0 to 7 took 3 h 25 min and left 151 violations, and
+# each later one about ten minutes for a few dozen fewer (runs/clean_signoff.rst), so the route
+# stage ends its detailed route at iteration 7 and writes its database within a session.
+TOP_DRT_END_ITER ?= 7
 # rounds of the ECO's rerouting of what the router leaves (the tile keeps the default of three):
 # on the top each round runs the detailed router over the whole die again
 TOP_ECO_ROUNDS ?= 1

@@ -36,6 +36,8 @@ top, clean, GRT after repair    eed26d2  global    -229.9    -27,953   -47.9    
 tile, hold buffers padded (3)   776eee5  clock     +21.7     0         +11.5     100       n/a         3,290 (see tile_hold_band; not kept)
 top, clean, second GRT          23fa7dd  global    -3.5      -5.7      +3.5      0         n/a         (see top_lockup_skew; spread 106.5 ps)
 top, latch branch trial         (4)      global    -5.8      -19.2     +6.1      0         n/a         4,673 (see top_lockup_skew; spread 46.9 ps)
+top, clean, detailed route      23fa7dd  route     n/a       n/a       n/a       0         57 (5)      (see clean_signoff; stopped)
+top, density 0.50 trial         (4)      global    -17.6     -56.0     +5.8      0         n/a (6)     4,650 (see top_spine; not kept)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -44,7 +46,10 @@ rounds of the ECO stage. (3) the clock stage of commit 776eee5 with a
 site of padding on each side of the hold buffers, by hand; overflow from
 its global route. (4) the clock stage and global route of the commit that
 gives the lockup latches their own branch, on the placement of the clean
-top, by hand.
+top, by hand. (5) after iteration 11 of the detailed route, when the run
+was stopped (25,594 after the first pass, 151 after iteration 7); its
+database was not written, so the row has no timing. (6) the first pass
+was as dirty as at 0.60 where it was compared (``top_spine.rst``).
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the

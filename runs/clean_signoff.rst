@@ -279,11 +279,27 @@ iteration violations    minutes
 3         1,400         21
 4         654           11
 5         354           10
+6         223           10
+7         151           6
+8         124           9
+9         121           11
+10        70            11
+11        57            about 8
 ========= ============= ============
 
 Iteration 0 left 19,881 violations in its workers and 25,594 once the
 whole die was checked, as on the global-route trial of commit 9566758
-(24,377). From iteration 3 on the count falls by about half each iteration.
+(24,377). From iteration 3 to 7 the count falls by about half each
+iteration. From iteration 8 on the last hundred or so sit in a few
+workers that run nearly alone (11 minutes of wall time for 16 to 19
+minutes of processor time on twelve threads), on M2 and M3 (iteration 9:
+27 M2 shorts, 21 M2 and 15 M3 end-of-line keep-outs, 13 M3 spacings).
+At this pace the eighteen iterations left would take about three hours
+more, and the ECO stage and the sign-off could not follow in the
+session, so the run was stopped during iteration 12, 5 h 8 min after
+the clock stage began. Its database was not written; the next top run
+starts from the clock stage of commit 96ce473 in any case, and its route
+stage ends at iteration 7 (``TOP_DRT_END_ITER``).
 
 The scripts after the route stage had not yet run on a top of this
 floorplan, so they ran by hand on the database of a global-route trial of

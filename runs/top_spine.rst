@@ -95,3 +95,34 @@ Commit f9f40b8 sets ``TOP_SPINE = 28``, ``TOP_PADDING = 1`` and
 detailed route at iteration 30, as the tile's does. The die grows from 676.9 x 180.9 to
 676.9 x 188.5 um (3.59:1), still about 4:1, and the tiles and channels are
 unchanged.
+
+Density 0.50 with the lockup-latch branch (trial, not taken)
+------------------------------------------------------------
+
+The clean top's detailed route converges slowly (``clean_signoff.rst``:
+25,594 violations after the first pass), so the density was tried again
+on the clean floorplan (``build/top/3_pdn.odb`` of commit abc965e) with
+the clock stage of commit 96ce473 and the route stage's settings of commit
+23fa7dd (three threads, ``/var/cache``):
+
+================================== ============ ============ ============
+                                   0.60         0.50         source
+================================== ============ ============ ============
+placement WNS at SS                +0.4 ps      +3.6 ps      4_place
+4 x 4 um windows >= 50% full       262          73           4_place.odb
+4 x 4 um windows >= 60% full       40           1            4_place.odb
+clock stage, setup SS after repair -3.0 ps      -7.1 ps      5_cts (1)
+second global route, setup SS      -5.8 ps      -17.6 ps     6_grt (1)
+second global route, hold FF       +6.1 ps      +5.8 ps      6_grt (1)
+second global route, spread SS     46.9 ps      54.1 ps      6_grt (1)
+global route overflow              0            0            6_grt
+================================== ============ ============ ============
+
+(1) for 0.60, the lockup-latch trial of ``top_lockup_skew.rst``.
+
+At 0.50 the middle of the spine holds far fewer full windows, and the
+placement reads better. The detailed router's first pass on it (eight
+threads) was at 12,605 violations at 40% of the die and 14,943 at 60%,
+against 12,088 and 14,423 at the same points on the clean run at 0.60:
+spreading the cells does not ease the router, and costs 12 ps at global
+route. The density stays at 0.60.

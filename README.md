@@ -69,11 +69,19 @@ Open, with the pending rows in `signoff/pending`:
   28 um spine, a site of padding, headroom on M2 and M3 only) reached its
   detailed route with setup -3.5 ps at SS, hold +3.5 ps at FF and no
   overflow after repair and a second global route. Its detailed route on
-  twelve threads went from 25,594 violations after the first pass to 354
-  after the sixth (52, 68, 29, 21, 11 and 10 minutes; table in
-  `runs/clean_signoff.rst`); the run goes on to iteration 30 and the ECO
-  stage. Once routed, the top's sign-off run, flat timing, scan shift on
-  the routed netlist, targets and the IR sum of both levels follow, and so
+  twelve threads went from 25,594 violations after the first pass to 151
+  after iteration 7 (3 h 25 min) and 57 after iteration 11; from
+  iteration 8 on each iteration took about ten minutes on a few workers
+  for a few dozen fewer (`runs/clean_signoff.rst`). The ECO stage and the
+  sign-off could not follow in the session, so the run was stopped and
+  its database was not written. The route stage now ends its detailed
+  route at iteration 7 (`TOP_DRT_END_ITER`, commit below) and writes its
+  database, and the ECO stage routes the nets of what is left, so that
+  the top's back end can be carried across sessions stage by stage. A
+  density of 0.50 spread the spine's cells but left the router's first
+  pass as dirty and cost 12 ps at global route (`runs/top_spine.rst`).
+  Once routed, the top's sign-off run, flat timing, scan shift on the
+  routed netlist, targets and the IR sum of both levels follow, and so
   do review findings O2 and B4. Scan shift through all nine chains passes
   on the netlist of a global-route trial of the clean top with the routed
   tile's netlist, and the GDS, LEF and flat-timing scripts ran on it (a
@@ -101,9 +109,10 @@ Open, with the pending rows in `signoff/pending`:
   from a fresh clone to its views, 1 h 46 min of it detailed route and
   1 h 26 min the ECO's three rerouting rounds; its signoff command took
   20 minutes on three jobs, and 57 minutes on two beside the top's
-  detailed route. The top's detailed route
-  took 3 h 10 min for its first six iterations on twelve threads, so the
-  whole flow does not fit in one session.
+  detailed route. The top takes about 20 minutes for its clock stage, 30
+  for its global routes and repair, and 3 h 25 min for iterations 0 to 7 of its
+  detailed route on twelve threads, so the whole flow does not fit in
+  one session; `make` resumes at the first stage whose inputs changed.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
