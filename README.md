@@ -75,7 +75,7 @@ Open, with the pending rows in `signoff/pending`:
   for a few dozen fewer (`runs/clean_signoff.rst`). The ECO stage and the
   sign-off could not follow in the session, so the run was stopped and
   its database was not written. The route stage now ends its detailed
-  route at iteration 7 (`TOP_DRT_END_ITER`, commit below) and writes its
+  route at iteration 7 (`TOP_DRT_END_ITER`, commit b628074) and writes its
   database, and the ECO stage routes the nets of what is left, so that
   the top's back end can be carried across sessions stage by stage. A
   density of 0.50 spread the spine's cells but left the router's first
