@@ -122,7 +122,9 @@ global route overflow              0            0            6_grt
 
 At 0.50 the middle of the spine holds far fewer full windows, and the
 placement reads better. The detailed router's first pass on it (eight
-threads) was at 12,605 violations at 40% of the die and 14,943 at 60%,
-against 12,088 and 14,423 at the same points on the clean run at 0.60:
+threads) was at 12,605 violations at 40% of the die, 14,943 at 60% and
+18,783 at 90%, against 12,088, 14,423 and 19,377 at the same points on
+the clean run at 0.60, and ended with 24,197 (25,594 on the clean run,
+24,377 on the global-route trial at 0.60); the run was then stopped:
 spreading the cells does not ease the router, and costs 12 ps at global
 route. The density stays at 0.60.
