@@ -38,6 +38,7 @@ top, clean, second GRT          23fa7dd  global    -3.5      -5.7      +3.5     
 top, latch branch trial         (4)      global    -5.8      -19.2     +6.1      0         n/a         4,673 (see top_lockup_skew; spread 46.9 ps)
 top, clean, detailed route      23fa7dd  route     n/a       n/a       n/a       0         57 (5)      (see clean_signoff; stopped)
 top, density 0.50 trial         (4)      global    -17.6     -56.0     +5.8      0         n/a (6)     4,650 (see top_spine; not kept)
+top, clean checkout             a312efd  clock     -3.0      -3.0      +5.4      n/a       n/a         4,668 (see top_lockup_skew; spread 32.6 ps)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its

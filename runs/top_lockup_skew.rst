@@ -58,6 +58,8 @@ latch branch, second global route   -5.8 ps      +6.1 ps      46.9 ps      35.5 
 
 Before alignment the latch groups read 460 to 475 ps at their falling
 edge on the clock stage's estimate; after it, 548 to 575 ps against a
-target of 559.1 ps. The global routes ended with no overflow. The change
-enters with the top's next clock stage; the routed top of this session
-was built before it.
+target of 559.1 ps. The global routes ended with no overflow. The clean
+clone's top then ran its clock stage at commit a312efd (twelve threads)
+and read the same figures as the trial on three threads (setup -3.0 ps at
+SS, hold +5.4 ps at FF, spread 32.6 ps at SS and 43.9 ps at FF). Its
+route stage has not run yet.

@@ -93,8 +93,10 @@ Open, with the pending rows in `signoff/pending`:
   gives the latches a branch buffer of their own on each tap and aligns
   every register at its active edge, as the sign-off and the flat timing
   measure it: on the same placement the spread is 46.9 ps at the second
-  global route (`runs/top_lockup_skew.rst`). It enters with the top's next
-  clock stage; the top now in its route stage was built before it.
+  global route (`runs/top_lockup_skew.rst`). The clean checkout's top ran
+  its clock stage again at commit a312efd with the same figures as that
+  trial (setup -3.0 ps at SS, hold +5.4 ps at FF, spread 32.6 ps at SS);
+  its route stage has not run yet.
 * **Tile routing.** The tile of the clean checkout (commit 776eee5) keeps
   two M3 spacings between the nets of two hold buffers and the supply's
   via stacks under the M5 straps at its north-west corner, in the band of
