@@ -25,8 +25,8 @@ sign-off phase run again at commit 23fa7dd with the same result), the top
 placed from commit abc965e with the floorplan of `runs/top_spine.rst`,
 given its clock tree at commit 3561b61 and run through its route stage
 with the settings of commit 23fa7dd (twelve threads). Commit 96ce473 then
-changed the top's clock stage (`runs/top_lockup_skew.rst`); its figures
-are from a trial on the same placement. Timing is at SS with 5% OCV;
+changed the top's clock stage (`runs/top_lockup_skew.rst`), which the
+clean clone ran again at commit a312efd. Timing is at SS with 5% OCV;
 routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
