@@ -56,3 +56,21 @@ from the pins; the padding was not kept. What is left to try is fewer
 hold buffers on these paths (a delay cell in place of a chain of BUFx2
 cells; the cells named ``*xp*``, which include the kit's hold buffers,
 are not used now) or a grid without via stacks in the band.
+
+Trial: the router's repair of supply vias (not kept)
+----------------------------------------------------
+
+``detailed_route -repair_pdn_vias M3`` removes supply vias that the
+router's last check finds in violation. On a copy of ``8_eco.odb`` of
+commit 776eee5 the nets of the two violations lost their wires and were
+routed again for ten iterations with that option (three threads,
+``/var/cache``). The net of ``hold1751`` found a clean route, the net of
+``hold2881`` kept its spacing, and the repair split the VSS stack's V2
+array at (5.566, 67.756) um into single cuts and removed one. A second
+route of the result (twelve threads, three iterations) still reported
+the same spacing: the VSS shape next to the wire is the stack's own M3
+patch (5.571 to 5.661 um) and the V3 via's M3 enclosure, which the
+removal of a V2 cut leaves in place. The M3 patches of the M2-to-M5
+stacks, 92 nm wide on tracks of 36 nm, are what the tile's grid has to
+change, or the band of hold buffers has to leave the router more room
+beside them.
