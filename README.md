@@ -104,8 +104,11 @@ Open, with the pending rows in `signoff/pending`:
   98% full. The ECO stage's rerouting rounds left the same two places, a
   wider rip-up by hand left 13 of the same kind, and a site of padding on
   each hold buffer thinned the band but left 100 overflows at global
-  route (`runs/tile_hold_band.rst`). Fewer, slower hold cells on those
-  paths or a grid without via stacks in the band are what is left to try.
+  route, and the router's repair of supply vias cleared one place by
+  rerouting but at the other removed a V2 cut and left the stack's M3
+  patch that the wire is too close to (`runs/tile_hold_band.rst`). Fewer,
+  slower hold cells on those paths, or M3 patches of the M2-to-M5 stacks
+  placed with the M3 tracks in mind, are what is left to try.
   KLayout's deck passes on the windows it drew.
 * **Clean `make signoff`.** The tile takes about 3 h 20 min on eight threads
   from a fresh clone to its views, 1 h 46 min of it detailed route and
