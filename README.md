@@ -101,11 +101,11 @@ Open, with the pending rows in `signoff/pending`:
   two M3 spacings between the nets of two hold buffers and the supply's
   via stacks under the M5 straps at its north-west corner, in the band of
   2,124 hold buffers by the input pins, where 4 x 4 um windows are up to
-  98% full. The ECO stage's rerouting rounds left the same two places, a
-  wider rip-up by hand left 13 of the same kind, and a site of padding on
-  each hold buffer thinned the band but left 100 overflows at global
-  route, and the router's repair of supply vias cleared one place by
-  rerouting but at the other removed a V2 cut and left the stack's M3
+  98% full. The ECO stage's rerouting rounds left the same two places,
+  and a wider rip-up by hand left 13 of the same kind. A site of padding
+  on each hold buffer thinned the band but left 100 overflows at global
+  route. The router's repair of supply vias cleared one place by
+  rerouting; at the other it removed a V2 cut and left the stack's M3
   patch that the wire is too close to (`runs/tile_hold_band.rst`). Fewer,
   slower hold cells on those paths, or M3 patches of the M2-to-M5 stacks
   placed with the M3 tracks in mind, are what is left to try.
