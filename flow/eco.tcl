@@ -34,6 +34,26 @@ proc drc_nets {path} {
   return [lsort -unique $nets]
 }
 
+# markers of the violations between a signal net and a supply net: {layer x1 y1 x2 y2} in um
+proc supply_markers {path} {
+  set markers {}
+  if {![file exists $path]} { return $markers }
+  set fh [open $path]
+  set text [read $fh]
+  close $fh
+  set found [regexp -all -inline \
+      {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+  # every violation must have been read, or the report's form has changed
+  set count [regexp -all -line {^\s*violation type} $text]
+  if {[llength $found] != 7 * $count} { error "ECO: read [expr {[llength $found] / 7}] of $count violations in $path" }
+  foreach {- srcs x1 y1 x2 y2 layer} $found {
+    if {[regexp {net:(VDD|VSS)\M} $srcs] && [regexp {net:(?!VDD\M|VSS\M)\S+} $srcs]} {
+      lappend markers [list $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  return [lsort -unique $markers]
+}
+
 set names [drc_nets $rxeq_build/7_route.drc.rpt]
 set lines [list "nets of the router's violations: [llength $names]"]
 set violations 0
@@ -130,7 +150,16 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
   # the global guides (RXEQ_ECO_ROUNDS rounds at most, RXEQ_ECO_ROUND_ITER iterations each):
   # the tile's route of commit f9f40b8 held two M3 spacings to the supply's vias through 28
   # iterations of the first round.
+  # From the second round on, each violation between a signal net and a supply shape also gets a
+  # keep-out: an obstruction on its layer over the marker and RXEQ_ECO_KEEPOUT um around it, kept
+  # to the last round and removed before the database is written. A wire that is legal beside
+  # the obstruction is legal beside the supply shape inside it. Rerouting alone left those two
+  # M3 spacings in place through three rounds (runs/tile_hold_band.rst).
   set rounds [rxeq_env RXEQ_ECO_ROUNDS 3]
+  set keepout [rxeq_env RXEQ_ECO_KEEPOUT 0.036]
+  set keepouts {}
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
   set end_iteration [rxeq_env RXEQ_DRT_END_ITER 64]
   for {set round 1} {1} {incr round} {
     for {set attempt 1} {1} {incr attempt} {
@@ -170,8 +199,20 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
     }
     if {$again == 0} break
     lappend lines "  $again nets of those violations routed again"
+    set margin [expr {round($keepout * $dbu)}]
+    foreach marker [supply_markers $rpt.drc.rpt] {
+      lassign $marker layer x1 y1 x2 y2
+      set tech_layer [$tech findLayer $layer]
+      if {$tech_layer eq "NULL"} { error "ECO: no layer $layer for the keep-out at $x1 $y1" }
+      lappend keepouts [odb::dbObstruction_create $block $tech_layer \
+        [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+        [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+      lappend lines "  keep-out on $layer at ($x1, $y1) - ($x2, $y2), $keepout um around it"
+    }
     set end_iteration [rxeq_env RXEQ_ECO_ROUND_ITER 10]
   }
+  foreach obstruction $keepouts { odb::dbObstruction_destroy $obstruction }
+  if {[llength $keepouts]} { lappend lines "keep-outs removed: [llength $keepouts]" }
   if {$hold_eco || $skew_eco || $setup_eco} {
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
     check_placement

@@ -74,3 +74,39 @@ removal of a V2 cut leaves in place. The M3 patches of the M2-to-M5
 stacks, 92 nm wide on tracks of 36 nm, are what the tile's grid has to
 change, or the band of hold buffers has to leave the router more room
 beside them.
+
+Trial: keep-outs at the supply shapes (taken into the ECO stage)
+----------------------------------------------------------------
+
+The two violations name the supply net and give the gap between the
+wire and the stack's M3 patch: 9 nm at (5.562, 67.753) um and 15 nm at
+(0.669, 66.943) um, where the M3 rule asks for 18 nm. On a copy of
+``8_eco.odb`` of commit 776eee5 (three threads, ``/var/cache``) each
+marker got an M3 obstruction over it and a margin around it, the nets of
+the two violations lost their wires, the router ran ten iterations, and
+the obstructions were removed:
+
+=========== ======== ============================================== ======== ==========
+round       margin   violations, iteration 0 to the last            minutes  left
+=========== ======== ============================================== ======== ==========
+1           54 nm    47, 36, 38, 19, 19, 3, 3, 2, 2, 2, 2           58       2 M3 spacings at two other stacks
+2           36 nm    34, 24, 23, 8, 8, 4, 4, 1, 1, 0                48       none
+=========== ======== ============================================== ======== ==========
+
+Iteration 0 starts high because the obstructions also cover wires of
+other nets that pass beside the stacks; the router moves them. Round 1
+cleared both places, and the nets ``net1497`` and ``net1487`` then broke
+the same rule at the next VDD and VSS stacks of the same straps, 0.5 um
+to the north; round 2 gave those two a keep-out as well and ended clean.
+The sign-off command's ``routing`` check on the result (``--only
+routing``, three jobs, 214 s) found no violation: its only failure was
+that nothing failed under the pending row. A wire that is legal beside
+an obstruction is legal beside the smaller supply shape inside it, so
+removing the keep-outs leaves the route clean.
+
+The ECO stage now does this itself (``flow/eco.tcl``): from its second
+rerouting round on, each violation between a signal net and a supply net
+gets a keep-out of ``RXEQ_ECO_KEEPOUT`` (0.036 um) around its marker on
+its layer, kept to the last round and removed before the database is
+written. The tile has to run its ECO stage again for it, and the top then
+its stages from the clock tree on.
