@@ -98,8 +98,12 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
       lappend lines {*}[rxeq_eco_skew $tile_latency SS $skew_limit $skew_margin]
     }
     # setup, then hold, with the skew ECO's buffers in place
+    # On the routed database the resizer's new buffers and clones need a tree from the global
+    # guides, which a detailed-routed net may not give: on the top of commit 6751a87 setup repair
+    # stopped with RSZ-0074 (route to 1 of 2 pins). Setup is repaired here by sizing, threshold
+    # swaps and pin swaps only.
     if {[worst_slack -max] < 0} {
-      repair_timing -setup -skip_last_gasp
+      repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
     }
     if {[worst_slack -min] < 0} {
       repair_timing -hold -hold_margin $hold_margin
@@ -142,7 +146,14 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
     if {[incr rerouted] <= 20} { lappend lines "  $name: routed again" }
   }
   lappend lines "nets routed again: $rerouted"
-  global_route -end_incremental
+  # RXEQ_GRT_ALLOW_CONGESTION=1 (the top, as in its route stage) leaves the global router's
+  # overflow to the detailed router: on the routed top of commit 6751a87 the incremental global
+  # route stopped with GRT-0116 after the ECO's repair.
+  set grt_end [list -end_incremental]
+  if {[rxeq_env RXEQ_GRT_ALLOW_CONGESTION 0]} {
+    lappend grt_end -allow_congestion -congestion_report_file $rpt.congestion.rpt
+  }
+  global_route {*}$grt_end
   # The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not
   # touch, as on the tile with 1,287 hold buffers (a flop's SE pin): that net loses its wires
   # too, and the router runs again, at most five times.
