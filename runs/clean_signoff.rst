@@ -318,3 +318,83 @@ detailed wires, no top SPEF), with the routed tile of commit 776eee5
   parasitics on the top's wires the figures only show that the script
   reads this top: hold -27.7 ps at SS and -24.1 ps at FF, core skew
   118.9 ps at SS (37.6 ps at FF).
+
+Commit 6751a87, the top's route stage
+-------------------------------------
+
+The clean clone's top, with its clock stage of commit a312efd (lockup
+latches on their own branch), ran its route stage at commit 6751a87
+(twelve threads, ``make top-route``; later commits up to 6751a87 changed
+documents only). The stage took 3 h 15 min: 22 minutes for the global
+routes and their repair, 2 h 49 min for iterations 0 to 7 of the
+detailed route (``TOP_DRT_END_ITER``)::
+
+    SUMMARY after global route:
+    SUMMARY SS  setup WNS    -8.9 ps  TNS     -45.4 ps   hold WNS    18.7 ps  TNS      0.0 ps
+    SUMMARY FF  setup WNS   215.4 ps  TNS       0.0 ps   hold WNS     3.9 ps  TNS      0.0 ps
+    SUMMARY after the second global route:
+    SUMMARY SS  setup WNS    -5.8 ps  TNS     -19.2 ps   hold WNS    21.6 ps  TNS      0.0 ps
+    SUMMARY FF  setup WNS   225.5 ps  TNS       0.0 ps   hold WNS     6.1 ps  TNS      0.0 ps
+    SUMMARY SS  insertion delay mean 554.9 ps, min 523.9 ps, max 570.9 ps, spread 46.9 ps over 4156 registers
+    SUMMARY detailed route: 294 DRC violations
+    SUMMARY extracted parasitics (OpenRCX):
+    SUMMARY SS  setup WNS   -65.7 ps  TNS   -5337.3 ps   hold WNS    -3.1 ps  TNS     -3.1 ps
+    SUMMARY FF  setup WNS   216.2 ps  TNS       0.0 ps   hold WNS    -9.6 ps  TNS    -10.2 ps
+    SUMMARY SS  insertion delay mean 566.7 ps, min 523.3 ps, max 587.2 ps, spread 63.9 ps over 4156 registers
+
+Both global routes ended with no overflow (11.9% of the resources). The
+detailed route, iteration by iteration:
+
+========= ============= ============
+iteration violations    minutes
+========= ============= ============
+0         26,276        36
+1         9,262         49
+2         8,267         28
+3         1,607         22
+4         678           11
+5         520           10
+6         331           7
+7         294           7
+========= ============= ============
+
+The 294 left are 97 shorts, 101 end-of-line keep-outs, 47 spacings, 25
+end-of-line spacings and 14 cut spacings, 139 of them on M2, 73 on M4
+and 55 on M3.
+
+Setup is 60 ps worse on the extracted wires than on the second global
+route's estimate. The worst path runs from ``u_prefix.word_pam8`` to
+``la_entry[18]`` (launch on the branch of column 4, capture on that of
+column 2, 82 ps apart at SS with the 5% derate): a BUFx6f driving ten
+loads over 46.6 fF takes 193 ps to the next gate's output. The global
+route's per-layer resistance and capacitance (the platform's
+``setRC.tcl``) underestimate these long nets against OpenRCX; this is
+open (below).
+
+ECO trial on the routed top (not finished)
+------------------------------------------
+
+``flow/eco.tcl`` of the clone stopped twice on this database, and both
+causes are fixed in commit c9487e6:
+
+* its setup repair stopped with RSZ-0074 (a net's global route reached
+  1 of its 2 pins) when the resizer buffered a net of the routed top;
+  setup is now repaired there by sizing, threshold swaps and pin swaps
+  only;
+* its incremental global route stopped with GRT-0116 (congestion); the
+  top's route stage allows congestion and leaves it to the detailed
+  router, and the ECO stage now does the same.
+
+With both fixes, by hand on a copy (twelve threads, ``/var/cache``), the
+resizer took setup at SS from -65.7 to -13.1 ps by its own estimate
+(152 cells resized, 89 of them to a faster threshold, 12 pin swaps; two
+endpoints left, the worst into ``g_tile[15].u_tile/win_data[102]``, the
+head path of finding O2), and hold at FF from -9.6 to +8.0 ps with 56
+delay buffers. The legalization moved 197 cells by at most 2.4 um. The
+detailed route that follows stopped once with DRT-1231 (a scan-enable
+pin without access point), which the stage handles by routing that net
+again, and then took more than 21 minutes for 60% of its first
+iteration, with 4,911 violations at that point: an ECO's detailed route
+on this top costs about as much as the route stage's own. It was stopped
+so that the session could run the sign-off on the routed database
+instead (below).
