@@ -163,11 +163,12 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
   # iterations of the first round.
   # From the second round on, each violation between a signal net and a supply shape also gets a
   # keep-out: an obstruction on its layer over the marker and RXEQ_ECO_KEEPOUT um around it, kept
-  # to the last round and removed before the database is written. A wire that is legal beside
+  # to the last round and removed before the database is written, and the round's nets get new
+  # global routes. A wire that is legal beside
   # the obstruction is legal beside the supply shape inside it. Rerouting alone left those two
   # M3 spacings in place through three rounds (runs/tile_hold_band.rst).
   set rounds [rxeq_env RXEQ_ECO_ROUNDS 3]
-  set keepout [rxeq_env RXEQ_ECO_KEEPOUT 0.036]
+  set keepout [rxeq_env RXEQ_ECO_KEEPOUT 0.054]
   set keepouts {}
   set dbu [$block getDbUnitsPerMicron]
   set tech [[ord::get_db] getTech]
@@ -201,15 +202,8 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
     }
     lappend lines "ECO route, round $round: $violations DRC violations"
     if {$violations == 0 || $round >= $rounds} break
-    set again 0
-    foreach name [drc_nets $rpt.drc.rpt] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr again }
-    }
-    if {$again == 0} break
-    lappend lines "  $again nets of those violations routed again"
+    # keep-outs first, so that the global router guides the nets of this round around them: with
+    # the old guides the tile's two M3 spacings came back in place (commit 8d16941)
     set margin [expr {round($keepout * $dbu)}]
     foreach marker [supply_markers $rpt.drc.rpt] {
       lassign $marker layer x1 y1 x2 y2
@@ -220,6 +214,17 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
         [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
       lappend lines "  keep-out on $layer at ($x1, $y1) - ($x2, $y2), $keepout um around it"
     }
+    global_route -start_incremental
+    set again 0
+    foreach name [drc_nets $rpt.drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr again }
+    }
+    global_route {*}$grt_end
+    if {$again == 0} break
+    lappend lines "  $again nets of those violations routed again, on new global routes"
     set end_iteration [rxeq_env RXEQ_ECO_ROUND_ITER 10]
   }
   foreach obstruction $keepouts { odb::dbObstruction_destroy $obstruction }

@@ -398,3 +398,49 @@ iteration, with 4,911 violations at that point: an ECO's detailed route
 on this top costs about as much as the route stage's own. It was stopped
 so that the session could run the sign-off on the routed database
 instead (below).
+
+First sign-off of the routed top (trial, commit e793f5d's configuration)
+------------------------------------------------------------------------
+
+``flow/signoff.sh top`` ran in a scratch copy of the repository
+(``/var/cache``; eight signoff jobs, two threads for the own checks) on
+the route stage's database of commit 6751a87 as it stands, without the
+ECO stage (``8_eco.odb`` linked to ``7_route.odb``, its GDS written by
+``flow/gds.tcl``), with the tile of commit 776eee5 and its sign-off phase
+of commit 23fa7dd. The signoff command took 70 minutes. Every check ran
+to a verdict: **SIGNOFF FAIL**, 16 checks pass, `levels` open (the tile
+is OPEN), and these fail:
+
+* ``slack``: setup -65.7 ps at SS (245 endpoints, the ``la_entry`` path
+  above); hold -3.1 ps at SS and -9.6 ps at FF into
+  ``u_window.hist_data[54]`` (1 to 3 endpoints), in both modes. These are
+  the route stage's figures before the ECO's repair.
+* ``clocks``: port skew of ``clk`` 43.4 ps against 42.7 ps (4 of 333
+  port registers).
+* ``electrical``: 103 to 135 pins over the 320 ps slew limit in each
+  corner, worst on ``place12288/A`` (470 ps at SS) and the scan enables
+  of ``u_broadcast.level_q``.
+* ``grid`` and ``ir``: 304 supply pins of the clock trunk's cells
+  (``clk_tap_*``, ``clk_branch_*``, ``clk_trunk_*``) are on no supply
+  net, so the IR check cannot count their current and stops. The route
+  stage runs ``global_connect`` before it writes its database, so the
+  cause lies with how these cells are placed or connected; open.
+* ``routing`` (the router's 294 violations), ``drc`` (on 259 of the
+  die's 1,292 windows: M4 and M5 spacings, M4 bends, V4 and V5 spacings
+  in the same area near x = 293 um) and ``lvs`` (49 shorts, on the same
+  nets).
+* ``structure``: 14 constant outputs (``apb_rdata`` bits) and 21 unread
+  inputs (``apb_wdata`` bits) that the top's configuration does not
+  list under ``[[allow]]``.
+* ``equiv`` and ``rtl``: 8 tile ``scan_in`` inputs differ from the
+  synthesised netlist and the RTL (the stitched chains feed them), and
+  32 of 4,615 registers' next states are undecided in the RTL proof.
+* ``record``: ``runs/signoff.csv`` has no top row yet.
+
+The own checks: ``scan_top`` passes (all nine chains shift on the routed
+netlist, 155 s); ``flat_timing`` fails in all four sessions (func SS:
+setup -66.2 ps, hold -3.9 ps, core skew 64.2 ps; func FF: hold -9.9 ps,
+core skew 42.6 ps; shift: hold -3.9 and -9.9 ps); ``targets_top`` fails
+two items (the sixteen tiles lie off the site and row-pair grid, at
+y = 6.75 um, and the same 304 unconnected supply pins); ``ir_sum`` fails
+since the top's IR check stopped.
