@@ -33,7 +33,7 @@ routed figures use parasitics extracted by OpenRCX.
 | --- | --- | --- | --- |
 | core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -3.5 ps at its second global route (commit 23fa7dd), -5.8 ps with the lockup-latch branch (trial, commit 96ce473) | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile`, `runs/clean_signoff.rst` |
 | hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +3.5 ps FF at its second global route (+6.1 ps in the trial) | same |
-| core skew across the hierarchy | at most 100 ps | top's registers at SS: 106.5 ps at the second global route of commit 23fa7dd, set by the scan lockup latches' falling edge; 46.9 ps with their own branch (trial, commit 96ce473); flat timing not run on a routed top yet | `runs/top_lockup_skew.rst` |
+| core skew across the hierarchy | at most 100 ps | top's registers at SS: 106.5 ps at the second global route of commit 23fa7dd, set by the scan lockup latches' falling edge; 46.9 ps with their own branch (trial, commit 96ce473); routed top (route stage, commit 6751a87): 63.9 ps at SS, flat timing 64.2 ps | `runs/top_lockup_skew.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
@@ -48,7 +48,7 @@ routed figures use parasitics extracted by OpenRCX.
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean; top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 25 checks pass and `routing` is open (2 M3 spacings, pending), run again at commit 23fa7dd; top not run yet | `build/signoff/rxeq_tile/report.json` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 25 checks pass and `routing` is open (2 M3 spacings, pending), run again at commit 23fa7dd; top: SIGNOFF FAIL, 16 checks pass, on a trial of the route stage's database without its ECO (commit 6751a87) | `build/signoff/rxeq_tile/report.json` |
 
 ## Status
 
@@ -65,51 +65,35 @@ tree; the project's own sign-off scripts, each seen to fail on a bad input
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Top route.** The clean checkout's top (settings of commit 23fa7dd:
-  28 um spine, a site of padding, headroom on M2 and M3 only) reached its
-  detailed route with setup -3.5 ps at SS, hold +3.5 ps at FF and no
-  overflow after repair and a second global route. Its detailed route on
-  twelve threads went from 25,594 violations after the first pass to 151
-  after iteration 7 (3 h 25 min) and 57 after iteration 11; from
-  iteration 8 on each iteration took about ten minutes on a few workers
-  for a few dozen fewer (`runs/clean_signoff.rst`). The ECO stage and the
-  sign-off could not follow in the session, so the run was stopped and
-  its database was not written. The route stage now ends its detailed
-  route at iteration 7 (`TOP_DRT_END_ITER`, commit b628074) and writes its
-  database, and the ECO stage routes the nets of what is left, so that
-  the top's back end can be carried across sessions stage by stage. A
-  density of 0.50 spread the spine's cells but left the router's first
-  pass as dirty and cost 12 ps at global route (`runs/top_spine.rst`).
-  Once routed, the top's sign-off run, flat timing, scan shift on the
-  routed netlist, targets and the IR sum of both levels follow, and so
-  do review findings O2 and B4. Scan shift through all nine chains passes
-  on the netlist of a global-route trial of the clean top with the routed
-  tile's netlist, and the GDS, LEF and flat-timing scripts ran on it (a
-  check of the scripts, not of the routed top).
-* **Top skew.** The register spread on the route stage's global route is
-  106.5 ps at SS. Its latest sinks are the sixteen scan lockup latches,
-  whose falling (opening) edge arrives 45 to 58 ps after their rising
-  edge; without them the top's registers span 51.0 ps. Commit 96ce473
-  gives the latches a branch buffer of their own on each tap and aligns
-  every register at its active edge, as the sign-off and the flat timing
-  measure it: on the same placement the spread is 46.9 ps at the second
-  global route (`runs/top_lockup_skew.rst`). The clean checkout's top ran
-  its clock stage again at commit a312efd with the same figures as that
-  trial (setup -3.0 ps at SS, hold +5.4 ps at FF, spread 32.6 ps at SS);
-  its route stage has not run yet.
-* **Tile routing.** The tile of the clean checkout (commit 776eee5) keeps
-  two M3 spacings between the nets of two hold buffers and the supply's
-  via stacks under the M5 straps at its north-west corner, in the band of
-  2,124 hold buffers by the input pins, where 4 x 4 um windows are up to
-  98% full. The ECO stage's rerouting rounds left the same two places,
-  and a wider rip-up by hand left 13 of the same kind. A site of padding
-  on each hold buffer thinned the band but left 100 overflows at global
-  route. The router's repair of supply vias cleared one place by
-  rerouting; at the other it removed a V2 cut and left the stack's M3
-  patch that the wire is too close to (`runs/tile_hold_band.rst`). Fewer,
-  slower hold cells on those paths, or M3 patches of the M2-to-M5 stacks
-  placed with the M3 tracks in mind, are what is left to try.
-  KLayout's deck passes on the windows it drew.
+* **Top route and first top sign-off.** The clean checkout's top ran its
+  route stage at commit 6751a87 (clock stage of commit a312efd with the
+  lockup latches on their own branch, twelve threads, 3 h 15 min): no
+  overflow, 294 detailed-route violations after iteration 7, setup
+  -65.7 ps at SS and hold -9.6 ps at FF on extracted parasitics, against
+  -5.8 ps on the second global route's estimate; register spread 63.9 ps
+  at SS (`runs/clean_signoff.rst`). The ECO stage stopped twice on it
+  (RSZ-0074 in setup buffering, GRT-0116 in its incremental global
+  route); commit c9487e6 fixes both, and by hand its sizing took setup to
+  -13.1 ps (the resizer's estimate) before its detailed route, which was
+  stopped as too slow for the session. The first sign-off of the routed
+  top then ran in a scratch copy on the route stage's database without
+  the ECO: SIGNOFF FAIL with every check run. Slack, clocks (port skew
+  43.4 ps against 42.7 ps), electrical (slew), grid and ir (304 supply
+  pins of the clock trunk's cells on no net), routing, drc, lvs,
+  structure (unlisted constant APB outputs and unread inputs), equiv and
+  rtl (tile `scan_in` inputs, 32 undecided registers) and record fail;
+  scan shift through all nine chains passes; flat timing, the top's
+  targets (tiles off the row-pair grid) and the IR sum fail. These misses
+  have no pending rows yet, since they come from a trial run; the next
+  step is to fix them in the flow and the configuration.
+* **Tile routing.** Two M3 spacings between hold-buffer nets and the
+  supply's via stacks at the north-west corner (pending row). Keep-outs
+  around those markers with new global routes cleared them on a copy
+  (`runs/tile_hold_band.rst`). The ECO stage of commit 8d16941, which
+  kept the old guides, left them in place (the tile's ECO in a second
+  clean clone: 2, 4 and 6 violations over three rounds). Commit db4af2f
+  gives each keep-out round new global routes, as on the copy; it has
+  not run yet.
 * **Clean `make signoff`.** The tile takes about 3 h 20 min on eight threads
   from a fresh clone to its views, 1 h 46 min of it detailed route and
   1 h 26 min the ECO's three rerouting rounds; its signoff command took
