@@ -265,21 +265,25 @@ ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_PLACE_PADDING=$(TOP_PADD
                RXEQ_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) RXEQ_GRT_REPAIR=$(TOP_GRT_REPAIR) RXEQ_DRT_END_ITER=$(TOP_DRT_END_ITER) \
                RXEQ_TRUNK_GRT_ITERATIONS=$(TOP_TRUNK_GRT_ITERATIONS) RXEQ_GRT_RESISTANCE_AWARE=$(TOP_GRT_RESISTANCE_AWARE) \
                RXEQ_ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+# The clock-tree and route stages repair against implementation constraints: the functional SDC
+# with margins of setup and slew for what their estimates miss against extraction (the SDC gives
+# the figures). The ECO stage and sign-off use the functional SDC alone.
+TOP_IMPL_SDC := $(CONS)/rxeq_top.impl.sdc
 $(P)/5_cts.stamp: $(P)/4_place.stamp $(T)/10_views.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/4_place.stamp \
-	  $(T)/10_views.stamp $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" \
+	  $(T)/10_views.stamp $(CONS)/rxeq_top.func.sdc $(TOP_IMPL_SDC) --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" \
 	  "trunk_grt=$(TOP_TRUNK_GRT_ITERATIONS)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" "padding=$(TOP_PADDING)" $(TOOLS)
 $(P)/5_cts.odb: $(P)/5_cts.stamp | $(P)/4_place.odb $(T)/10_views.done
 	test -n "$(TILE_LATENCY_SS)" || { echo "no tile insertion delay in $(T)/8_eco.timing.txt"; exit 1; }
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
-	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/cts.tcl > $(P)/5_cts.log 2>&1 \
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) RXEQ_SDC=$(TOP_IMPL_SDC) $(OR) $(FLOW)/cts.tcl > $(P)/5_cts.log 2>&1 \
 	  || { tail -30 $(P)/5_cts.log; exit 1; }
 $(P)/7_route.stamp: $(P)/5_cts.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/route.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/5_cts.stamp \
-	  $(CONS)/rxeq_top.func.sdc --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" "floor=$(TOP_GRT_SETUP_FLOOR)" "iterations=$(TOP_GRT_ITERATIONS)" allow_congestion=1 "grt_repair=$(TOP_GRT_REPAIR)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" "padding=$(TOP_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" $(TOOLS)
+	  $(CONS)/rxeq_top.func.sdc $(TOP_IMPL_SDC) --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" "floor=$(TOP_GRT_SETUP_FLOOR)" "iterations=$(TOP_GRT_ITERATIONS)" allow_congestion=1 "grt_repair=$(TOP_GRT_REPAIR)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" "padding=$(TOP_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" $(TOOLS)
 $(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
-	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/route.tcl > $(P)/7_route.log 2>&1 \
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) RXEQ_SDC=$(TOP_IMPL_SDC) $(OR) $(FLOW)/route.tcl > $(P)/7_route.log 2>&1 \
 	  || { tail -30 $(P)/7_route.log; exit 1; }
 $(P)/8_eco.stamp: $(P)/7_route.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \

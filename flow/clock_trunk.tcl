@@ -342,12 +342,28 @@ proc rxeq_match_branches {tile_latency corner {wanted {}} {tag ""} {buffer BUFx4
   return $lines
 }
 
+# Supply pins of one cell onto VDD and VSS. global_connect passes over cells held with
+# dont_touch, which left the 304 supply pins of the trunk's cells on no net in the routed top of
+# commit 6751a87 (sign-off grid and ir).
+proc rxeq_connect_supply {inst} {
+  set block [ord::get_db_block]
+  set held [$inst isDoNotTouch]
+  foreach it [$inst getITerms] {
+    set pin [[$it getMTerm] getName]
+    if {$pin ni {VDD VSS} || [$it getNet] ne "NULL"} continue
+    if {$held} { $inst setDoNotTouch 0 }
+    $it connect [$block findNet $pin]
+    if {$held} { $inst setDoNotTouch 1 }
+  }
+}
+
 # Timing repair must not resize or swap the trunk once it is aligned: it had swapped trunk
 # buffers to SLVT, which moved whole columns.
 proc rxeq_hold_trunk {} {
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^clk_(trunk|tap|branch|delay)_} [$inst getName]]} continue
+    rxeq_connect_supply $inst
     $inst setDoNotTouch 1
     foreach it [$inst getITerms] {
       if {[$it isOutputSignal] && [$it getNet] ne "NULL"} { [$it getNet] setDoNotTouch 1 }
@@ -504,6 +520,7 @@ proc rxeq_eco_skew {tile_latency corner limit margin {buffer BUFx4_ASAP7_75t_L} 
     $lo $hi [expr {$hi - $lo}]]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clk_skew_* [$inst getName]]} {
+      rxeq_connect_supply $inst
       $inst setDoNotTouch 1
       [[$inst findITerm Y] getNet] setDoNotTouch 1
     }

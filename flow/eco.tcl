@@ -1,6 +1,7 @@
 # Stage 8: ECO on the routed database. With the routed stage's extraction loaded for each corner,
 # the top's early clock groups get delay buffers until the register spread is within the skew
-# target (RXEQ_ECO_SKEW=0 leaves this out), setup misses are repaired (RXEQ_ECO_SETUP=0 leaves
+# target (RXEQ_ECO_SKEW=0 leaves this out), the drivers of pins over their maximum slew are
+# upsized (RXEQ_ECO_SLEW=0 leaves this out), setup misses are repaired (RXEQ_ECO_SETUP=0 leaves
 # this out), and hold misses by delay buffers (RXEQ_ECO_HOLD=0 leaves this out); only the new
 # and resized cells move. Their nets and the
 # nets of the detailed router's last violations lose their wires and are routed again, then the
@@ -54,6 +55,73 @@ proc supply_markers {path} {
   return [lsort -unique $markers]
 }
 
+# Pins over their maximum slew, from report_check_types: every line of a violation is read, or
+# the report's form has changed.
+proc slew_pins {} {
+  with_output_to_variable out { report_check_types -max_slew -violators }
+  set text $out
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      error "ECO: unread slew line: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# The next stronger cell of a standard cell's family (same function name and threshold, the
+# smallest larger drive that is not dont_use), or "" if there is none.
+proc stronger_master {master} {
+  if {![regexp {^(.+?)x([0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(L|SL|R)$} $master -> family drive - vt]} { return "" }
+  set drive [string map {p .} $drive]
+  set best ""; set best_drive 1e9
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp {^(.+?)x([0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(L|SL|R)$} $name -> f d]} continue
+    if {$f ne $family || [get_property $cell dont_use]} continue
+    set d [string map {p .} $d]
+    if {$d > $drive && $d < $best_drive} { set best $name; set best_drive $d }
+  }
+  return $best
+}
+
+# Upsizes the drivers of the nets whose pins are over their maximum slew, at most 'rounds'
+# times; drivers held with dont_touch, macro outputs and ports are left as they are.
+proc slew_sizing {rounds} {
+  set lines {}
+  set sized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [slew_pins]
+    if {![llength $pins]} break
+    set drivers [dict create]
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { error "ECO: no pin $name of the slew report" }
+      foreach d [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $d]] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set cell [get_cells $name]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+      set master [[$inst getMaster] getName]
+      set next [stronger_master $master]
+      if {$next eq ""} continue
+      replace_cell $cell $next
+      incr changed
+    }
+    lappend lines [format "slew repair by sizing, round %d: %d pins over, %d drivers upsized" $round [llength $pins] $changed]
+    incr sized $changed
+    if {!$changed} break
+  }
+  lappend lines "slew repair by sizing: $sized drivers upsized, [llength [slew_pins]] pins over after it"
+  return $lines
+}
+
 set names [drc_nets $rxeq_build/7_route.drc.rpt]
 set lines [list "nets of the router's violations: [llength $names]"]
 set violations 0
@@ -79,15 +147,16 @@ if {$skew_eco} {
 }
 set hold_eco [expr {$hold_eco && [worst_slack -min] < 0}]
 set setup_eco [expr {[rxeq_env RXEQ_ECO_SETUP 1] && [worst_slack -max] < 0}]
+set slew_eco [expr {[rxeq_env RXEQ_ECO_SLEW 1] && [llength [slew_pins]] > 0}]
 
-if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
+if {[llength $names] || $hold_eco || $skew_eco || $setup_eco || $slew_eco} {
   lassign [rxeq_env RXEQ_GRT_ADJUST "0.30 0.25 0.15"] adjust_m2 adjust_m3 adjust_upper
   set_global_routing_layer_adjustment M2 $adjust_m2
   set_global_routing_layer_adjustment M3 $adjust_m3
   set_global_routing_layer_adjustment M4-$rxeq_max_layer $adjust_upper
   global_route -start_incremental
 
-  if {$hold_eco || $skew_eco || $setup_eco} {
+  if {$hold_eco || $skew_eco || $setup_eco || $slew_eco} {
     # what stands before the repair, and how it is placed
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -96,6 +165,14 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
     remove_fillers
     if {$skew_eco} {
       lappend lines {*}[rxeq_eco_skew $tile_latency SS $skew_limit $skew_margin]
+    }
+    # Slew by sizing, before setup repair so that it sees the larger cells: on the routed top of
+    # commit 6751a87, 142 pins were over the library's 320 ps on extracted parasitics (a flop's
+    # QN into 42.7 fF of wire, a BUFx10 into 72 scan-enable pins), which the repair at global
+    # route had not seen. On a copy of that database three rounds of this left 79 pins over, most on
+    # a scan-enable net whose slew the wire sets, and cost 3.1 ps of setup before repair.
+    if {$slew_eco} {
+      lappend lines {*}[slew_sizing [rxeq_env RXEQ_ECO_SLEW_ROUNDS 6]]
     }
     # setup, then hold, with the skew ECO's buffers in place
     # On the routed database the resizer's new buffers and clones need a tree from the global
@@ -134,7 +211,7 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
       }
       incr touched
     }
-    lappend lines "skew, setup and hold repair (hold margin $hold_margin ps): $touched new or resized cells"
+    lappend lines "skew, slew, setup and hold repair (hold margin $hold_margin ps): $touched new or resized cells"
   }
 
   set rerouted 0
@@ -229,7 +306,7 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
   }
   foreach obstruction $keepouts { odb::dbObstruction_destroy $obstruction }
   if {[llength $keepouts]} { lappend lines "keep-outs removed: [llength $keepouts]" }
-  if {$hold_eco || $skew_eco || $setup_eco} {
+  if {$hold_eco || $skew_eco || $setup_eco || $slew_eco} {
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
     check_placement
   }
@@ -238,6 +315,22 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco} {
 }
 lappend lines "detailed route after the ECO: $violations DRC violations"
 rxeq_global_connect
+# global_connect passes over cells held with dont_touch (the top's clock trunk and skew buffers):
+# their supply pins are tied here, or they stay on no net (sign-off grid on the routed top of
+# commit 6751a87: 304 pins)
+set tied 0
+foreach inst [$block getInsts] {
+  set held [$inst isDoNotTouch]
+  foreach it [$inst getITerms] {
+    set pin [[$it getMTerm] getName]
+    if {$pin ni {VDD VSS} || [$it getNet] ne "NULL"} continue
+    if {$held} { $inst setDoNotTouch 0 }
+    $it connect [$block findNet $pin]
+    if {$held} { $inst setDoNotTouch 1 }
+    incr tied
+  }
+}
+lappend lines "supply pins tied beside global_connect (cells held with dont_touch): $tied"
 rxeq_write_db $rpt.odb
 
 # timing on extracted parasitics
