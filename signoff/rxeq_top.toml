@@ -56,17 +56,27 @@ modes = ["shift"]
 output_ns = [0.0, 3.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "rxeq_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the placed netlist"
+reason = "scan chains are stitched in the placed netlist, with a lockup latch before the scan_in of each tile that follows another; a tile reads scan_in only at the SI pin of its first scan flop, which takes SI only with scan_en = 1, so in functional mode every tile's scan_in is held at 0 in both netlists (the tiles' own equiv and rtl checks compare with scan_en = 0)"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between each tile's chain and the next element of its chain, which sit on other clock branches"
 
-# clock-domain crossings between pclk and clk (doc/spec.rst, APB and core handshake)
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[11]", "apb_rdata[12]", "apb_rdata[13]", "apb_rdata[15]", "apb_rdata[16]", "apb_rdata[17]", "apb_rdata[18]", "apb_rdata[21]", "apb_rdata[23]", "apb_rdata[24]", "apb_rdata[26]", "apb_rdata[27]", "apb_rdata[29]", "apb_rdata[31]"]
+reason = "the APB bank's writable fields end at bit 10 and the bits above a field read 0; above bit 10 only the read-only ID register (0x52584551: bits 14, 19, 20, 22, 25, 28 and 30) sets any bit, so these 14 bits read 0 at every address (interface, APB registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no writable field of the APB bank lies above bit 10 (STEP's k_lvl is the highest, at bits 10:8), so PWDATA bits 31:11 are not stored (interface, APB registers)"
+
+# clock-domain crossings between pclk and clk (specification, APB and core handshake)
 [[crossing]]
 scheme = "synchroniser"
 from = ["ack", "core_ready"]
