@@ -148,15 +148,22 @@ if {$skew_eco} {
 set hold_eco [expr {$hold_eco && [worst_slack -min] < 0}]
 set setup_eco [expr {[rxeq_env RXEQ_ECO_SETUP 1] && [worst_slack -max] < 0}]
 set slew_eco [expr {[rxeq_env RXEQ_ECO_SLEW 1] && [llength [slew_pins]] > 0}]
+# steps of the top alone (flow/eco_top.tcl: delay buffers for early port registers)
+set top_eco 0
+if {$rxeq_level eq "top"} {
+  source $rxeq_flow_dir/clock_trunk.tcl
+  source $rxeq_flow_dir/eco_top.tcl
+  set top_eco [rxeq_eco_top_needed]
+}
 
-if {[llength $names] || $hold_eco || $skew_eco || $setup_eco || $slew_eco} {
+if {[llength $names] || $hold_eco || $skew_eco || $setup_eco || $slew_eco || $top_eco} {
   lassign [rxeq_env RXEQ_GRT_ADJUST "0.30 0.25 0.15"] adjust_m2 adjust_m3 adjust_upper
   set_global_routing_layer_adjustment M2 $adjust_m2
   set_global_routing_layer_adjustment M3 $adjust_m3
   set_global_routing_layer_adjustment M4-$rxeq_max_layer $adjust_upper
   global_route -start_incremental
 
-  if {$hold_eco || $skew_eco || $setup_eco || $slew_eco} {
+  if {$hold_eco || $skew_eco || $setup_eco || $slew_eco || $top_eco} {
     # what stands before the repair, and how it is placed
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -165,6 +172,9 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco || $slew_eco} {
     remove_fillers
     if {$skew_eco} {
       lappend lines {*}[rxeq_eco_skew $tile_latency SS $skew_limit $skew_margin]
+    }
+    if {$top_eco} {
+      lappend lines {*}[rxeq_eco_top_repair]
     }
     # Slew by sizing, before setup repair so that it sees the larger cells: on the routed top of
     # commit 6751a87, 142 pins were over the library's 320 ps on extracted parasitics (a flop's
@@ -304,9 +314,13 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco || $slew_eco} {
     lappend lines "  $again nets of those violations routed again, on new global routes"
     set end_iteration [rxeq_env RXEQ_ECO_ROUND_ITER 10]
   }
+  # a last step of the top alone, on the routed result, if flow/eco_top.tcl has one
+  if {$rxeq_level eq "top" && [info procs rxeq_eco_top_after] ne ""} {
+    lappend lines {*}[rxeq_eco_top_after $rpt]
+  }
   foreach obstruction $keepouts { odb::dbObstruction_destroy $obstruction }
   if {[llength $keepouts]} { lappend lines "keep-outs removed: [llength $keepouts]" }
-  if {$hold_eco || $skew_eco || $setup_eco || $slew_eco} {
+  if {$hold_eco || $skew_eco || $setup_eco || $slew_eco || $top_eco} {
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
     check_placement
   }
