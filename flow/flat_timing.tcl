@@ -250,7 +250,7 @@ set hold_tns [total_negative_slack -min]
 elapsed "timing updated"
 
 # check_setup is held to a clean result in the functional mode only. In shift the flops behind the
-# clock gates are unclocked in OpenSTA (flow/README.md, Known limits).
+# clock gates are unclocked in OpenSTA (ALOFI-RXEQ physical flow, Known limits).
 set setup_out [string trim [captured check_setup -verbose]]
 if {$mode eq "func"} {
   result constrained [expr {$setup_out eq ""}] \

@@ -86,7 +86,7 @@ sparse M6 (10.8 um) and M7 (21.6 um) straps, M8/M9 mesh (1.6 um, 21.6 um) with p
 
 Timing-driven and routability-driven global placement, the scan chains stitched through
 the placed flops (tile: scan_in -> serpentine in 5.4 um bands -> scan_out; top: 9 chains as
-doc/spec.rst describes, with lockup latches after each tile), repair_design, repair_timing -setup
+the specification describes, with lockup latches after each tile), repair_design, repair_timing -setup
 (sizing, Vt swap, buffering) at the top (TOP_PLACE_REPAIR_TIMING=1 in the Makefile) and at the tile
 only with PLACE_REPAIR_TIMING=1 (flow/config.mk; the tile meets timing without it), detailed placement, mirroring, global_connect. The
 report (4_place.timing.txt) is at SS with the func SDC (5% derate and 26 ps uncertainty in
@@ -102,7 +102,7 @@ registers' mean clock arrival. Setup and then hold are repaired with the Liberty
 loaded as two corners, with a hold margin of TILE_HOLD_MARGIN (12 ps) or TOP_HOLD_MARGIN (8 ps),
 because hold inside a tile reads a few ps worse in flat timing at the top.
 
-The top's clock comes from its own trunk (clock_trunk.tcl; doc/spec.rst, Clock tree): the tree
+The top's clock comes from its own trunk (clock_trunk.tcl; the specification, Clock tree): the tree
 builder only grows the trees below the branch buffers, the clock gates and pclk
 (clock_tree_synthesis -clk_nets), and delay buffers then align every branch and tile pair on
 the latest mean arrival.
@@ -125,6 +125,30 @@ all three Vt flavours are then placed, since the filler placer matches each gap 
 neighbours' implant. The timing of both corners in 7_route.timing.txt is on parasitics
 extracted by OpenRCX with the platform's rules, written to 7_route.spef and read back once
 for each corner (STA does not see the extraction otherwise).
+
+## Implementation constraints of the top
+
+The top's clock-tree and route stages read constraints/rxeq_top.impl.sdc instead of the func
+SDC: the func SDC with 40 ps more setup uncertainty on clk and a 250 ps slew target. On the top
+of commit 6751a87 the second global route read -5.8 ps of setup at SS and the extracted routed
+database -65.7 ps, and 142 pins were over the library's 320 ps slew after routing. The ECO stage
+and sign-off use the func SDC alone, so the figures in 8_eco.timing.txt are against the
+requirement; those of 5_cts.timing.txt, 6_grt.timing.txt and 7_route.timing.txt of the top are
+against the tighter constraints.
+
+## ECO
+
+eco.tcl runs on the routed database with the route stage's extraction loaded for both corners:
+the top's skew ECO (delay buffers on early clock groups), then the steps of the top alone in
+eco_top.tcl (delay buffers on the clock pins of port registers of clk that sit more than 5% of
+the period less 3 ps from the mean arrival, one buffer for those of each clock net), slew repair by upsizing the drivers of pins over
+their maximum slew, setup repair by sizing, threshold and pin swaps, and hold repair by delay
+buffers. Only new and resized cells move. Their nets and the nets of the route stage's
+violations are routed again; violations left at the end of a round send their nets back for
+another round, from the second round on with keep-outs around markers between a signal net and
+a supply shape. Supply pins of cells held with dont_touch (the trunk), which global_connect
+passes over, are tied to VDD and VSS before the database is written. The tile's ECO stamp does
+not list eco_top.tcl, so a change there reruns the top's ECO alone.
 
 ## GDS
 
