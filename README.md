@@ -71,21 +71,35 @@ Open, with the pending rows in `signoff/pending`:
   overflow, 294 detailed-route violations after iteration 7, setup
   -65.7 ps at SS and hold -9.6 ps at FF on extracted parasitics, against
   -5.8 ps on the second global route's estimate; register spread 63.9 ps
-  at SS (`runs/clean_signoff.rst`). The ECO stage stopped twice on it
-  (RSZ-0074 in setup buffering, GRT-0116 in its incremental global
-  route); commit c9487e6 fixes both, and by hand its sizing took setup to
-  -13.1 ps (the resizer's estimate) before its detailed route, which was
-  stopped as too slow for the session. The first sign-off of the routed
-  top then ran in a scratch copy on the route stage's database without
-  the ECO: SIGNOFF FAIL with every check run. Slack, clocks (port skew
-  43.4 ps against 42.7 ps), electrical (slew), grid and ir (304 supply
-  pins of the clock trunk's cells on no net), routing, drc, lvs,
-  structure (unlisted constant APB outputs and unread inputs), equiv and
-  rtl (tile `scan_in` inputs, 32 undecided registers) and record fail;
-  scan shift through all nine chains passes; flat timing, the top's
-  targets (tiles off the row-pair grid) and the IR sum fail. These misses
-  have no pending rows yet, since they come from a trial run; the next
-  step is to fix them in the flow and the configuration.
+  at SS (`runs/clean_signoff.rst`). The first sign-off of the routed top
+  ran in a scratch copy on that database without the ECO: SIGNOFF FAIL
+  with every check run (slack, clocks, electrical, grid, ir, routing, drc,
+  lvs, structure, equiv, rtl and record failed; flat timing, the top's
+  targets and the IR sum failed among the project's own checks). Fixed
+  since, each in the flow or the configuration (commits 32b6ded to
+  c8f24f6), and not yet run on a clean top:
+  * grid and ir: the trunk's cells, held with dont_touch, which
+    global_connect passes over, now get their supply pins tied in the
+    clock stage and again in the ECO stage (304 pins were on no net);
+  * structure: the 14 APB read-data bits that read 0 at every address
+    and the 21 write-data bits above every field are listed, with the
+    register map as the reason;
+  * equiv and rtl: each tile's `scan_in`, read only in shift, is held at
+    0 in the functional comparison (equiv passed with it, 6 of 6 items,
+    on the trial's database);
+  * slack and electrical: the top's clock and route stages repair
+    against `constraints/rxeq_top.impl.sdc` (40 ps more setup
+    uncertainty, 250 ps slew), and the ECO stage upsizes the drivers of
+    pins over their slew (142 pins over, 79 after three rounds on a copy
+    of the trial's database) before setup repair;
+  * clocks (port skew 43.4 ps against 42.7 ps): the top's ECO gives the
+    early ADC capture registers a delay buffer per clock net (three
+    buffers on a copy, all 333 port registers then within 39.7 ps on the
+    estimate).
+  Still open: the tiles lie one row off the row-pair grid (the top's
+  target check; pending, since the fix is in a stage script that the
+  tile shares and waits for its next full rebuild), and the routing,
+  drc and lvs results, which depend on the ECO's detailed route.
 * **Tile routing.** Two M3 spacings between hold-buffer nets and the
   supply's via stacks at the north-west corner (pending row). Keep-outs
   around those markers with new global routes cleared them on a copy
