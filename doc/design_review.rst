@@ -46,8 +46,15 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        skew against tile 15 (``runs/clean_signoff.rst``); with no
        headroom above M3 no path of the top misses by more than 7.4 ps
        at global route, and by more than 3.5 ps after the route stage's
-       repair and second global route (commit 23fa7dd). Not yet timed on
-       a routed top
+       repair and second global route (commit 23fa7dd). On the routed top
+       of commit 6751a87 with extracted parasitics, before its ECO, the
+       head misses by 47.2 ps at SS into tile 15 (``pin_valid`` to
+       ``win_data[102]``) and by 42.5 ps into tile 14, and the tail by
+       29.2 ps into tile 1; sizing in the ECO took the worst to -13.1 ps
+       on the resizer's estimate (a trial; ``runs/clean_signoff.rst``).
+       The top's clock and route stages now repair against 40 ps more
+       setup uncertainty (commit 32b6ded). Open until a routed top meets
+       setup
    * - L1
      - A gap in ``adc_valid`` left head and tail inconsistent, and in
        four-state simulation an X head reached E.
@@ -84,11 +91,15 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
      - serious
      - The register was removed (see O1). No stage is a bare wire across
        the tile boundary.
-     - hold at FF on the routed top and flat timing across the hierarchy;
-       neither has run yet, since the top's detailed routes so far were
-       stopped (``runs/top_route.rst``, ``runs/top_route2.rst``). At global
-       route after repair, hold at FF is +3.8 ps over the whole top
-       (``flow/flat_timing.tcl`` is ready)
+     - hold at FF on the routed top and flat timing across the hierarchy.
+       On the routed top of commit 6751a87 with extracted parasitics,
+       before its ECO, the worst hold path into a tile pin has +42.6 ps at
+       FF and the worst out of one +5.8 ps (``lms_lvl`` of tile 3 into the
+       level totals); the top's one hold miss, -9.6 ps at FF, lies
+       inside the top (``u_window``), and flat timing across the
+       hierarchy read -9.9 ps at FF on that database
+       (``runs/clean_signoff.rst``). Hold at the boundary is met there;
+       the finding stays open until a routed top with its ECO meets hold
    * - O3
      - Tile 14's window also reaches sample 32.
      - moderate
@@ -115,7 +126,12 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
      - The terms are now formed from ADC samples (see R1), and the only
        neighbour operand, the previous decision, is entry_k, which the tile
        already takes. No term crosses between tiles.
-     - placed timing at SS in the tile and top placement runs
+     - placed timing at SS in the tile and top placement runs. On the
+       routed top of commit 6751a87 (extracted, before its ECO) the
+       look-ahead entries into the tiles have +163.5 ps of setup at SS,
+       and the worst path out of a tile misses by 24.0 ps (``mm_sum`` of
+       tile 1 into the timing-error partial sums, a stage inside the top,
+       not between tiles)
    * - O5
      - Gating the PAM6 lanes left map entries 6 and 7 unknown after a
        PAM6 run from power-up.

@@ -39,6 +39,8 @@ top, latch branch trial         (4)      global    -5.8      -19.2     +6.1     
 top, clean, detailed route      23fa7dd  route     n/a       n/a       n/a       0         57 (5)      (see clean_signoff; stopped)
 top, density 0.50 trial         (4)      global    -17.6     -56.0     +5.8      0         n/a (6)     4,650 (see top_spine; not kept)
 top, clean checkout             a312efd  clock     -3.0      -3.0      +5.4      n/a       n/a         4,668 (see top_lockup_skew; spread 32.6 ps)
+tile, ECO keep-out rounds      e689556  route     +21.0     0         +7.8      0         2 (2)       3,290 (see clean_signoff)
+top, impl. SDC, second GRT     32b6ded  global    +29.6 (7) -168.2 (7) +4.9      0         n/a         4,987 (see clean_signoff; by hand)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -51,6 +53,11 @@ top, by hand. (5) after iteration 11 of the detailed route, when the run
 was stopped (25,594 after the first pass, 151 after iteration 7); its
 database was not written, so the row has no timing. (6) the first pass
 was as dirty as at 0.60 where it was compared (``top_spine.rst``).
+(7) the clock stage and second global route of commit 32b6ded on the
+placement of the clean top, by hand, against the implementation
+constraints (40 ps more setup uncertainty): -10.4 ps there, so about
++29.6 ps against the functional SDC; the TNS is against the
+implementation constraints.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the

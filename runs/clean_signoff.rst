@@ -444,3 +444,76 @@ core skew 42.6 ps; shift: hold -3.9 and -9.9 ps); ``targets_top`` fails
 two items (the sixteen tiles lie off the site and row-pair grid, at
 y = 6.75 um, and the same 304 unconnected supply pins); ``ir_sum`` fails
 since the top's IR check stopped.
+
+Fixes from the sign-off trial (commits 32b6ded to a6079fa)
+----------------------------------------------------------
+
+Each miss of the trial above was traced to its cause and fixed in the
+flow or the configuration, and each fix was tried on a copy of the
+route stage's database of commit 6751a87 (``/var/cache``, two to four
+threads), except the implementation constraints, which were tried on the
+clean top's placement:
+
+* ``grid`` and ``ir``: the trunk's cells are held with dont_touch against
+  repair, and ``global_connect`` passes over cells held so. The clock
+  stage now ties their supply pins before holding them
+  (``flow/clock_trunk.tcl``), and the ECO stage ties any supply pin left
+  on no net before it writes its database. On the copy the loop tied all
+  304 pins and left none.
+* ``structure``: the configuration lists the 14 read-data bits that read
+  0 at every address and the 21 write-data bits above every field, with
+  the register map as the reason. The sign-off ``structure`` check on the
+  trial's database then passed, 7 of 7 items (55 s).
+* ``equiv`` and ``rtl``: each tile's ``scan_in`` reaches only the SI pin
+  of the tile's first scan flop, so in functional mode it is held at 0
+  in both netlists (``[[inserted]]``, ``"rxeq_tile/scan_in" = 0``).
+  ``equiv`` then passed, 6 of 6 items (57 s). Holding the lockup latches'
+  clock pins open instead left the 8 inputs different, and naming the
+  tile pins under ``ports`` is refused (only ports of the top may be
+  named there).
+* ``electrical``: the ECO stage upsizes the drivers of pins over their
+  maximum slew, in rounds, before setup repair. On the copy three rounds
+  upsized 45 drivers and took the pins over 320 ps from 142 to 79, most
+  of them on one scan-enable net (a BUFx10 into 72 SE pins) whose slew
+  the wire sets, at a cost of 3.1 ps of setup before repair. For those,
+  the top's clock and route stages now repair against 250 ps of slew.
+* ``slack``: ``constraints/rxeq_top.impl.sdc`` adds 40 ps of setup
+  uncertainty on ``clk`` for the top's clock and route stages (the
+  second global route had read -5.8 ps and the extraction -65.7 ps on
+  the same top). On the clean top's placement, six threads: the clock
+  stage ended at -46.5 ps against the tighter constraints (-6.5 ps against
+  the functional SDC; -3.0 ps before), the second global route at
+  -10.4 ps against them (about +29.6 ps against the functional SDC,
+  against -5.8 ps before), hold +4.9 ps at FF, no overflow, 35,689 cells
+  (1,072 more buffers).
+* ``clocks`` (port skew): the top's ECO steps moved to
+  ``flow/eco_top.tcl``, which the tile's ECO stamp does not list, so
+  that changing them reruns only the top. Its first step walks the
+  netlist from the data ports of ``clk`` to their registers (333, as the
+  sign-off counts them; the same -43.4 ps for ``u_window.pin_raw[46]``)
+  and gives the registers more than 39.7 ps early one delay buffer per
+  clock net. On the copy: 24 registers on 3 clock nets, 3 buffers, none
+  beyond 39.7 ps afterwards on the estimate without the new nets'
+  parasitics.
+
+A run of the whole ECO stage on the copy (four threads) passed the
+repairs (157 cells resized, 86 hold buffers) and was stopped in its
+detailed route when the clean top's detailed route started, since the
+two together would have come close to the machine's memory.
+
+Tile ECO with keep-out rounds and new global routes (commit e689556)
+--------------------------------------------------------------------
+
+The clean clone ran the tile's ECO stage again from its route stage of
+commit 776eee5 (eight threads, 1 h 20 min). Setup and hold are as
+before (+21.0 ps at SS, +7.8 ps at FF, extracted). The rerouting
+rounds: 2 violations after round 1, then keep-outs over both markers
+with new global routes for their nets, 4 after round 2 and 6 after round
+3, all at the same two places (the report counts each place more than
+once). The keep-outs that cleared both places on a copy in a fresh
+session had no effect inside the stage. The likely cause is that the
+router, called again in the same session, keeps its own copy of the
+design and does not see obstructions created after its first call; the
+next attempt runs each keep-out round in a session of its own. The
+tile's abstract and timing models came out byte for byte as before, so
+the top's stages did not change with it.
