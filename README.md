@@ -102,12 +102,14 @@ Open, with the pending rows in `signoff/pending`:
   drc and lvs results, which depend on the ECO's detailed route.
 * **Tile routing.** Two M3 spacings between hold-buffer nets and the
   supply's via stacks at the north-west corner (pending row). Keep-outs
-  around those markers with new global routes cleared them on a copy
-  (`runs/tile_hold_band.rst`). The ECO stage of commit 8d16941, which
-  kept the old guides, left them in place (the tile's ECO in a second
-  clean clone: 2, 4 and 6 violations over three rounds). Commit db4af2f
-  gives each keep-out round new global routes, as on the copy; it has
-  not run yet.
+  around those markers with new global routes cleared them on a copy in
+  a fresh session (`runs/tile_hold_band.rst`), but inside the ECO stage
+  they did not: with the old guides (commit 8d16941) and with new global
+  routes (commit e689556, clean clone) the same two places came back in
+  every round (2, 4 and 6 violations over three rounds). The likely cause
+  is that the router, called again in one session, does not see the new
+  obstructions; the next attempt runs each round in a session of its own
+  (`runs/clean_signoff.rst`).
 * **Clean `make signoff`.** The tile takes about 3 h 20 min on eight threads
   from a fresh clone to its views, 1 h 46 min of it detailed route and
   1 h 26 min the ECO's three rerouting rounds; its signoff command took
