@@ -511,9 +511,12 @@ rounds: 2 violations after round 1, then keep-outs over both markers
 with new global routes for their nets, 4 after round 2 and 6 after round
 3, all at the same two places (the report counts each place more than
 once). The keep-outs that cleared both places on a copy in a fresh
-session had no effect inside the stage. The likely cause is that the
-router, called again in the same session, keeps its own copy of the
-design and does not see obstructions created after its first call; the
-next attempt runs each keep-out round in a session of its own. The
+session had no effect inside the stage. The copy rerouted the two nets
+on their old guides, so the guides are not the difference (commit
+8d16941 kept them, commit e689556 made new ones, and both failed); the
+session is. The likely cause is that the router, called again in the
+same session, keeps its own copy of the design and does not see
+obstructions created after its first call; the next attempt runs each
+keep-out round in a session of its own. The
 tile's abstract and timing models came out byte for byte as before, so
 the top's stages did not change with it.
