@@ -118,6 +118,16 @@ Open, with the pending rows in `signoff/pending`:
   for its global routes and repair, and 3 h 25 min for iterations 0 to 7 of its
   detailed route on twelve threads, so the whole flow does not fit in
   one session; `make` resumes at the first stage whose inputs changed.
+  The clean clone now holds the tile of commit e689556 (its sign-off
+  again OPEN, 25 checks pass, `routing` pending) and runs the top's route
+  stage of commit a6079fa (twelve threads; the clock stage and the
+  second global route came out exactly as in the trial of
+  `runs/clean_signoff.rst`). The top's ECO, GDS and sign-off follow in
+  the next session. The top's stages depend on the tile's stamps, so any
+  change to the tile's ECO stage reruns the top from its floorplan; the
+  two open fixes that touch the tile's stage scripts (the keep-out
+  rounds in sessions of their own, the tiles' row-pair grid) are held
+  for one full rebuild of both levels.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
