@@ -41,6 +41,7 @@ top, density 0.50 trial         (4)      global    -17.6     -56.0     +5.8     
 top, clean checkout             a312efd  clock     -3.0      -3.0      +5.4      n/a       n/a         4,668 (see top_lockup_skew; spread 32.6 ps)
 tile, ECO keep-out rounds      e689556  route     +21.0     0         +7.8      0         2 (2)       3,290 (see clean_signoff)
 top, impl. SDC, second GRT     32b6ded  global    +29.6 (7) -168.2 (7) +4.9      0         n/a         4,987 (see clean_signoff; by hand)
+top, clean, route stage        a6079fa  route     -50.1 (8) n/a       -8.4      0         227         4,987 (see clean_signoff)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -57,7 +58,9 @@ was as dirty as at 0.60 where it was compared (``top_spine.rst``).
 placement of the clean top, by hand, against the implementation
 constraints (40 ps more setup uncertainty): -10.4 ps there, so about
 +29.6 ps against the functional SDC; the TNS is against the
-implementation constraints.
+implementation constraints. (8) -90.1 ps against the implementation
+constraints, so about -50.1 ps against the functional SDC, before the ECO
+stage.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the

@@ -520,3 +520,17 @@ obstructions created after its first call; the next attempt runs each
 keep-out round in a session of its own. The
 tile's abstract and timing models came out byte for byte as before, so
 the top's stages did not change with it.
+
+Commit a6079fa, the top's route stage
+-------------------------------------
+
+The clean clone ran the top from its floorplan with the tile of commit
+e689556 (twelve threads; route stage 16:10 to 19:35). The clock stage
+and the second global route matched the trial above exactly. The detailed
+route left these violations after iterations 0 to 7: 26,388, 9,650,
+8,222, 1,794, 946, 610, 358 and 227. No overflow. On extracted
+parasitics, against the implementation constraints: setup -90.1 ps at SS
+(TNS -11,168 ps), hold -2.1 ps at SS and -8.4 ps at FF, register spread
+64.9 ps at SS. Against the functional SDC, setup is therefore about
+-50.1 ps, against -65.7 ps at commit 6751a87; hold is the same under
+both SDCs. Cell area is 4,986.9 um2. The ECO stage comes next.

@@ -119,11 +119,13 @@ Open, with the pending rows in `signoff/pending`:
   detailed route on twelve threads, so the whole flow does not fit in
   one session; `make` resumes at the first stage whose inputs changed.
   The clean clone now holds the tile of commit e689556 (its sign-off
-  again OPEN, 25 checks pass, `routing` pending) and runs the top's route
-  stage of commit a6079fa (twelve threads; the clock stage and the
-  second global route came out exactly as in the trial of
-  `runs/clean_signoff.rst`). The top's ECO, GDS and sign-off follow in
-  the next session. The top's stages depend on the tile's stamps, so any
+  again OPEN, 25 checks pass, `routing` pending) and the top's route
+  stage of commit a6079fa (twelve threads, 3 h 25 min): 227
+  detailed-route violations after iteration 7, no overflow, setup about
+  -50.1 ps at SS against the functional SDC (-90.1 ps against the
+  implementation constraints; -65.7 ps at commit 6751a87), hold -8.4 ps
+  at FF, register spread 64.9 ps (`runs/clean_signoff.rst`). The top's
+  ECO, GDS and sign-off follow in the next session. The top's stages depend on the tile's stamps, so any
   change to the tile's ECO stage reruns the top from its floorplan; the
   two open fixes that touch the tile's stage scripts (the keep-out
   rounds in sessions of their own, the tiles' row-pair grid) are held
