@@ -177,12 +177,11 @@ $(T)/7_route.odb: $(T)/7_route.stamp | $(T)/5_cts.odb
 GDS_META := --meta $(PLATFORM)/KLayout/asap7.lyt $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*.gds) \
   --var "klayout=$(shell klayout -v 2>/dev/null)"
 $(T)/8_eco.stamp: $(T)/7_route.stamp FORCE
-	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(T)/7_route.stamp \
+	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco.sh $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(T)/7_route.stamp \
 	  $(CONS)/rxeq_tile.func.sdc --var $(VARS_tile_back) "grt=$(TILE_GRT_ADJUST)" $(TOOLS)
 $(T)/8_eco.odb: $(T)/8_eco.stamp | $(T)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
-	  FLOW_HOME=$(FLOW_HOME) $(ENV_tile_back) RXEQ_GRT_ADJUST="$(TILE_GRT_ADJUST)" $(OR) $(FLOW)/eco.tcl > $(T)/8_eco.log 2>&1 \
-	  || { tail -30 $(T)/8_eco.log; exit 1; }
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_tile_back) RXEQ_GRT_ADJUST="$(TILE_GRT_ADJUST)" $(FLOW)/eco.sh $(OR)
 $(T)/9_gds.stamp: $(T)/8_eco.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/gds.tcl $(FLOW)/def2gds.py $(COMMON_SCRIPTS) $(T)/8_eco.stamp $(GDS_META) $(TOOLS)
 $(T)/rxeq_tile.gds: $(T)/9_gds.stamp | $(T)/8_eco.odb
@@ -286,12 +285,11 @@ $(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) RXEQ_SDC=$(TOP_IMPL_SDC) $(OR) $(FLOW)/route.tcl > $(P)/7_route.log 2>&1 \
 	  || { tail -30 $(P)/7_route.log; exit 1; }
 $(P)/8_eco.stamp: $(P)/7_route.stamp FORCE
-	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco_top.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
+	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco.sh $(FLOW)/eco_top.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
 	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" "padding=$(TOP_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" "eco_rounds=$(TOP_ECO_ROUNDS)" $(TOOLS)
 $(P)/8_eco.odb: $(P)/8_eco.stamp | $(P)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
-	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/eco.tcl > $(P)/8_eco.log 2>&1 \
-	  || { tail -30 $(P)/8_eco.log; exit 1; }
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(FLOW)/eco.sh $(OR)
 $(P)/9_gds.stamp: $(P)/8_eco.stamp $(T)/9_gds.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/gds.tcl $(FLOW)/def2gds.py $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) $(P)/8_eco.stamp \
 	  $(T)/9_gds.stamp $(GDS_META) $(TOOLS)

@@ -1,16 +1,23 @@
-# Stage 8: ECO on the routed database. With the routed stage's extraction loaded for each corner,
-# the top's early clock groups get delay buffers until the register spread is within the skew
-# target (RXEQ_ECO_SKEW=0 leaves this out), the drivers of pins over their maximum slew are
-# upsized (RXEQ_ECO_SLEW=0 leaves this out), setup misses are repaired (RXEQ_ECO_SETUP=0 leaves
-# this out), and hold misses by delay buffers (RXEQ_ECO_HOLD=0 leaves this out); only the new
-# and resized cells move. Their nets and the
-# nets of the detailed router's last violations lose their wires and are routed again, then the
-# database is extracted. Reads 7_route.odb, 7_route.spef and 7_route.drc.rpt, writes 8_eco.odb
-# and 8_eco.spef.
+# Stage 8: ECO on the routed database, in sessions of its own (flow/eco.sh runs them):
+#   RXEQ_ECO_PHASE=repair  With the routed stage's extraction loaded for each corner, the top's
+#     early clock groups get delay buffers until the register spread is within the skew target
+#     (RXEQ_ECO_SKEW=0 leaves this out), the drivers of pins over their maximum slew are upsized
+#     (RXEQ_ECO_SLEW=0 leaves this out), setup misses are repaired (RXEQ_ECO_SETUP=0 leaves this
+#     out), and hold misses by delay buffers (RXEQ_ECO_HOLD=0 leaves this out); only the new and
+#     resized cells move. Their nets and the nets of the detailed router's last violations lose
+#     their wires and are routed again. Reads 7_route.odb, 7_route.spef and 7_route.drc.rpt.
+#   RXEQ_ECO_PHASE=round   One more round on the violations left (see the keep-outs below).
+#   RXEQ_ECO_PHASE=finish  Keep-outs removed, fill, supply ties; writes 8_eco.odb, extracts
+#     8_eco.spef and writes the summary 8_eco.timing.txt.
+# Between sessions: 8_eco.route.odb, 8_eco.drc.rpt, 8_eco.state (round, violations, changed),
+# 8_eco.lines.txt (summary lines) and 8_eco.keepouts.txt.
 source [file join [file dirname [info script]] common.tcl]
 source $rxeq_flow_dir/corners.tcl
+set phase [rxeq_env RXEQ_ECO_PHASE repair]
+if {$phase ni {repair round finish}} { error "ECO: unknown phase $phase" }
+set rpt $rxeq_build/8_eco
 rxeq_read_corners
-read_db $rxeq_build/7_route.odb
+read_db [expr {$phase eq "repair" ? "$rxeq_build/7_route.odb" : "$rpt.route.odb"}]
 rxeq_set_rc
 rxeq_clock_wires
 rxeq_dont_use
@@ -19,7 +26,6 @@ rxeq_padding
 set ::clock_tree_built 1
 read_sdc $rxeq_sdc
 set_propagated_clock [all_clocks]
-set rpt $rxeq_build/8_eco
 set block [ord::get_db_block]
 
 proc drc_nets {path} {
@@ -122,9 +128,73 @@ proc slew_sizing {rounds} {
   return $lines
 }
 
+# summary lines and state, carried from one session to the next
+proc save_lines {lines} {
+  global rpt
+  set fh [open $rpt.lines.txt a]
+  foreach line $lines { puts $fh $line }
+  close $fh
+}
+proc save_state {round violations changed} {
+  global rpt
+  set fh [open $rpt.state w]
+  puts $fh "round $round\nviolations $violations\nchanged $changed"
+  close $fh
+}
+proc read_state {} {
+  global rpt
+  set fh [open $rpt.state]
+  set text [read $fh]
+  close $fh
+  foreach key {round violations changed} {
+    if {![regexp -line "^$key (\[0-9\]+)\$" $text -> v]} { error "ECO: no $key in $rpt.state" }
+    lappend state $v
+  }
+  return $state
+}
+proc drc_count {path} {
+  if {![file exists $path]} { return 0 }
+  set fh [open $path]
+  set n [regexp -all -line {^\s*violation type} [read $fh]]
+  close $fh
+  return $n
+}
+
+# Detailed route; the router can stop with DRT-1231 (a pin without access point) on a net that
+# the ECO did not touch, as on the tile with 1,287 hold buffers (a flop's SE pin): that net loses
+# its wires too, and the router runs again, at most five times.
+proc eco_detailed_route {end_iteration} {
+  global rpt block
+  set lines {}
+  for {set attempt 1} {1} {incr attempt} {
+    # the router's messages are kept (and still printed) to find the pin it names
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $rpt.drc.rpt -droute_end_iter $end_iteration -verbose 1} err]
+    set messages [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} { error $err }
+    # the router prints the database's name, whose brackets may carry backslashes
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "$err (no instance for $pin_name)" }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} { error "$err (no net on $pin_name)" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend lines "detailed route stopped on $pin_name (DRT-1231): [$net getName] routed again"
+    puts "ECO: $pin_name has no access point; [$net getName] loses its wires, detailed route again"
+  }
+  return $lines
+}
+
+if {$phase eq "repair"} {
 set names [drc_nets $rxeq_build/7_route.drc.rpt]
+file delete -force $rpt.lines.txt $rpt.keepouts.txt $rpt.state
 set lines [list "nets of the router's violations: [llength $names]"]
 set violations 0
+set changed_any 0
 
 # skew and hold on the routed stage's extraction
 set hold_margin [rxeq_env RXEQ_HOLD_MARGIN 5]
@@ -170,6 +240,7 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco || $slew_eco || $to
       dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
     }
     remove_fillers
+    set changed_any 1
     if {$skew_eco} {
       lappend lines {*}[rxeq_eco_skew $tile_latency SS $skew_limit $skew_margin]
     }
@@ -241,91 +312,94 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco || $slew_eco || $to
     lappend grt_end -allow_congestion -congestion_report_file $rpt.congestion.rpt
   }
   global_route {*}$grt_end
-  # The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not
-  # touch, as on the tile with 1,287 hold buffers (a flop's SE pin): that net loses its wires
-  # too, and the router runs again, at most five times.
-  # Violations left at the end of a route send their signal nets back for another round from
-  # the global guides (RXEQ_ECO_ROUNDS rounds at most, RXEQ_ECO_ROUND_ITER iterations each):
-  # the tile's route of commit f9f40b8 held two M3 spacings to the supply's vias through 28
-  # iterations of the first round.
-  # From the second round on, each violation between a signal net and a supply shape also gets a
-  # keep-out: an obstruction on its layer over the marker and RXEQ_ECO_KEEPOUT um around it, kept
-  # to the last round and removed before the database is written, and the round's nets get new
-  # global routes. A wire that is legal beside
-  # the obstruction is legal beside the supply shape inside it. Rerouting alone left those two
-  # M3 spacings in place through three rounds (runs/tile_hold_band.rst).
-  set rounds [rxeq_env RXEQ_ECO_ROUNDS 3]
-  set keepout [rxeq_env RXEQ_ECO_KEEPOUT 0.054]
-  set keepouts {}
-  set dbu [$block getDbUnitsPerMicron]
-  set tech [[ord::get_db] getTech]
-  set end_iteration [rxeq_env RXEQ_DRT_END_ITER 64]
-  for {set round 1} {1} {incr round} {
-    for {set attempt 1} {1} {incr attempt} {
-      # the router's messages are kept (and still printed) to find the pin it names
-      utl::teeStringBegin
-      set failed [catch {detailed_route -output_drc $rpt.drc.rpt -droute_end_iter $end_iteration -verbose 1} err]
-      set messages [utl::teeStringEnd]
-      if {!$failed} break
-      if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} { error $err }
-      # the router prints the database's name, whose brackets may carry backslashes
-      set slash [string last / $pin_name]
-      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-      if {$inst eq "NULL"} { error "$err (no instance for $pin_name)" }
-      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-      if {$net eq "NULL"} { error "$err (no net on $pin_name)" }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      lappend lines "detailed route stopped on $pin_name (DRT-1231): [$net getName] routed again"
-      puts "ECO: $pin_name has no access point; [$net getName] loses its wires, detailed route again"
-    }
-    set violations 0
-    if {[file exists $rpt.drc.rpt]} {
-      set fh [open $rpt.drc.rpt]
-      set violations [regexp -all -line {^\s*violation type} [read $fh]]
-      close $fh
-    }
-    lappend lines "ECO route, round $round: $violations DRC violations"
-    if {$violations == 0 || $round >= $rounds} break
-    # keep-outs first, so that the global router guides the nets of this round around them: with
-    # the old guides the tile's two M3 spacings came back in place (commit 8d16941)
-    set margin [expr {round($keepout * $dbu)}]
-    foreach marker [supply_markers $rpt.drc.rpt] {
-      lassign $marker layer x1 y1 x2 y2
-      set tech_layer [$tech findLayer $layer]
-      if {$tech_layer eq "NULL"} { error "ECO: no layer $layer for the keep-out at $x1 $y1" }
-      lappend keepouts [odb::dbObstruction_create $block $tech_layer \
-        [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
-        [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
-      lappend lines "  keep-out on $layer at ($x1, $y1) - ($x2, $y2), $keepout um around it"
-    }
-    global_route -start_incremental
-    set again 0
-    foreach name [drc_nets $rpt.drc.rpt] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr again }
-    }
-    global_route {*}$grt_end
-    if {$again == 0} break
-    lappend lines "  $again nets of those violations routed again, on new global routes"
-    set end_iteration [rxeq_env RXEQ_ECO_ROUND_ITER 10]
-  }
-  # a last step of the top alone, on the routed result, if flow/eco_top.tcl has one
-  if {$rxeq_level eq "top" && [info procs rxeq_eco_top_after] ne ""} {
-    lappend lines {*}[rxeq_eco_top_after $rpt]
-  }
-  foreach obstruction $keepouts { odb::dbObstruction_destroy $obstruction }
-  if {[llength $keepouts]} { lappend lines "keep-outs removed: [llength $keepouts]" }
-  if {$hold_eco || $skew_eco || $setup_eco || $slew_eco || $top_eco} {
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-    check_placement
-  }
+  lappend lines {*}[eco_detailed_route [rxeq_env RXEQ_DRT_END_ITER 64]]
+  set violations [drc_count $rpt.drc.rpt]
+  lappend lines "ECO route, round 1: $violations DRC violations"
 } else {
   file delete -force $rpt.drc.rpt
+}
+save_lines $lines
+save_state 1 $violations $changed_any
+rxeq_write_db $rpt.route.odb
+}
+
+# Violations left at the end of a route send their signal nets back for another round, in a
+# session of its own (RXEQ_ECO_ROUND_ITER iterations): the tile's route of commit f9f40b8 held two
+# M3 spacings to the supply's vias through 28 iterations of the first round. Each violation
+# between a signal net and a supply shape also gets a keep-out: an obstruction on its layer over
+# the marker and RXEQ_ECO_KEEPOUT um around it, kept to the last round and removed in the finish
+# phase. A wire that is legal beside the obstruction is legal beside the supply shape inside it.
+# Rerouting alone left those two M3 spacings in place through three rounds
+# (runs/tile_hold_band.rst). Keep-outs made in the same session as an earlier detailed route
+# did not clear them either (commits 8d16941 and e689556), while keep-outs made in a fresh session
+# on the routed database, before its first detailed route and with the old guides, did: so each
+# round is a session of its own, and its keep-outs are made before its router starts.
+if {$phase eq "round"} {
+  lassign [read_state] round violations changed_any
+  incr round
+  set lines {}
+  set keepout [rxeq_env RXEQ_ECO_KEEPOUT 0.054]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set margin [expr {round($keepout * $dbu)}]
+  set fh [open $rpt.keepouts.txt a]
+  foreach marker [supply_markers $rpt.drc.rpt] {
+    lassign $marker layer x1 y1 x2 y2
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} { error "ECO: no layer $layer for the keep-out at $x1 $y1" }
+    set box [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+    odb::dbObstruction_create $block $tech_layer {*}$box
+    puts $fh "$layer $box"
+    lappend lines "  keep-out on $layer at ($x1, $y1) - ($x2, $y2), $keepout um around it"
+  }
+  close $fh
+  set again 0
+  foreach name [drc_nets $rpt.drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr again }
+  }
+  lappend lines "  $again nets of those violations routed again, in a session of their own"
+  if {$again} {
+    lappend lines {*}[eco_detailed_route [rxeq_env RXEQ_ECO_ROUND_ITER 10]]
+    set violations [drc_count $rpt.drc.rpt]
+  }
+  lappend lines "ECO route, round $round: $violations DRC violations"
+  save_lines $lines
+  save_state $round $violations $changed_any
+  rxeq_write_db $rpt.route.odb
+}
+
+if {$phase eq "finish"} {
+lassign [read_state] round violations changed_any
+set lines {}
+# the keep-outs of the rounds, by layer and box
+set removed 0
+if {[file exists $rpt.keepouts.txt]} {
+  set fh [open $rpt.keepouts.txt]
+  set wanted [split [string trim [read $fh]] "\n"]
+  close $fh
+  foreach obstruction [$block getObstructions] {
+    set b [$obstruction getBBox]
+    set key "[[$b getTechLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]"
+    if {$key in $wanted} { odb::dbObstruction_destroy $obstruction; incr removed }
+  }
+  if {$removed != [llength [lsort -unique $wanted]]} {
+    error "ECO: removed $removed keep-outs of [llength [lsort -unique $wanted]] in $rpt.keepouts.txt"
+  }
+  lappend lines "keep-outs removed: $removed"
+}
+# a last step of the top alone, on the routed result, if flow/eco_top.tcl has one
+if {$rxeq_level eq "top"} {
+  source $rxeq_flow_dir/clock_trunk.tcl
+  source $rxeq_flow_dir/eco_top.tcl
+  if {[info procs rxeq_eco_top_after] ne ""} { lappend lines {*}[rxeq_eco_top_after $rpt] }
+}
+if {$changed_any} {
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  check_placement
 }
 lappend lines "detailed route after the ECO: $violations DRC violations"
 rxeq_global_connect
@@ -346,6 +420,9 @@ foreach inst [$block getInsts] {
 }
 lappend lines "supply pins tied beside global_connect (cells held with dont_touch): $tied"
 rxeq_write_db $rpt.odb
+set fh [open $rpt.lines.txt]
+set lines [concat [split [string trimright [read $fh] "\n"] "\n"] $lines]
+close $fh
 
 # timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
@@ -363,3 +440,4 @@ foreach corner {SS FF} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt.timing.txt
 if {$violations} { puts "WARNING: $violations DRC violations remain after the ECO" }
+}

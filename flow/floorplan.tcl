@@ -70,8 +70,11 @@ if {$rxeq_level eq "tile"} {
   initialize_floorplan -die_area [list 0 0 $w $h] -core_area [list 0 $rail_inset $w [expr {$h - $rail_inset}]] -site asap7sc7p5t
 
   # 16 tiles: g_tile[k].u_tile, column c = k/2 west to east; even k south row R0, odd k north row MX.
-  set y_south [expr {$band + $rail_inset}]
-  set y_north [expr {$band + $rail_inset + $th + $spine}]
+  # Each tile's die edge on a row pair of the top (a multiple of 0.54 um from the die's edge), so
+  # that the tile's rails continue the top's: its first rail, half a row inside its edge, then
+  # falls on one of the top's VSS rails.
+  set y_south $band
+  set y_north [expr {$band + $th + $spine}]
   set found 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rxeq_tile"} continue
