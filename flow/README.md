@@ -30,7 +30,7 @@ design.json (top). NTAPS is read from rtl/rxeq_pkg.sv. Settings are in flow/conf
 | check | check_floorplan.tcl | check_floorplan.log, exit status |
 | clock tree | cts.tcl, corners.tcl, clock_trunk.tcl (top) | 5_cts.odb, 5_cts.timing.txt |
 | routing | route.tcl, corners.tcl | 6_grt.odb/.timing.txt, 7_route.odb/.timing.txt/.drc.rpt |
-| ECO | eco.tcl | 8_eco.odb/.spef/.timing.txt |
+| ECO | eco.sh, eco.tcl (eco_top.tcl at the top) | 8_eco.odb/.spef/.timing.txt |
 | GDS, netlist | gds.tcl, def2gds.py (KLayout) | 8_eco.def, <design>.gds/.v/.spef |
 | views | abstract.tcl | rxeq_tile.lef, rxeq_tile_<corner>.lib (one session a corner); rxeq_top.lef |
 
@@ -146,7 +146,11 @@ their maximum slew, setup repair by sizing, threshold and pin swaps, and hold re
 buffers. Only new and resized cells move. Their nets and the nets of the route stage's
 violations are routed again; violations left at the end of a round send their nets back for
 another round, from the second round on with keep-outs around markers between a signal net and
-a supply shape. Supply pins of cells held with dont_touch (the trunk), which global_connect
+a supply shape. eco.sh runs the stage as OpenROAD sessions of its own: the repair phase (repair
+and the first route), each further round, and the finish phase (keep-outs removed, fill,
+extraction, summary). Each round's keep-outs are made in a new session before its first
+detailed route, since keep-outs made after a detailed route in the same session did not clear
+the tile's two M3 spacings. Supply pins of cells held with dont_touch (the trunk), which global_connect
 passes over, are tied to VDD and VSS before the database is written. The tile's ECO stamp does
 not list eco_top.tcl, so a change there reruns the top's ECO alone.
 
