@@ -269,7 +269,7 @@ ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_PLACE_PADDING=$(TOP_PADD
 # the figures). The ECO stage and sign-off use the functional SDC alone.
 TOP_IMPL_SDC := $(CONS)/rxeq_top.impl.sdc
 $(P)/5_cts.stamp: $(P)/4_place.stamp $(T)/10_views.stamp FORCE
-	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/4_place.stamp \
+	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/head_split.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/4_place.stamp \
 	  $(T)/10_views.stamp $(CONS)/rxeq_top.func.sdc $(TOP_IMPL_SDC) --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" \
 	  "trunk_grt=$(TOP_TRUNK_GRT_ITERATIONS)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" "padding=$(TOP_PADDING)" $(TOOLS)
 $(P)/5_cts.odb: $(P)/5_cts.stamp | $(P)/4_place.odb $(T)/10_views.done
@@ -285,7 +285,7 @@ $(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) RXEQ_SDC=$(TOP_IMPL_SDC) $(OR) $(FLOW)/route.tcl > $(P)/7_route.log 2>&1 \
 	  || { tail -30 $(P)/7_route.log; exit 1; }
 $(P)/8_eco.stamp: $(P)/7_route.stamp FORCE
-	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco.sh $(FLOW)/eco_top.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
+	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco.sh $(FLOW)/eco_top.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/head_split.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
 	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" "padding=$(TOP_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" "eco_rounds=$(TOP_ECO_ROUNDS)" $(TOOLS)
 $(P)/8_eco.odb: $(P)/8_eco.stamp | $(P)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \

@@ -5,6 +5,8 @@
 # then grows a tree below each branch for the top's own registers of that column, and below each
 # gate. Delay buffers then align the columns (rxeq_match_branches).
 
+source [file join [file dirname [info script]] head_split.tcl]
+
 set rxeq_trunk_buffer BUFx16f_ASAP7_75t_L
 set rxeq_branch_buffer BUFx4_ASAP7_75t_L
 # longest trunk wire between two buffers (um)
@@ -129,6 +131,7 @@ proc rxeq_clock_trunk {} {
   }
   set y [rxeq_um $spine_y]
   rxeq_split_gates
+  rxeq_split_head
 
   # sinks by branch, taken off the port's net
   set sinks [dict create]
