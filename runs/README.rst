@@ -39,28 +39,39 @@ top, latch branch trial         (4)      global    -5.8      -19.2     +6.1     
 top, clean, detailed route      23fa7dd  route     n/a       n/a       n/a       0         57 (5)      (see clean_signoff; stopped)
 top, density 0.50 trial         (4)      global    -17.6     -56.0     +5.8      0         n/a (6)     4,650 (see top_spine; not kept)
 top, clean checkout             a312efd  clock     -3.0      -3.0      +5.4      n/a       n/a         4,668 (see top_lockup_skew; spread 32.6 ps)
-tile, ECO keep-out rounds      e689556  route     +21.0     0         +7.8      0         2 (2)       3,290 (see clean_signoff)
-top, impl. SDC, second GRT     32b6ded  global    +29.6 (7) -168.2 (7) +4.9      0         n/a         4,987 (see clean_signoff; by hand)
-top, clean, route stage        a6079fa  route     -50.1 (8) n/a       -8.4      0         227         4,987 (see clean_signoff)
+tile, ECO keep-out rounds       e689556  route     +21.0     0         +7.8      0         2 (2)       3,290 (see clean_signoff)
+top, impl. SDC, second GRT      32b6ded  global    +29.6 (7) -168.2(7) +4.9      0         n/a         4,987 (see clean_signoff; by hand)
+top, clean, route stage         a6079fa  route     -50.1 (8) n/a       -8.4      0         227         4,987 (see clean_signoff)
+tile, rebuild, new machine      c33e73e  route     +20.0     0         +9.9      0         0           3,290 (see clean_signoff; SIGNOFF PASS)
+top, rebuild, clock stage       c33e73e  clock     -40.5 (9) n/a       n/a       n/a       n/a         4,687 (see clean_signoff; not kept)
+top, head gates split           1ad6af2  clock     +23.7(10) 0         +6.0      n/a       n/a         5,112 (see clean_signoff)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
 second. (2) two places, counted six times in the report after three
-rounds of the ECO stage. (3) the clock stage of commit 776eee5 with a
+rounds of the ECO stage. (3) th e clock stage of commit 776eee5 with a
 site of padding on each side of the hold buffers, by hand; overflow from
 its global route. (4) the clock stage and global route of the commit that
-gives the lockup latches their own branch, on the placement of the clean
-top, by hand. (5) after iteration 11 of the detailed route, when the run
-was stopped (25,594 after the first pass, 151 after iteration 7); its
-database was not written, so the row has no timing. (6) the first pass
-was as dirty as at 0.60 where it was compared (``top_spine.rst``).
-(7) the clock stage and second global route of commit 32b6ded on the
+gives the lockup latches their  own branch, on the placement of the clean
+top, by hand. (5) after iterati on 11 of the detailed route, when the run
+was stopped (25,594 after the f irst pass, 151 after iteration 7); its
+database was not written, so th e row has no timing. (6) the first pass
+was as dirty as at 0.60 where i t was compared (``top_spine.rst``).
+(7) the clock stage and second  global route of commit 32b6ded on the
 placement of the clean top, by hand, against the implementation
 constraints (40 ps more setup uncertainty): -10.4 ps there, so about
 +29.6 ps against the functional SDC; the TNS is against the
 implementation constraints. (8) -90.1 ps against the implementation
 constraints, so about -50.1 ps against the functional SDC, before the ECO
-stage.
+stage. (9) nine endpoints, all from ``pin_valid`` to
+the head pins of tile 15; -80.5 ps (TNS -824.5 ps) against the
+implementation constraints in the stage's summary, which the functional
+figures were not taken from (the database was overwritten before TNS
+and hold were read against the functional SDC). (10) the worst path is
+``rst_n`` to ``u_apb.core_down``; the worst path of ``clk`` reads +1.1 ps
+against the implementation constraints, so about +41.1 ps against the
+functional SDC. The area includes the buffers that repair_design added
+against the implementation constraints' 250 ps slew.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the

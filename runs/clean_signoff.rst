@@ -534,3 +534,88 @@ parasitics, against the implementation constraints: setup -90.1 ps at SS
 64.9 ps at SS. Against the functional SDC, setup is therefore about
 -50.1 ps, against -65.7 ps at commit 6751a87; hold is the same under
 both SDCs. Cell area is 4,986.9 um2. The ECO stage comes next.
+
+Commit c33e73e, a full rebuild on a new machine
+-----------------------------------------------
+
+The machine was replaced between sessions and ``/var/cache`` came back
+empty, so both levels were rebuilt from a fresh clone of commit c33e73e,
+which also carries the two fixes that had waited for a full rebuild: the
+ECO's keep-out rounds each in an OpenROAD session of their own
+(``flow/eco.sh``), and the top's tiles on the row-pair grid. Twelve
+threads for the flow stages.
+
+Tile (21:05 to 22:33, 1 h 28 min from synthesis to its views): 22,378
+cells after synthesis, 24,414 routed (3,385 buffers, SLVT 6.1%), die
+73.008 x 73.440 um, utilization 61.8%. The detailed route reached 0
+violations at iteration 27 (9,620 after iteration 0; 1 h 03 min). With
+no violation and no timing miss the ECO stage changed nothing (2
+minutes), so the keep-out rounds were not exercised on this tile; the
+round and finish phases were run once on a stub (a copy of the global
+route's database with a made-up violation report): both keep-outs were
+made, recorded and removed again. Extracted: setup +20.0 ps at SS, hold
++26.6 ps at SS and +9.9 ps at FF; insertion delay 176.0 ps at SS
+(spread 16.4 ps over 2,029 registers).
+
+The tile's phase of ``flow/signoff.sh`` then read SIGNOFF FAIL with
+25 checks passed and only ``routing`` failed, on the pending row of the
+two M3 spacings, which had nothing left to match ("remove the row"): the
+routing check itself found 0 violations, 0 opens and 0 shorts. The own
+checks all passed (``scan_tile`` 146 s, ``fourstate`` 433 s,
+``targets_tile`` 29 s, ``own_faults`` 680 s). Commit 60bf396 removed
+the row.
+
+Top floorplan: the floorplan check passed 11 of 11 on the placed top,
+the tiles now on the site and row-pair grid.
+
+Top clock stage (c33e73e, twelve threads, 22:34 to 22:52): after repair,
+setup -80.5 ps at SS against the implementation constraints (TNS
+-824.5 ps), hold +18.7 ps at SS and +6.5 ps at FF, register spread
+31.6 ps at SS over the top's 4,156 registers (mean 552.0 ps; the tiles'
+mean insertion is 176.0 ps behind their clk pins). Against the
+functional SDC, nine endpoints missed setup, all of them from
+``u_window.pin_valid`` to the head pins of tile 15 (worst -40.5 ps,
+``win_data[99]``). The worst path (report of the stage): the register
+at (308.2, 3.0) um, by the ``adc_valid`` pin at the centre of the south
+edge; four buffers west along the band and up to the spine to the NOR
+gate at (112.5, 81.0) that zeroes head sample 1 and also feeds its
+history register; then six buffers east along the spine to the pin of
+tile 15 at (598.8, 108.0): 575 ps of data path for a distance of about
+400 um from the register to the pin. Of pin_valid's 226 gates, 21 NOR
+gates (three head samples of seven bits) feed tile 15 or tiles 14 and
+15 as well as a history register in the west.
+
+Commit 1ad6af2 (``flow/head_split.tcl``, called by the trunk's
+procedure at the start of the top's clock stage) gives each such gate a
+copy that drives only the tile pins. The copy takes the valid input
+from the register itself, stands at the coordinate-wise median of the
+valid register, the other input's driver and its tile pins, and is
+buffered by repair_design. The buffers that had fed only those pins
+go. Trials on copies of the placed top (three threads), then the clean
+clone:
+
+* without repair_design: 21 copies, 87 buffers removed; -145.8 ps
+  against the implementation constraints, the copy's output net
+  unbuffered at 1,332 ps of slew (not kept);
+* with repair_design: +1.1 ps against the implementation constraints
+  (about +41.1 ps on paths of ``clk`` against the functional SDC; the worst
+  functional path is then ``rst_n`` to ``u_apb.core_down`` at +23.7
+  ps), TNS 0, hold +18.7 ps at SS and +6.5 ps at FF (+6.0 ps at FF
+  against the functional SDC), spread 31.6 ps; 36,238 cells, 9,135
+  buffers (1,492 more, most of them repair_design's against the
+  implementation constraints' 250 ps slew, which the route stage applies
+  as well), 5,111.5 um2. The clean clone's clock stage at twelve threads
+  gave the same figures.
+
+The top's route stage of commit c33e73e, started at 22:52, was stopped
+in iteration 0 of its detailed route (17,197 violations at 70% of it),
+and the clean clone ran the top again from the clock stage at commit
+1ad6af2 (twelve threads): the clock stage took 4 minutes (23:46 to
+23:50) and gave the trial's figures. Global route and repair, 23:50 to
+00:10, against the implementation constraints: -15.4 ps at SS after the
+first global route, 0.0 ps after repair on its estimate, -21.5 ps (TNS
+-122.2 ps) after the second global route, so about +18.5 ps against the
+functional SDC (the earlier top of commit a6079fa: -10.4 ps there, and
+-90.1 ps once routed and extracted); hold +13.4 ps at SS and +5.7 ps at
+FF; register spread 50.6 ps at SS; no overflow; 36,324 cells, 5,126.0
+um2. The detailed route started at 00:10.

@@ -11,125 +11,97 @@ LMS adapts the taps, the DFE tap and the eight tracked levels. The block is
 
 ![tile routed](runs/pictures/tile_route_map.png)
 
-Cell map of the routed tile of the clean checkout (commit 776eee5,
+Cell map of the routed tile of the clean checkout (commit c33e73e,
 `flow/layout_map.tcl`): cells grey to red by how full each square micron
 is, clock cells in cyan, hold buffers in magenta (most of them by the
-input pins along the north edge) and the two detailed-route violations
-that are left in yellow, at the north-west corner.
+input pins along the north edge). No detailed-route violation is left
+(a marker would show in yellow).
 
 ## Targets and results
 
-Figures come from the build of a fresh clone (`runs/clean_signoff.rst`):
-the tile built and signed off at commit 776eee5 (eight threads; its
-sign-off phase run again at commit 23fa7dd with the same result), the top
-placed from commit abc965e with the floorplan of `runs/top_spine.rst`,
-given its clock tree at commit 3561b61 and run through its route stage
-with the settings of commit 23fa7dd (twelve threads). Commit 96ce473 then
-changed the top's clock stage (`runs/top_lockup_skew.rst`), which the
-clean clone ran again at commit a312efd. Timing is at SS with 5% OCV;
-routed figures use parasitics extracted by OpenRCX.
+The machine was replaced before the session of commit c33e73e and its
+build cache came back empty, so both levels are being rebuilt from a fresh
+clone (`runs/clean_signoff.rst`, last section; twelve threads). Tile
+figures come from that rebuild (commit c33e73e; sign-off with the
+configuration of commit 60bf396). Top figures marked "earlier" come from
+the previous machine's runs (commits 23fa7dd to a6079fa), whose databases
+are gone. Timing is at SS with 5% OCV; routed figures use parasitics
+extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.0 ps routed (sign-off +23.1 ps); top -3.5 ps at its second global route (commit 23fa7dd), -5.8 ps with the lockup-latch branch (trial, commit 96ce473) | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile`, `runs/clean_signoff.rst` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.3 ps SS, +7.8 ps FF routed (sign-off +7.8 ps); top +3.5 ps FF at its second global route (+6.1 ps in the trial) | same |
-| core skew across the hierarchy | at most 100 ps | top's registers at SS: 106.5 ps at the second global route of commit 23fa7dd, set by the scan lockup latches' falling edge; 46.9 ps with their own branch (trial, commit 96ce473); routed top (route stage, commit 6751a87): 63.9 ps at SS, flat timing 64.2 ps | `runs/top_lockup_skew.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +20.0 ps routed (sign-off +22.1 ps); top: +1.1 ps after its clock stage against the implementation constraints (40 ps tighter than the functional SDC), with the head gates split (commit 1ad6af2); earlier routed top about -50.1 ps against the functional SDC (commit a6079fa, before its ECO) | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile`, `build/top/5_cts.timing.txt` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.6 ps SS, +9.9 ps FF routed (sign-off +9.9 ps); top +18.7 ps SS, +6.5 ps FF after its clock stage; earlier routed top -8.4 ps at FF before its ECO | same |
+| core skew across the hierarchy | at most 100 ps | top's registers at SS after the clock stage: 31.6 ps among themselves (tiles' registers at their clk pin plus 176.0 ps); earlier routed top 64.9 ps at SS with the tiles' registers (commit a6079fa) | `build/top/5_cts.timing.txt`, `runs/top_lockup_skew.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
 | bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass, RTL and the tile's netlist | sign-off `bench`, `gatesim` |
-| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,414 per tile routed | synthesis, `runs/ntaps.rst` |
-| SLVT share | at most 35% | tile 6.1% routed; top 6.6% after the clock tree | routing, clock tree |
+| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,414 per tile routed; top 36,238 after its clock stage | synthesis, `runs/ntaps.rst` |
+| SLVT share | at most 35% | tile 6.1% routed; top 6.4% after the clock tree | routing, clock tree |
 | tile utilization | 58% at start | 58% target, 61.8% routed (73.008 x 73.440 um) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
 | outline | about 4:1 | 676.9 x 188.5 um, 3.59:1 (28 um spine) | floorplan |
-| layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M1 to M5; top to be routed | `flow/check_floorplan.tcl` |
-| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.90% (sign-off `ir`, 98 feed points a rail); top not routed yet | `build/signoff/rxeq_tile` |
+| layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top recorded M2 to M7, routing in progress | `flow/check_floorplan.tcl` |
+| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.90% VDD, 0.75% VSS (sign-off `ir`); top not routed yet | `build/signoff/rxeq_tile` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
-| scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean; top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 25 checks pass and `routing` is open (2 M3 spacings, pending), run again at commit 23fa7dd; top: SIGNOFF FAIL, 16 checks pass, on a trial of the route stage's database without its ECO (commit 6751a87) | `build/signoff/rxeq_tile/report.json` |
+| scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, commit c33e73e); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (26 checks pass, commit 60bf396 on the tile of commit c33e73e); top: not run on this machine (earlier: SIGNOFF FAIL on a trial of the route stage's database of commit 6751a87) | `build/signoff/rxeq_tile/report.json`, `runs/excerpts/` |
 
 ## Status
 
-The design is **not signed off**, and no `make signoff` from a clean
-checkout has finished. The RTL is frozen at commit 1a4e439 (below).
+The tile is **signed off** (SIGNOFF PASS); the top is not, and no
+`make signoff` from a clean checkout has yet finished at both levels. The
+RTL is frozen at commit 1a4e439 (below).
+
 Closed: the specification, interface and design review; the RTL of tile
 and top at NTAPS = 16; the bit-exact model, its cases and studies; both
 benches with coverage and mutants above their bars; the SDC of both levels
-and modes; the tile from synthesis to GDS and its abstract (LEF and a
-Liberty model for SS, TT and FF, each written from the routed tile in a
-session of its own); the top's scan chains, its clock trunk and its clock
-tree; the project's own sign-off scripts, each seen to fail on a bad input
-(`make own-faults`); and CI (`make ci`, which runs coverage too).
+and modes; the tile from synthesis to GDS, its abstract (LEF and a Liberty
+model for SS, TT and FF, each written from the routed tile in a session of
+its own) and its sign-off: SIGNOFF PASS with 26 checks passed, on the
+rebuild of commit c33e73e with the configuration of commit 60bf396, and
+all the tile's own checks passed (`scan_tile`, `fourstate`,
+`targets_tile`, `own_faults`); the top's scan chains, clock trunk and
+clock tree; the project's own sign-off scripts, each seen to fail on a
+bad input (`make own-faults`); and CI (`make ci`, which runs coverage
+too; last dry run passed at commit c33e73e).
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Top route and first top sign-off.** The clean checkout's top ran its
-  route stage at commit 6751a87 (clock stage of commit a312efd with the
-  lockup latches on their own branch, twelve threads, 3 h 15 min): no
-  overflow, 294 detailed-route violations after iteration 7, setup
-  -65.7 ps at SS and hold -9.6 ps at FF on extracted parasitics, against
-  -5.8 ps on the second global route's estimate; register spread 63.9 ps
-  at SS (`runs/clean_signoff.rst`). The first sign-off of the routed top
-  ran in a scratch copy on that database without the ECO: SIGNOFF FAIL
-  with every check run (slack, clocks, electrical, grid, ir, routing, drc,
-  lvs, structure, equiv, rtl and record failed; flat timing, the top's
-  targets and the IR sum failed among the project's own checks). Fixed
-  since, each in the flow or the configuration (commits 32b6ded to
-  c8f24f6), and not yet run on a clean top:
-  * grid and ir: the trunk's cells, held with dont_touch, which
-    global_connect passes over, now get their supply pins tied in the
-    clock stage and again in the ECO stage (304 pins were on no net);
-  * structure: the 14 APB read-data bits that read 0 at every address
-    and the 21 write-data bits above every field are listed, with the
-    register map as the reason;
-  * equiv and rtl: each tile's `scan_in`, read only in shift, is held at
-    0 in the functional comparison (equiv passed with it, 6 of 6 items,
-    on the trial's database);
-  * slack and electrical: the top's clock and route stages repair
-    against `constraints/rxeq_top.impl.sdc` (40 ps more setup
-    uncertainty, 250 ps slew), and the ECO stage upsizes the drivers of
-    pins over their slew (142 pins over, 79 after three rounds on a copy
-    of the trial's database) before setup repair;
-  * clocks (port skew 43.4 ps against 42.7 ps): the top's ECO gives the
-    early ADC capture registers a delay buffer per clock net (three
-    buffers on a copy, all 333 port registers then within 39.7 ps on the
-    estimate).
-  Still open: the tiles lie one row off the row-pair grid (the top's
-  target check; pending, since the fix is in a stage script that the
-  tile shares and waits for its next full rebuild), and the routing,
-  drc and lvs results, which depend on the ECO's detailed route.
-* **Tile routing.** Two M3 spacings between hold-buffer nets and the
-  supply's via stacks at the north-west corner (pending row). Keep-outs
-  around those markers with new global routes cleared them on a copy in
-  a fresh session (`runs/tile_hold_band.rst`), but inside the ECO stage
-  they did not: with the old guides (commit 8d16941) and with new global
-  routes (commit e689556, clean clone) the same two places came back in
-  every round (2, 4 and 6 violations over three rounds). The likely cause
-  is that the router, called again in one session, does not see the new
-  obstructions; the next attempt runs each round in a session of its own
-  (`runs/clean_signoff.rst`).
-* **Clean `make signoff`.** The tile takes about 3 h 20 min on eight threads
-  from a fresh clone to its views, 1 h 46 min of it detailed route and
-  1 h 26 min the ECO's three rerouting rounds; its signoff command took
-  20 minutes on three jobs, and 57 minutes on two beside the top's
-  detailed route. The top takes about 20 minutes for its clock stage, 30
-  for its global routes and repair, and 3 h 25 min for iterations 0 to 7 of its
-  detailed route on twelve threads, so the whole flow does not fit in
-  one session; `make` resumes at the first stage whose inputs changed.
-  The clean clone now holds the tile of commit e689556 (its sign-off
-  again OPEN, 25 checks pass, `routing` pending) and the top's route
-  stage of commit a6079fa (twelve threads, 3 h 25 min): 227
-  detailed-route violations after iteration 7, no overflow, setup about
-  -50.1 ps at SS against the functional SDC (-90.1 ps against the
-  implementation constraints; -65.7 ps at commit 6751a87), hold -8.4 ps
-  at FF, register spread 64.9 ps (`runs/clean_signoff.rst`). The top's
-  ECO, GDS and sign-off follow in the next session. The top's stages depend on the tile's stamps, so any
-  change to the tile's ECO stage reruns the top from its floorplan; the
-  two open fixes that touch the tile's stage scripts (the keep-out
-  rounds in sessions of their own, the tiles' row-pair grid) are held
-  for one full rebuild of both levels.
+* **Top route, ECO, GDS and sign-off.** The rebuild's top ran its
+  floorplan, placement and clock stage (the floorplan check passed 11 of
+  11, the tiles now on the row-pair grid). Its clock stage met setup at
+  SS against the implementation constraints (+1.1 ps, that is about
+  +41 ps against the functional SDC) after commit 1ad6af2 split the
+  window's head gates (`flow/head_split.tcl`): before it, all nine setup
+  misses were `pin_valid` to the head pins of tile 15 (-40.5 ps against
+  the functional SDC), routed from the register at the centre west to
+  the gate beside the sample registers and back east across the die.
+  Its route stage was started at commit 1ad6af2 and takes about four
+  hours; the ECO, GDS and the top's phase of `make signoff` follow.
+  The fixes from the top's sign-off trial of commit 6751a87 (supply pins
+  of the trunk's cells tied, the APB bits listed, the tiles' `scan_in`
+  held in functional comparison, slew upsizing and early port registers
+  in the ECO, implementation constraints for the clock and route stages)
+  are in the flow and are not yet run on a routed top. On the earlier
+  routed top, extraction read setup about 80 ps worse than the second
+  global route's estimate (commit a6079fa); whether that holds for the
+  shorter head paths is open.
+* **Top row-pair grid** (pending row `own:targets_top`): fixed in
+  commit c33e73e and seen in the floorplan check; the row stays until the
+  top's own targets check passes on its routed database.
+* **Clean `make signoff`.** On twelve threads the tile takes 1 h 28 min
+  from synthesis to its views and its signoff command about 45 minutes on
+  two or three jobs; the top takes about 10 minutes to placement, 20 for
+  its clock stage, 35 for its global routes and repair and about 3 h 25
+  min for iterations 0 to 7 of its detailed route, so the whole flow does
+  not fit in one session; `make` resumes at the first stage whose inputs
+  changed.
+* The ECO's keep-out rounds, now in sessions of their own, were not
+  exercised on a real route: the rebuilt tile routed clean and its ECO
+  had nothing to do. The phases were run once on a stub database.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
