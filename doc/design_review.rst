@@ -53,8 +53,14 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        29.2 ps into tile 1; sizing in the ECO took the worst to -13.1 ps
        on the resizer's estimate (a trial; ``runs/clean_signoff.rst``).
        The top's clock and route stages now repair against 40 ps more
-       setup uncertainty (commit 32b6ded). Open until a routed top meets
-       setup
+       setup uncertainty (commit 32b6ded). On the rebuilt top's clock
+       stage (commit c33e73e) the head was the only miss, -40.5 ps
+       against the functional SDC: the gate that zeroes each head sample
+       sat beside the sample's history register in the west, so the valid
+       bit crossed the die twice. Each such gate now has a copy for the
+       tile pins alone (``flow/head_split.tcl``, commit 1ad6af2), and the
+       clock stage then met setup against the implementation constraints
+       (+1.1 ps). Open until a routed top meets setup
    * - L1
      - A gap in ``adc_valid`` left head and tail inconsistent, and in
        four-state simulation an X head reached E.

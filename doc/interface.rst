@@ -81,26 +81,26 @@ The bank holds the control values and the presets. They act on the core only
 through CMD. The snapshot registers hold the last values that a SNAPSHOT
 brought back.
 
-================ ======= ==== ========================== ==================
-address          name    type fields                     reset
-================ ======= ==== ========================== ==================
-0x000            ID      RO   [31:0] 0x52584551          0x52584551
-0x004            PARAM   RO   [7:0] NTAPS, [15:8] PRE    NTAPS, 3
-0x008            CTRL    RW   [0] PAM8, [1] ADAPT        PAM8 = 1, ADAPT = 0
-0x00C            GAIN    RW   [6:0] G                    16
-0x010            STEP    RW   [2:0] k_tap, [6:4] k_dfe,  2, 2, 4
-                              [10:8] k_lvl
-0x014            CMD     WO   [0] APPLY, [1] LOAD,       reads 0
-                              [2] SNAPSHOT
-0x018            STATUS  RO   [0] CORE_READY             0
-0x040 + 4i       COEF i  RW   [7:0] preset c_i           see below
-0x080            DFE     RW   [7:0] preset b             0
-0x0A0 + 4d       LEVEL d RW   [8:0] preset L_d           16 * (2d - 7)
-0x100            SCTRL   RO   [0] PAM8, [1] ADAPT        0
-0x140 + 4i       SCOEF i RO   [7:0] c_i in use           0
-0x180            SDFE    RO   [7:0] b in use             0
-0x1A0 + 4d       SLEVEL d RO  [8:0] L_d in use           0
-================ ======= ==== ========================== ==================
+================ ========= ==== ========================== ==================
+address          name      type fields                     reset
+================ ========= ==== ========================== ==================
+0x000            ID        RO   [31:0] 0x52584551          0x52584551
+0x004            PARAM     RO   [7:0] NTAPS, [15:8] PRE    NTAPS, 3
+0x008            CTRL      RW   [0] PAM8, [1] ADAPT        PAM8 = 1, ADAPT = 0
+0x00C            GAIN      RW   [6:0] G                    16
+0x010            STEP      RW   [2:0] k_tap, [6:4] k_dfe,  2, 2, 4
+                                [10:8] k_lvl
+0x014            CMD       WO   [0] APPLY, [1] LOAD,       reads 0
+                                [2] SNAPSHOT
+0x018            STATUS    RO   [0] CORE_READY             0
+0x040 + 4i       COEF i    RW   [7:0] preset c_i           see below
+0x080            DFE       RW   [7:0] preset b             0
+0x0A0 + 4d       LEVEL d   RW   [8:0] preset L_d           16 * (2d - 7)
+0x100            SCTRL     RO   [0] PAM8, [1] ADAPT        0
+0x140 + 4i       SCOEF i   RO   [7:0] c_i in use           0
+0x180            SDFE      RO   [7:0] b in use             0
+0x1A0 + 4d       SLEVEL d  RO   [8:0] L_d in use           0
+================ ========= ==== ========================== ==================
 
 COEF i exists for i = 0 .. NTAPS-1 and LEVEL d, SLEVEL d for d = 0 .. 7.
 Coefficients, b and levels are two's complement in their fields, and the
@@ -159,37 +159,37 @@ are given as the edge of the word at which the tile registers an input or
 drives an output (see the pipeline table in the specification). W is
 ``NTAPS + 1``.
 
-============== ===== ============ ===== =========================================
-port           dir   width        edge  description
-============== ===== ============ ===== =========================================
-``clk``        in    1                  core clock
-``win_data``   in    7 W          2     window; sample m at [7m+6:7m] is sample
-                                        2k - POST + m of the word
-``win_valid``  in    1            2     word tag valid
-``win_pam8``   in    1            2     word tag pam8
-``win_adapt``  in    1            2     word tag adapt
-``cfg_coef``   in    8 NTAPS      2     c_i at [8i+7:8i], used by this word
-``cfg_dfe``    in    8            4     b for slicing
-``cfg_thr``    in    70           5     S_j at [10j+9:10j], j = 0 .. 6
-``la_map``     out   24           7     f_k(h) at [3h+2:3h]
-``la_entry``   in    3            11    entry_k, registered by the top at edge
-                                        10 and used without a register
-``dec_code``   out   6            11    pair code; PAM6 code in [4:0]
-``cfg_err_dfe`` in   8            10    b for the error stage
-``cfg_err_lvl`` in   72           11    L_d at [9d+8:9d]
-``cfg_err_gain`` in  7            10    G
-``mm_sum``     out   12           13    m_2k + m_2k+1, two's complement
-``lms_tap``    out   2 NTAPS      13    per tap, the number of the pair's two
-                                        outputs whose tap error sign equals the
-                                        sign of the tap's sample (0 to 2)
-``lms_dfe``    out   2            13    the same for the DFE tap against
-                                        sgn(a[d_(j-1)])
-``lms_lvl``    out   24           13    per level d at [3d+2:3d], N_d of the
-                                        pair, -2 to 2
-``scan_en``    in    1                  scan shift enable
-``scan_in``    in    1                  scan chain input
-``scan_out``   out   1                  scan chain output
-============== ===== ============ ===== =========================================
+================ ===== ============ ===== =========================================
+port             dir   width        edge  description
+================ ===== ============ ===== =========================================
+``clk``          in    1                  core clock
+``win_data``     in    7 W          2     window; sample m at [7m+6:7m] is sample
+                                          2k - POST + m of the word
+``win_valid``    in    1            2     word tag valid
+``win_pam8``     in    1            2     word tag pam8
+``win_adapt``    in    1            2     word tag adapt
+``cfg_coef``     in    8 NTAPS      2     c_i at [8i+7:8i], used by this word
+``cfg_dfe``      in    8            4     b for slicing
+``cfg_thr``      in    70           5     S_j at [10j+9:10j], j = 0 .. 6
+``la_map``       out   24           7     f_k(h) at [3h+2:3h]
+``la_entry``     in    3            11    entry_k, registered by the top at edge
+                                          10 and used without a register
+``dec_code``     out   6            11    pair code; PAM6 code in [4:0]
+``cfg_err_dfe``  in    8            10    b for the error stage
+``cfg_err_lvl``  in    72           11    L_d at [9d+8:9d]
+``cfg_err_gain`` in    7            10    G
+``mm_sum``       out   12           13    m_2k + m_2k+1, two's complement
+``lms_tap``      out   2 NTAPS      13    per tap, the number of the pair's two
+                                          outputs whose tap error sign equals the
+                                          sign of the tap's sample (0 to 2)
+``lms_dfe``      out   2            13    the same for the DFE tap against
+                                          sgn(a[d_(j-1)])
+``lms_lvl``      out   24           13    per level d at [3d+2:3d], N_d of the
+                                          pair, -2 to 2
+``scan_en``      in    1                  scan shift enable
+``scan_in``      in    1                  scan chain input
+``scan_out``     out   1                  scan chain output
+================ ===== ============ ===== =========================================
 
 An input with edge e is registered by the tile at edge e of the word that it
 serves, so the top drives it from a register updated at edge e-1 of that

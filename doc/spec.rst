@@ -217,7 +217,7 @@ any sampling phase, so terms from z would lose the phase error:
 
     m_i = x_i * a[d_(i-1)] - x_(i-1) * a[d_i]     for i = 0 .. 31
 
-where d_-1 is E_used and x_-1 is sample 31 of the previous word. Tile k forms
+where ``d_-1`` is E_used and ``x_-1`` is sample 31 of the previous word. Tile k forms
 m_2k and m_2k+1 from samples in its own window. The top sums the 32 terms
 and rounds and saturates the sum:
 
