@@ -619,3 +619,14 @@ functional SDC (the earlier top of commit a6079fa: -10.4 ps there, and
 -90.1 ps once routed and extracted); hold +13.4 ps at SS and +5.7 ps at
 FF; register spread 50.6 ps at SS; no overflow; 36,324 cells, 5,126.0
 um2. The detailed route started at 00:10.
+
+Tile sign-off (configuration of commit 60bf396): the clean clone had no
+copy of the locked limits beside it at first, so the first run read
+SIGNOFF PASS with 26 checks and ``lock`` not applicable. With the
+locked limits beside the clone, ``flow/signoff.sh tile`` (two jobs)
+read SIGNOFF PASS with 27 checks passed, ``lock`` among them (2,197 s),
+and every own check of the tile passed again
+(``runs/excerpts/tile_signoff_c33e73e.txt``). Setup +22.1 ps at SS,
+hold +9.9 ps at FF, IR drop 0.90% (VDD) and 0.75% (VSS), 0 DRC
+violations of the deck's 258 rules, LVS clean, power 14.75 mW at TT on
+``tile_pam8``.

@@ -47,7 +47,7 @@ extracted by OpenRCX.
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, commit c33e73e); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (26 checks pass, commit 60bf396 on the tile of commit c33e73e); top: not run on this machine (earlier: SIGNOFF FAIL on a trial of the route stage's database of commit 6751a87) | `build/signoff/rxeq_tile/report.json`, `runs/excerpts/` |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (27 checks pass, the lock among them; configuration of commit 60bf396 on the tile of commit c33e73e; `runs/excerpts/tile_signoff_c33e73e.txt`); top: not run on this machine (earlier: SIGNOFF FAIL on a trial of the route stage's database of commit 6751a87) | `build/signoff/rxeq_tile/report.json`, `runs/excerpts/` |
 
 ## Status
 
@@ -60,7 +60,7 @@ and top at NTAPS = 16; the bit-exact model, its cases and studies; both
 benches with coverage and mutants above their bars; the SDC of both levels
 and modes; the tile from synthesis to GDS, its abstract (LEF and a Liberty
 model for SS, TT and FF, each written from the routed tile in a session of
-its own) and its sign-off: SIGNOFF PASS with 26 checks passed, on the
+its own) and its sign-off: SIGNOFF PASS with 27 checks passed, on the
 rebuild of commit c33e73e with the configuration of commit 60bf396, and
 all the tile's own checks passed (`scan_tile`, `fourstate`,
 `targets_tile`, `own_faults`); the top's scan chains, clock trunk and
