@@ -366,3 +366,18 @@ $(T)/8_eco_map.png: $(FLOW)/layout_map.tcl | $(T)/8_eco.odb
 $(P)/8_eco_map.png: $(FLOW)/layout_map.tcl | $(P)/8_eco.odb
 	RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=1 RXEQ_MAP_DB=$(P)/8_eco.odb RXEQ_MAP_OUT=$@ \
 	  $(OR) $(FLOW)/layout_map.tcl > $(P)/8_eco_map.log 2>&1 || { tail -5 $(P)/8_eco_map.log; exit 1; }
+
+# setup on extraction against the global router's estimate, path by path (flow/estimate_gap.tcl;
+# diagnostic): build/<level>/estimate_gap.txt
+.PHONY: tile-gap top-gap
+define gap_rule
+$(1)-gap: | $(2)/7_route.odb
+	for m in spef grt; do cd $(CURDIR) && RXEQ_LEVEL=$(1) RXEQ_BUILD=$(2) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) \
+	  NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) $(3) RXEQ_GAP_MODE=$$$$m \
+	  $(OR) $(FLOW)/estimate_gap.tcl > $(2)/estimate_gap_$$$$m.log 2>&1 || { tail -5 $(2)/estimate_gap_$$$$m.log; exit 1; }; done
+	paste -d' ' <(awk '{print $$$$1, "extracted", $$$$2, $$$$3, $$$$4, $$$$5}' $(2)/estimate_gap.spef.txt) \
+	  <(awk '{print "estimate", $$$$2, $$$$3, $$$$4, $$$$5}' $(2)/estimate_gap.grt.txt) > $(2)/estimate_gap.txt
+	head -20 $(2)/estimate_gap.txt
+endef
+$(eval $(call gap_rule,tile,$(T),RXEQ_GRT_ADJUST="$(TILE_GRT_ADJUST)"))
+$(eval $(call gap_rule,top,$(P),RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)" RXEQ_GRT_RESISTANCE_AWARE=$(TOP_GRT_RESISTANCE_AWARE)))

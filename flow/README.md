@@ -28,7 +28,7 @@ design.json (top). NTAPS is read from rtl/rxeq_pkg.sv. Settings are in flow/conf
 | power grid | pdn.tcl | 3_pdn.odb/.png |
 | placement | place.tcl | 4_place.odb/.png, 4_place.timing.txt, 4_place.cells.txt |
 | check | check_floorplan.tcl | check_floorplan.log, exit status |
-| clock tree | cts.tcl, corners.tcl, clock_trunk.tcl (top) | 5_cts.odb, 5_cts.timing.txt |
+| clock tree | cts.tcl, corners.tcl, clock_trunk.tcl and head_split.tcl (top) | 5_cts.odb, 5_cts.timing.txt |
 | routing | route.tcl, corners.tcl | 6_grt.odb/.timing.txt, 7_route.odb/.timing.txt/.drc.rpt |
 | ECO | eco.sh, eco.tcl (eco_top.tcl at the top) | 8_eco.odb/.spef/.timing.txt |
 | GDS, netlist | gds.tcl, def2gds.py (KLayout) | 8_eco.def, <design>.gds/.v/.spef |
@@ -107,6 +107,13 @@ builder only grows the trees below the branch buffers, the clock gates and pclk
 (clock_tree_synthesis -clk_nets), and delay buffers then align every branch and tile pair on
 the latest mean arrival.
 
+Before the trunk is built, two netlist steps of the top alone run in the clock stage: each clock
+gate is split into one copy a branch region (rxeq_split_gates), and the window's head gates are
+split (head_split.tcl): each gate in pin_valid's fanout whose output also reaches tile pins more
+than 150 um away gets a copy for those pins alone, placed at the Steiner point of the valid
+register, its other input's driver and the tile pins, and buffered by repair_design. Both keep the
+logic as it is.
+
 The summary in 5_cts.timing.txt gives the insertion delay at the registers (mean, minimum and
 maximum, clock gates left out) for each corner. The top has to match that mean on its branches
 to the tiles. `report_clock_skew` below it names the clock gates, whose clock pins sit early on
@@ -162,6 +169,14 @@ absolute paths, because the .lyt names them relative to the DEF's folder and a D
 from elsewhere would lose its vias with only a warning. The standard cells' layouts come from
 the platform's GDS of the L, R and SL libraries where they lie, and the script fails if a
 placed cell has no layout.
+
+## Estimate against extraction
+
+`make top-gap` (or tile-gap) runs estimate_gap.tcl twice on the routed database: once on the route
+stage's SPEF for the worst 50 endpoints at SS, once on a new global route's estimate for the same
+endpoints, and writes build/<level>/estimate_gap.txt (endpoint, then slack, launch clock arrival,
+data arrival and required time for each). It is a diagnostic with no verdict: it shows whether a
+miss that appears at extraction comes from the data path's wires or from the clock.
 
 ## Known limits
 
