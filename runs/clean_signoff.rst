@@ -630,3 +630,8 @@ and every own check of the tile passed again
 hold +9.9 ps at FF, IR drop 0.90% (VDD) and 0.75% (VSS), 0 DRC
 violations of the deck's 258 rules, LVS clean, power 14.75 mW at TT on
 ``tile_pam8``.
+
+``make tile-gap`` on the rebuilt tile (two threads): on the 50 worst
+endpoints at SS, extraction reads setup 1 to 15 ps better than a new
+global route's estimate (the worst: +20.0 ps extracted, +4.6 ps
+estimated), and the launch clock about 28 ps earlier.

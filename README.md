@@ -66,7 +66,7 @@ all the tile's own checks passed (`scan_tile`, `fourstate`,
 `targets_tile`, `own_faults`); the top's scan chains, clock trunk and
 clock tree; the project's own sign-off scripts, each seen to fail on a
 bad input (`make own-faults`); and CI (`make ci`, which runs coverage
-too; last dry run passed at commit c33e73e).
+too; its last dry run, with an empty HOME, passed at commit 298afdd).
 
 Open, with the pending rows in `signoff/pending`:
 
@@ -88,7 +88,9 @@ Open, with the pending rows in `signoff/pending`:
   are in the flow and are not yet run on a routed top. On the earlier
   routed top, extraction read setup about 80 ps worse than the second
   global route's estimate (commit a6079fa); whether that holds for the
-  shorter head paths is open.
+  shorter head paths is open. `make top-gap` (commit e39d4ef) compares
+  the two path by path on the routed top, to tell wire from clock; on
+  the tile, extraction reads 1 to 15 ps better than the estimate.
 * **Top row-pair grid** (pending row `own:targets_top`): fixed in
   commit c33e73e and seen in the floorplan check; the row stays until the
   top's own targets check passes on its routed database.
