@@ -632,6 +632,7 @@ violations of the deck's 258 rules, LVS clean, power 14.75 mW at TT on
 ``tile_pam8``.
 
 ``make tile-gap`` on the rebuilt tile (two threads): on the 50 worst
-endpoints at SS, extraction reads setup 1 to 15 ps better than a new
-global route's estimate (the worst: +20.0 ps extracted, +4.6 ps
-estimated), and the launch clock about 28 ps earlier.
+endpoints at SS, extraction reads setup between 11 ps worse and 30.1 ps
+better than a new global route's estimate (the worst endpoint: +20.0 ps
+extracted, +4.6 ps estimated), and the launch clock 3.4 to 30.4 ps
+earlier.

@@ -90,7 +90,8 @@ Open, with the pending rows in `signoff/pending`:
   global route's estimate (commit a6079fa); whether that holds for the
   shorter head paths is open. `make top-gap` (commit e39d4ef) compares
   the two path by path on the routed top, to tell wire from clock; on
-  the tile, extraction reads 1 to 15 ps better than the estimate.
+  the tile's 50 worst endpoints, extraction reads between 11 ps worse and
+  30 ps better than the estimate.
 * **Top row-pair grid** (pending row `own:targets_top`): fixed in
   commit c33e73e and seen in the floorplan check; the row stays until the
   top's own targets check passes on its routed database.
