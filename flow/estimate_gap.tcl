@@ -46,7 +46,10 @@ if {$mode eq "spef"} {
   foreach ep $eps {
     set pin [get_pins -quiet $ep]
     if {$pin eq ""} { set pin [get_ports $ep] }
-    emit $out [find_timing_paths -path_delay max -corner SS -to $pin -group_path_count 1]
+    set found [find_timing_paths -path_delay max -corner SS -to $pin -group_path_count 1]
+    # an endpoint with no path on the estimate (a clock gate's enable, say) is kept as a line
+    if {![llength $found]} { puts $out "$ep n/a n/a n/a n/a -"; continue }
+    emit $out [lindex $found 0]
   }
 }
 close $out
