@@ -45,6 +45,7 @@ top, clean, route stage         a6079fa  route     -50.1 (8) n/a       -8.4     
 tile, rebuild, new machine      c33e73e  route     +20.0     0         +9.9      0         0           3,290 (see clean_signoff; SIGNOFF PASS)
 top, rebuild, clock stage       c33e73e  clock     -40.5 (9) n/a       n/a       n/a       n/a         4,687 (see clean_signoff; not kept)
 top, head gates split           1ad6af2  clock     +23.7(10) 0         +6.0      n/a       n/a         5,112 (see clean_signoff)
+top, rebuild, route stage       1ad6af2  route     -61.4(11) n/a       -21.8     0         504         5,126 (see clean_signoff)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -71,7 +72,9 @@ and hold were read against the functional SDC). (10) the worst path is
 ``rst_n`` to ``u_apb.core_down``; the worst path of ``clk`` reads +1.1 ps
 against the implementation constraints, so about +41.1 ps against the
 functional SDC. The area includes the buffers that repair_design added
-against the implementation constraints' 250 ps slew.
+against the implementation constraints' 250 ps slew. (11) -101.4 ps (TNS -10,400.7 ps) against the
+implementation constraints, so about -61.4 ps against the functional SDC,
+before the ECO stage.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the

@@ -636,3 +636,29 @@ endpoints at SS, extraction reads setup between 11 ps worse and 30.1 ps
 better than a new global route's estimate (the worst endpoint: +20.0 ps
 extracted, +4.6 ps estimated), and the launch clock 3.4 to 30.4 ps
 earlier.
+
+The top's route stage of commit 1ad6af2 (twelve threads) ended at 02:26:
+its detailed route ran iterations 0 to 7 in 2 h 16 min (26,664, 9,470,
+8,694, 2,359, 1,087, 810, 618 and 504 violations; the earlier top of
+commit a6079fa had 227 left after the same iterations), so 504
+violations are left for the ECO: 177 shorts, 163 end-of-line keep-outs,
+83 metal spacings, 35 end-of-line spacings, 26 cut spacings, 15
+rechecks and 5 cut shorts. No overflow. Extracted, against the
+implementation constraints: setup -101.4 ps at SS (TNS -10,400.7 ps),
+so about -61.4 ps against the functional SDC; hold -21.8 ps at SS and
+-20.6 ps at FF; register spread 69.6 ps at SS. The extraction again
+read about 80 ps worse than the second global route (-21.5 ps). The
+worst path is no longer the head: it runs from the ``reset`` register
+through its high-fanout buffers (BUFx5 into 31 and 55 loads, a BUFx2
+into 23 loads at 159 ps of slew) and two gates to the enable of
+``u_lms.u_gate.gate``, whose clock comes 36 ps behind its tap through
+three delay buffers.
+
+The ECO stage (started 02:28) read -61.35 ps against the functional SDC
+on that extraction after its skew, port and slew steps, and its setup
+repair by sizing and threshold swaps alone took it to +0.04 ps on the
+same parasitics (37 cells resized: 9 upsized, 28 to a faster threshold;
+2 pin swaps); hold repair then inserted 45 buffers (-23.0 ps to
++8.0 ps with its margin, worst before it at ``u_window.pin_raw[20]``).
+Its detailed route of the changed nets and of the route stage's
+violations followed.

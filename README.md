@@ -30,8 +30,8 @@ extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +20.0 ps routed (sign-off +22.1 ps); top: +1.1 ps after its clock stage against the implementation constraints (40 ps tighter than the functional SDC), with the head gates split (commit 1ad6af2); earlier routed top about -50.1 ps against the functional SDC (commit a6079fa, before its ECO) | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile`, `build/top/5_cts.timing.txt` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.6 ps SS, +9.9 ps FF routed (sign-off +9.9 ps); top +18.7 ps SS, +6.5 ps FF after its clock stage; earlier routed top -8.4 ps at FF before its ECO | same |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +20.0 ps routed (sign-off +22.1 ps); top: +1.1 ps after its clock stage against the implementation constraints (40 ps tighter than the functional SDC), with the head gates split (commit 1ad6af2); routed top about -61.4 ps against the functional SDC before its ECO, +0.04 ps after the ECO's sizing on the same parasitics (its route not finished) | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile`, `build/top/5_cts.timing.txt` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.6 ps SS, +9.9 ps FF routed (sign-off +9.9 ps); top +18.7 ps SS, +6.5 ps FF after its clock stage; routed top -21.8 ps before its ECO, +8.0 ps (with margin) after its hold repair on the same parasitics | same |
 | core skew across the hierarchy | at most 100 ps | top's registers at SS after the clock stage: 31.6 ps among themselves (tiles' registers at their clk pin plus 176.0 ps); earlier routed top 64.9 ps at SS with the tiles' registers (commit a6079fa) | `build/top/5_cts.timing.txt`, `runs/top_lockup_skew.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
@@ -79,8 +79,13 @@ Open, with the pending rows in `signoff/pending`:
   misses were `pin_valid` to the head pins of tile 15 (-40.5 ps against
   the functional SDC), routed from the register at the centre west to
   the gate beside the sample registers and back east across the die.
-  Its route stage was started at commit 1ad6af2 and takes about four
-  hours; the ECO, GDS and the top's phase of `make signoff` follow.
+  Its route stage (commit 1ad6af2) left 504 detailed-route violations
+  after iteration 7 and read setup about -61.4 ps against the functional
+  SDC once extracted (the reset register's high-fanout tree into the
+  LMS clock gate's enable), hold -21.8 ps; the ECO stage's sizing took
+  setup to +0.04 ps on the same parasitics and hold repair to +8.0 ps,
+  before its detailed route (`runs/clean_signoff.rst`). The ECO's route,
+  GDS and the top's phase of `make signoff` follow.
   The fixes from the top's sign-off trial of commit 6751a87 (supply pins
   of the trunk's cells tied, the APB bits listed, the tiles' `scan_in`
   held in functional comparison, slew upsizing and early port registers
