@@ -662,3 +662,19 @@ same parasitics (37 cells resized: 9 upsized, 28 to a faster threshold;
 +8.0 ps with its margin, worst before it at ``u_window.pin_raw[20]``).
 Its detailed route of the changed nets and of the route stage's
 violations followed.
+
+``make top-gap`` on the route stage's database of commit 1ad6af2 (two
+threads, functional SDC; before the ECO): on the worst endpoints at SS,
+the launch clock and the required time agree within about 10 ps between
+extraction and a new global route's estimate, while the data arrival
+reads 60 to 100 ps later on extraction on the long paths across the die:
+``g_tile[15].u_tile/win_data[99]`` -38.9 ps extracted against +63.7 ps
+estimated (data arrival 1,205.8 against 1,106.6 ps, launch 714.5 against
+709.2 ps), ``u_prefix.prefix_q[277]`` -33.4 against +57.7 ps (data
+1,371.2 against 1,279.1 ps), ``g_tile[0].u_tile/win_data[60]`` -27.1
+against +60.8 ps. So the gap between the second global route and
+extraction is in the data path's wires, not in the clock. (For the
+clock gate's enable and the LMS adders the estimate's worst path starts
+elsewhere, so those lines do not compare like for like.) Which of the
+wires' resistance, coupling capacitance or detours after detailed
+routing makes it is not yet known.
