@@ -678,3 +678,17 @@ clock gate's enable and the LMS adders the estimate's worst path starts
 elsewhere, so those lines do not compare like for like.) Which of the
 wires' resistance, coupling capacitance or detours after detailed
 routing makes it is not yet known.
+
+The same path on both (``u_window.pin_raw[1]`` through the head copy
+``_34552__head`` to ``g_tile[15].u_tile/win_data[99]``; same cells,
+scratch script on two threads): every net of the path carries 30 to 50%
+more load on extraction than on the estimate (pin_raw's output 20.6
+against 15.1 fF, the buffers' 22.6 against 14.8, 22.3 against 16.1,
+26.4 against 19.1, 21.8 against 18.3 fF), and each buffer stage is 10
+to 20 ps slower, 99 ps over the path. The estimate's wire capacitance
+(the platform's per-layer values) is therefore short of what OpenRCX
+extracts on the top's long buffered nets, most likely coupling to the
+neighbours on crowded tracks. A fix for the next top run is to give the
+clock and route stages' estimate a wire capacitance calibrated on this
+extraction, layer by layer; the estimate is set in a script that the
+tile shares, so that change reruns the tile too.
