@@ -94,8 +94,13 @@ Open, with the pending rows in `signoff/pending`:
   routed top, extraction read setup about 80 ps worse than the second
   global route's estimate (commit a6079fa); whether that holds for the
   shorter head paths is open. `make top-gap` (commit e39d4ef) compares
-  the two path by path on the routed top, to tell wire from clock; on
-  the tile's 50 worst endpoints, extraction reads between 11 ps worse and
+  the two path by path: on the routed top of commit 1ad6af2 the gap is
+  again 60 to 100 ps on the long paths across the die, all of it in the
+  data path's wires (clock within about 10 ps), and on the head path
+  every net carries 30 to 50% more capacitance extracted than estimated.
+  The next top run needs an estimate calibrated on that extraction (a
+  change to a script the tile shares, so the tile reruns too). On the
+  tile's 50 worst endpoints, extraction reads between 11 ps worse and
   30 ps better than the estimate.
 * **Top row-pair grid** (pending row `own:targets_top`): fixed in
   commit c33e73e and seen in the floorplan check; the row stays until the
