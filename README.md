@@ -90,10 +90,10 @@ Open, with the pending rows in `signoff/pending`:
   of the trunk's cells tied, the APB bits listed, the tiles' `scan_in`
   held in functional comparison, slew upsizing and early port registers
   in the ECO, implementation constraints for the clock and route stages)
-  are in the flow and are not yet run on a routed top. On the earlier
-  routed top, extraction read setup about 80 ps worse than the second
-  global route's estimate (commit a6079fa); whether that holds for the
-  shorter head paths is open. `make top-gap` (commit e39d4ef) compares
+  are in the flow; the ECO's (slew, port registers, supply ties) are
+  running on the routed top, and the sign-off has not run on it. On the
+  earlier routed top, extraction read setup about 80 ps worse than the
+  second global route's estimate (commit a6079fa). `make top-gap` (commit e39d4ef) compares
   the two path by path: on the routed top of commit 1ad6af2 the gap is
   again 60 to 100 ps on the long paths across the die, all of it in the
   data path's wires (clock within about 10 ps), and on the head path
