@@ -692,3 +692,8 @@ neighbours on crowded tracks. A fix for the next top run is to give the
 clock and route stages' estimate a wire capacitance calibrated on this
 extraction, layer by layer; the estimate is set in a script that the
 tile shares, so that change reruns the tile too.
+
+The ECO's detailed route (from 02:45) read 9,000 violations after
+iteration 0, 2,108 after iteration 1 and 11,132 after iteration 2
+(04:04); at that pace its iteration 7 would end after the session, so
+the stage's result is not recorded here.
