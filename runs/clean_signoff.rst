@@ -694,6 +694,10 @@ extraction, layer by layer; the estimate is set in a script that the
 tile shares, so that change reruns the tile too.
 
 The ECO's detailed route (from 02:45) read 9,000 violations after
-iteration 0, 2,108 after iteration 1 and 11,132 after iteration 2
-(04:04); at that pace its iteration 7 would end after the session, so
-the stage's result is not recorded here.
+iteration 0, 2,108 after iteration 1, 11,132 after iteration 2 (04:04),
+then 4,201, 3,975 and 3,200 after iterations 3 to 5 (04:35): far more
+than the 504 it started from, so the ECO's rerouting of the changed nets
+and of the violations' nets does not converge on the top within its
+eight iterations. Its iteration 7 would end after the session, so the
+stage's result is not recorded here. The next attempt needs fewer nets
+routed again or more iterations, judged on this log.

@@ -84,8 +84,9 @@ Open, with the pending rows in `signoff/pending`:
   SDC once extracted (the reset register's high-fanout tree into the
   LMS clock gate's enable), hold -21.8 ps; the ECO stage's sizing took
   setup to +0.04 ps on the same parasitics and hold repair to +8.0 ps,
-  before its detailed route (`runs/clean_signoff.rst`). The ECO's route,
-  GDS and the top's phase of `make signoff` follow.
+  before its detailed route (`runs/clean_signoff.rst`). That route did
+  not converge: 3,200 violations after its iteration 5, from the 504 it
+  started with; GDS and the top's phase of `make signoff` have not run.
   The fixes from the top's sign-off trial of commit 6751a87 (supply pins
   of the trunk's cells tied, the APB bits listed, the tiles' `scan_in`
   held in functional comparison, slew upsizing and early port registers
