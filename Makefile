@@ -385,3 +385,14 @@ $(1)-gap: | $(2)/7_route.odb
 endef
 $(eval $(call gap_rule,tile,$(T),RXEQ_GRT_ADJUST="$(TILE_GRT_ADJUST)"))
 $(eval $(call gap_rule,top,$(P),RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)" RXEQ_GRT_RESISTANCE_AWARE=$(TOP_GRT_RESISTANCE_AWARE)))
+# capacitance per micron of each layer, fitted on a routed level's extraction (diagnostic):
+# flow/wire_lengths.py, flow/rc_fit.py; on the route stage's database and SPEF
+.PHONY: tile-rcfit top-rcfit
+define rcfit_rule
+$(1)-rcfit: | $(2)/7_route.odb
+	RXEQ_FIT_DB=$(2)/7_route.odb RXEQ_FIT_OUT=$(2)/wire_lengths.txt $(OR) -python $(FLOW)/wire_lengths.py \
+	  > $(2)/wire_lengths.log 2>&1 || { tail -5 $(2)/wire_lengths.log; exit 1; }
+	$(PYTHON) $(FLOW)/rc_fit.py $(2)/wire_lengths.txt $(2)/7_route.spef | tee $(2)/rc_fit.txt
+endef
+$(eval $(call rcfit_rule,tile,$(T)))
+$(eval $(call rcfit_rule,top,$(P)))

@@ -701,3 +701,64 @@ and of the violations' nets does not converge on the top within its
 eight iterations. Its iteration 7 would end after the session, so the
 stage's result is not recorded here. The next attempt needs fewer nets
 routed again or more iterations, judged on this log.
+
+Commit 11d5805, the top's ECO route in single router steps
+----------------------------------------------------------
+
+The routed top of commit 1ad6af2 holds all 504 of its violations in one
+spot of the spine, x = 264 to 309 um and y = 84 to 102 um (122 M2
+shorts, 99 M2 end-of-line keep-outs, 43 M3 spacings; 57 of them against
+a supply net). That box of 810 um2 holds 3,353 cells with 476 um2 of
+cell area: the APB block, the configuration registers, their preset and
+snapshot copies, and the broadcast of the configuration to the sixteen
+tiles (scratch script on the database). A cell map of the routed stage
+with the violations drawn on it (``flow/layout_map.tcl``) shows the
+densest part of the spine from x = 220 to 420 um around them.
+
+The router's own schedule on a routed database starts with a pass that
+routes the nets without wires and then two passes that rip up every net
+in each window, which is where the first ECO went from 504 to 9,000 and
+on. ``detailed_route -single_step_dr`` with ``drt::step_dr`` runs chosen
+passes instead; tried on a copy of the routed tile (commit c33e73e, eight
+threads, scratch scripts):
+
+* 227 nets of under ten pins lost their wires; one incremental pass
+  (rip-up mode 3) routed all of them, 287 violations; one repair pass
+  (rip-up mode 0, only the nets at a marker) took that to 111.
+  ``drt::step_end`` wrote the wires and the router's report.
+* A second session on that result: its incremental pass read 221
+  violations, so a new session does not simply carry the markers on; the
+  top's ECO therefore runs its passes in one session.
+* A repair pass alone, with no marker yet, does nothing (0 violations,
+  the nets left open), so the incremental pass comes first.
+* In another trial the second repair pass stopped with DRT-1231 on a
+  scan flop's SE pin whose net had kept its wires (``net61``, 37 pins,
+  ``SDFHx1``), as in the first ECO (``tag_gen[9]``'s SE pin). The step
+  route drops the session, removes that net's wires and starts again.
+
+``flow/eco_route.tcl`` holds this route; ``flow/eco_top.tcl`` makes the
+top's ECO use it, so that the tile's stages and views keep their stamps.
+
+Wire capacitance against extraction (``make tile-rcfit``,
+``top-rcfit``: ``flow/wire_lengths.py`` and ``flow/rc_fit.py`` on the
+route stage's database and SPEF; each net's extracted capacitance
+fitted against its routed length on each layer):
+
+===== ============ ============ ============ ============ ============
+layer tile fF/um   top fF/um    estimate     tile/est.    top/est.
+===== ============ ============ ============ ============ ============
+M2    0.1783       0.1787       0.1845       0.97         0.97
+M3    0.1702       0.1427       0.1540       1.11         0.93
+M4    0.1940       0.2297       0.1894       1.02         1.21
+M5    0.1936       0.1461       0.1716       1.13         0.85
+M6    n/a          0.2392       0.1761       n/a          1.36
+M7    n/a          0.0915       0.1470       n/a          0.62
+===== ============ ============ ============ ============ ============
+
+Summed over the routed lengths the tile extracts 5.6% more than the
+estimate's per-layer values and the top 10.8% more (residual 0.18 and
+1.35 fF a net). The top's horizontal layers M4 and M6, which carry its
+long wires along the spine, extract 21 and 36% above the estimate; the
+fitted values of layers used by the same nets lean on each other, so the
+split between M6 and M7 is less sure than the sum. A calibrated estimate
+for the top would scale M4 and M6 up, and the whole top by about 11%.
