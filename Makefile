@@ -252,9 +252,11 @@ TOP_DRT_END_ITER ?= 7
 # on the top each round runs the detailed router over the whole die again
 TOP_ECO_ROUNDS ?= 1
 # repair passes of the top's single-step ECO route (flow/eco_route.tcl), and the passes without a
-# lower violation count after which it stops; about 6 minutes a pass on twelve threads
+# lower violation count after which it stops; 6 to 30 minutes a pass on twelve threads
 TOP_ECO_STEPS ?= 24
 TOP_ECO_STEP_STALL ?= 6
+# and the minutes after which no further pass starts, so that the stage ends within a session
+TOP_ECO_STEP_MINUTES ?= 95
 # iterations of the clock stage's trial global route, on which the branches are aligned again
 # (0: alignment on the clock stage's wire estimate only). Off: on the placed top of the trunk
 # trial, the register spread on the route stage's global route grew from 105.5 to 159.7 ps at SS
@@ -267,7 +269,7 @@ ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_PLACE_PADDING=$(TOP_PADD
                RXEQ_GRT_SETUP_FLOOR=$(TOP_GRT_SETUP_FLOOR) RXEQ_GRT_ALLOW_CONGESTION=1 \
                RXEQ_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) RXEQ_GRT_REPAIR=$(TOP_GRT_REPAIR) RXEQ_DRT_END_ITER=$(TOP_DRT_END_ITER) \
                RXEQ_TRUNK_GRT_ITERATIONS=$(TOP_TRUNK_GRT_ITERATIONS) RXEQ_GRT_RESISTANCE_AWARE=$(TOP_GRT_RESISTANCE_AWARE) \
-               RXEQ_ECO_ROUNDS=$(TOP_ECO_ROUNDS) RXEQ_ECO_STEPS=$(TOP_ECO_STEPS) RXEQ_ECO_STEP_STALL=$(TOP_ECO_STEP_STALL)
+               RXEQ_ECO_ROUNDS=$(TOP_ECO_ROUNDS) RXEQ_ECO_STEPS=$(TOP_ECO_STEPS) RXEQ_ECO_STEP_STALL=$(TOP_ECO_STEP_STALL) RXEQ_ECO_STEP_MINUTES=$(TOP_ECO_STEP_MINUTES)
 # The clock-tree and route stages repair against implementation constraints: the functional SDC
 # with margins of setup and slew for what their estimates miss against extraction (the SDC gives
 # the figures). The ECO stage and sign-off use the functional SDC alone.
@@ -290,7 +292,7 @@ $(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
 	  || { tail -30 $(P)/7_route.log; exit 1; }
 $(P)/8_eco.stamp: $(P)/7_route.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco.sh $(FLOW)/eco_top.tcl $(FLOW)/eco_route.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/head_split.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
-	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" "padding=$(TOP_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" "eco_rounds=$(TOP_ECO_ROUNDS)" "eco_steps=$(TOP_ECO_STEPS) $(TOP_ECO_STEP_STALL)" $(TOOLS)
+	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" "padding=$(TOP_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" "eco_rounds=$(TOP_ECO_ROUNDS)" "eco_steps=$(TOP_ECO_STEPS) $(TOP_ECO_STEP_STALL) $(TOP_ECO_STEP_MINUTES)" $(TOOLS)
 $(P)/8_eco.odb: $(P)/8_eco.stamp | $(P)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(FLOW)/eco.sh $(OR)

@@ -9,15 +9,22 @@
 #
 # Here one router session runs (detailed_route -single_step_dr, then drt::step_dr):
 #   1. one incremental pass (rip-up mode 3): routes the nets that have no wires and checks
-#      every window, which gives the markers of the violations left;
-#   2. repair passes (rip-up mode 0): only the nets at a marker are ripped up, in windows of
-#      7 gcells whose offset steps from 0 to -6, with the costs of routing shapes and markers
-#      doubled after every seven passes (at most four times);
-#   until no violation is left, RXEQ_ECO_STEPS repair passes have run, or the count has not
-#   fallen for RXEQ_ECO_STEP_STALL passes. drt::step_end writes the wires to the database.
+#      every window, which gives the markers of the violations;
+#   2. two passes that rip up every net in each window (mode 1), with the window offset at -2
+#      and -5 gcells, as the router's own schedule does while violations are many;
+#   3. repair passes (mode 0): only the nets at a marker are ripped up, in windows of 7 gcells
+#      whose offset steps from 0 to -6, with the costs of routing shapes and markers doubled
+#      after every seven passes (at most four times);
+#   until no violation is left, RXEQ_ECO_STEPS passes of 2 and 3 have run, the count has not
+#   fallen for RXEQ_ECO_STEP_STALL passes, or RXEQ_ECO_STEP_MINUTES have gone since the first
+#   session began (no pass starts after that). drt::step_end writes the wires to the database.
 # The step arguments are those of the router's own search-and-repair passes: window size,
 # offset, maze iterations, route-shape cost, marker cost, fixed-shape cost, marker decay,
 # rip-up mode, follow guides.
+#
+# On the top of commit 1ad6af2 the incremental pass left 9,245 violations after 26 minutes,
+# and a first repair pass of mode 0 had reached only 6,949 after 70% of its windows and 31
+# minutes; the router's own pass of mode 1 had taken 9,000 to 2,108 in 23 minutes.
 #
 # A pass can stop with DRT-1231 (a pin without an access point; on the top of commit 1ad6af2
 # a scan flop's SE pin). The session is then dropped, with the database as it was before it;
@@ -26,19 +33,23 @@
 # Returns summary lines; drt::step_end writes the violations left to 'report'.
 
 proc rxeq_eco_step_args {pass} {
-  set route_cost 8
-  set marker_cost 32
-  set scale [expr {1 << min($pass / 7, 2)}]
-  set offset [expr {-($pass % 7)}]
-  return [list 7 $offset 8 [expr {$route_cost * $scale}] [expr {$marker_cost * $scale}] \
-    [expr {$route_cost * $scale}] 0.8 0 false]
+  if {$pass < 2} {
+    return [list 7 [lindex {-2 -5} $pass] 3 8 32 8 0.8 1 true]
+  }
+  set repair [expr {$pass - 2}]
+  set scale [expr {1 << min($repair / 7, 2)}]
+  return [list 7 [expr {-($repair % 7)}] 8 [expr {8 * $scale}] [expr {32 * $scale}] \
+    [expr {8 * $scale}] 0.8 0 false]
 }
 
 proc rxeq_eco_route_steps {report} {
   set block [ord::get_db_block]
   set max_steps [rxeq_env RXEQ_ECO_STEPS 30]
   set stall_max [rxeq_env RXEQ_ECO_STEP_STALL 6]
+  set minutes [rxeq_env RXEQ_ECO_STEP_MINUTES 600]
   set lines {}
+  # the time budget counts from the first session, over any that start again
+  set start [clock seconds]
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $report
     utl::teeStringBegin
@@ -49,7 +60,11 @@ proc rxeq_eco_route_steps {report} {
       set trail [list $count]
       set best $count
       set stall 0
-      for {set pass 0} {$pass < $max_steps && $count > 0 && $stall < $stall_max} {incr pass} {
+      set stop "no violation left"
+      for {set pass 0} {$count > 0} {incr pass} {
+        if {$pass >= $max_steps} { set stop "$max_steps passes"; break }
+        if {$stall >= $stall_max} { set stop "$stall passes without a lower count"; break }
+        if {[clock seconds] - $start >= 60 * $minutes} { set stop "$minutes minutes"; break }
         drt::step_dr {*}[rxeq_eco_step_args $pass]
         set count [drt::detailed_route_num_drvs]
         lappend trail $count
@@ -72,7 +87,7 @@ proc rxeq_eco_route_steps {report} {
     lappend lines "detailed route stopped on $pin_name (DRT-1231): [$net getName] routed again, session $attempt dropped"
     puts "ECO: $pin_name has no access point; [$net getName] loses its wires, the route session starts again"
   }
-  lappend lines "detailed route in single steps: incremental pass, then [expr {[llength $trail] - 1}] repair passes; violations after each: [join $trail {, }]"
+  lappend lines "detailed route in single steps: incremental pass, then [expr {[llength $trail] - 1}] passes ($stop, [expr {([clock seconds] - $start) / 60}] minutes); violations after each: [join $trail {, }]"
   # drt::step_end writes the router's report of the violations left
   if {![file exists $report]} { error "ECO: the single-step route wrote no $report" }
   return $lines
