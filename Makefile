@@ -363,15 +363,16 @@ clean-stamps:
 
 FORCE:
 
-# cell maps of the routed levels (flow/layout_map.tcl): build/<level>/8_eco_map.png
+# cell maps of the routed levels (flow/layout_map.tcl): build/<level>/8_eco_map.png, with the
+# violations of the ECO's detailed route drawn on them when it left a report
 .PHONY: pictures
 pictures: $(T)/8_eco_map.png $(P)/8_eco_map.png
 $(T)/8_eco_map.png: $(FLOW)/layout_map.tcl | $(T)/8_eco.odb
 	RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=1 RXEQ_MAP_DB=$(T)/8_eco.odb RXEQ_MAP_OUT=$@ \
-	  RXEQ_MAP_BIN=1.0 RXEQ_MAP_SCALE=14 $(OR) $(FLOW)/layout_map.tcl > $(T)/8_eco_map.log 2>&1 || { tail -5 $(T)/8_eco_map.log; exit 1; }
+	  $(if $(wildcard $(T)/8_eco.drc.rpt),RXEQ_MAP_DRC=$(T)/8_eco.drc.rpt) RXEQ_MAP_BIN=1.0 RXEQ_MAP_SCALE=14 $(OR) $(FLOW)/layout_map.tcl > $(T)/8_eco_map.log 2>&1 || { tail -5 $(T)/8_eco_map.log; exit 1; }
 $(P)/8_eco_map.png: $(FLOW)/layout_map.tcl | $(P)/8_eco.odb
 	RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=1 RXEQ_MAP_DB=$(P)/8_eco.odb RXEQ_MAP_OUT=$@ \
-	  $(OR) $(FLOW)/layout_map.tcl > $(P)/8_eco_map.log 2>&1 || { tail -5 $(P)/8_eco_map.log; exit 1; }
+	  $(if $(wildcard $(P)/8_eco.drc.rpt),RXEQ_MAP_DRC=$(P)/8_eco.drc.rpt) $(OR) $(FLOW)/layout_map.tcl > $(P)/8_eco_map.log 2>&1 || { tail -5 $(P)/8_eco_map.log; exit 1; }
 
 # setup on extraction against the global router's estimate, path by path (flow/estimate_gap.tcl;
 # diagnostic): build/<level>/estimate_gap.txt

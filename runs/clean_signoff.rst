@@ -762,3 +762,23 @@ long wires along the spine, extract 21 and 36% above the estimate; the
 fitted values of layers used by the same nets lean on each other, so the
 split between M6 and M7 is less sure than the sum. A calibrated estimate
 for the top would scale M4 and M6 up, and the whole top by about 11%.
+
+The top's ECO with the step route (commits 11d5805 and ab3db41)
+---------------------------------------------------------------
+
+Both tries ran ``make NUM_THREADS=12 top-eco`` on the route stage's
+database of commit 1ad6af2, with the same repair as before (37 cells
+resized, 45 hold buffers). Its incremental pass took 26 minutes and left
+9,245 violations, much as the router's own first iteration had (9,000):
+the nets that lose their wires (those of the 504 violations and of the
+changed cells) are routed again into the same crowded spot.
+
+* Commit 11d5805 (repair passes of rip-up mode 0 only): the first repair
+  pass had reached 6,949 violations after 70% of its windows and 31
+  minutes, against the 2,108 that the router's own second iteration
+  had reached in 23 minutes. Stopped at 06:50, since 24 such passes
+  would not end within the session.
+* Commit ab3db41 (two passes of rip-up mode 1, then mode 0, within 95
+  minutes): the first mode 1 pass read 8,365 violations after 60% of its
+  windows and 23 minutes, no better, so mode 1 is not the router's
+  pass over every net that its second iteration runs.
