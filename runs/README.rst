@@ -46,6 +46,7 @@ tile, rebuild, new machine      c33e73e  route     +20.0     0         +9.9     
 top, rebuild, clock stage       c33e73e  clock     -40.5 (9) n/a       n/a       n/a       n/a         4,687 (see clean_signoff; not kept)
 top, head gates split           1ad6af2  clock     +23.7(10) 0         +6.0      n/a       n/a         5,112 (see clean_signoff)
 top, rebuild, route stage       1ad6af2  route     -61.4(11) n/a       -21.8     0         504         5,126 (see clean_signoff)
+top, ECO, step route, 95 min    ab3db41  ECO       -33.6     -334.8    +3.4      n/a       1,687       5,131 (see clean_signoff)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -112,6 +113,10 @@ of the whole top, so ``top_place.png`` shows the floorplan;
 ``flow/layout_map.tcl`` bins the cells instead: ``top_grt_map.png`` (the
 top after repair at global route, ``build/h_top6``, commit afcd75c) and
 ``tile_route_map.png`` (the routed tile of the clean checkout at commit
-776eee5, with the router's two violations in yellow). In these maps
-the blocks are dark blue, the cells grey to red by how full each square
-micron is, clock cells cyan and hold buffers magenta.
+c33e73e, clean), ``top_route_map.png`` (the top's route stage of commit
+1ad6af2 with its 504 violations, all in one spot of the spine) and
+``top_eco_map.png`` (the top after its ECO of commit ab3db41, 1,687
+violations around the same spot). In these maps the blocks are dark
+blue, the cells grey to red by how full each square micron is, clock
+cells cyan, hold buffers magenta and the detailed router's violations
+yellow to white.

@@ -782,3 +782,33 @@ changed cells) are routed again into the same crowded spot.
   minutes): the first mode 1 pass read 8,365 violations after 60% of its
   windows and 23 minutes, no better, so mode 1 is not the router's
   pass over every net that its second iteration runs.
+
+  The second pass of mode 1 read 8,638 violations. The first pass of
+  mode 0 after them took 8,638 to 1,687 in 14 minutes, which ended the
+  time budget (103 minutes with that pass), so the stage wrote its
+  database with 1,687 violations (08:44). They lie from x = 178 to 575
+  um, 1,553 of them between x = 240 and 320 um: the same crowded spot,
+  widened (297 M2 and 274 M4 end-of-line keep-outs, 215 M2 and 121 M4
+  shorts, 146 M3 spacings). Before the route the ECO had also given 63
+  early port registers 7 delay buffers and upsized 31 drivers for slew
+  (9 pins still over); 509 nets were routed again.
+
+  Extracted after the ECO (functional SDC, ``build/top/8_eco.timing.txt``):
+  setup -33.6 ps at SS (TNS -334.8 ps), +220.7 ps at FF; hold +13.8 ps
+  at SS and +3.4 ps at FF; register spread 64.6 ps at SS and 41.9 ps
+  at FF over the top's 4,156 registers; 36,376 cells (9,273 buffers),
+  5,131.3 um2, SLVT 6.5%; 4 pins over the 320 ps slew limit (up to
+  350.1 ps). The worst path is the LMS tap adder's carry chain
+  (``u_lms.g_tap_add[1]``, from ``b[1]`` to ``a[7]``), whose last stages
+  drive long wires through the crowded spot (a MAJx3 into 30.6 fF at
+  94.7 ps of slew, a BUFx6f into 33.9 fF, an AO21x1 of 99.8 ps); the
+  ECO's sizing had read +0.04 ps there before the nets were routed
+  again.
+
+  What this says for the next run: the marker pass converges once the
+  router has seen the markers of a pass (8,638 to 1,687 in one pass,
+  where the same pass straight after the incremental one had been slow),
+  so the step route wants the incremental pass, one pass of mode 1 and
+  then passes of mode 0 with a budget that lets several of them run. The
+  spot itself (the APB bank and its read multiplexer, the configuration
+  registers and their broadcast) wants room at placement.
