@@ -60,7 +60,13 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        bit crossed the die twice. Each such gate now has a copy for the
        tile pins alone (``flow/head_split.tcl``, commit 1ad6af2), and the
        clock stage then met setup against the implementation constraints
-       (+1.1 ps). Open until a routed top meets setup
+       (+1.1 ps). After the routed top's ECO (commit ab3db41, 1,687
+       detailed-route violations left) flat timing across the hierarchy
+       reads -34.5 ps at SS, worst on the tail into tile 1
+       (``u_window.tail_data[69]`` to a sample register of its FFE): about
+       170 ps of buffered wire across the die and five hold buffers inside
+       the tile (``runs/clean_signoff.rst``). Open until a routed top
+       meets setup
    * - L1
      - A gap in ``adc_valid`` left head and tail inconsistent, and in
        four-state simulation an X head reached E.
@@ -104,8 +110,14 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        level totals); the top's one hold miss, -9.6 ps at FF, lies
        inside the top (``u_window``), and flat timing across the
        hierarchy read -9.9 ps at FF on that database
-       (``runs/clean_signoff.rst``). Hold at the boundary is met there;
-       the finding stays open until a routed top with its ECO meets hold
+       (``runs/clean_signoff.rst``). Hold at the boundary is met there.
+       After the ECO of commit ab3db41 (its route left 1,687 violations)
+       flat timing across the hierarchy reads hold +3.1 ps at FF and
+       +13.8 ps at SS, and at the boundary +17.6 ps out of the tiles,
+       +55.4 ps into them from the top's registers and +38.9 ps from the
+       ports, all at FF (``build/signoff/flat``). Hold is met on that
+       database; the finding stays open until a routed top without
+       violations confirms it
    * - O3
      - Tile 14's window also reaches sample 32.
      - moderate
@@ -137,7 +149,10 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        look-ahead entries into the tiles have +163.5 ps of setup at SS,
        and the worst path out of a tile misses by 24.0 ps (``mm_sum`` of
        tile 1 into the timing-error partial sums, a stage inside the top,
-       not between tiles)
+       not between tiles). After the ECO of commit ab3db41, flat timing at
+       SS reads -1.1 ps on the paths out of the tiles into the top and
+       -34.5 ps on those from the top into the tiles (the tail path of
+       O2); no stage runs from one tile to another
    * - O5
      - Gating the PAM6 lanes left map entries 6 and 7 unknown after a
        PAM6 run from power-up.

@@ -812,3 +812,48 @@ changed cells) are routed again into the same crowded spot.
   then passes of mode 0 with a budget that lets several of them run. The
   spot itself (the APB bank and its read multiplexer, the configuration
   registers and their broadcast) wants room at placement.
+
+The top's sign-off on the ECO's database (commit ab3db41)
+---------------------------------------------------------
+
+``make NUM_THREADS=12 handoff`` wrote the top's GDS and LEF in a minute
+(08:45), and ``flow/signoff.sh top`` (``NUM_THREADS=4``, ``SIGNOFF_J=5``)
+ran the signoff command and the project's own checks on that result,
+with its 1,687 detailed-route violations.
+
+Own checks: ``scan_top`` passed (nine chains shift clean);
+``targets_top`` passed 12 of 12 on the routed database (tiles on the
+site and row-pair grid, channels 8.21 um, routing M2 to M7, SLVT 6.5% of
+the top and 6.1% with the tiles); ``flat_timing`` failed on one of four
+sessions: func at SS reads setup -34.5 ps (TNS -811.6 ps), worst on
+``u_window.tail_data[69]`` into tile 1's FFE, hold +13.8 ps, core skew
+64.6 ps over 36,620 registers; func at FF setup +190.9 ps, hold +3.1 ps,
+skew 41.9 ps; shift passes at both corners. At the tile boundary (FF):
+hold +17.6 ps out of the tiles, +55.4 ps into them from the top's
+registers, +38.9 ps from the ports.
+
+The signoff command's checks that failed (``build/signoff/rxeq_top``):
+
+* ``routing``: 4 of 30 items; the detailed router's violations, the same
+  spot of the spine.
+* ``lvs``: 106 shorts, from the router's shorts (traced to the cells'
+  pins; the kit has no LVS deck).
+* ``slack``: setup -33.6 ps at SS in func (21 of 20,497 endpoints, -334.8
+  ps in all), the LMS tap adder; every other item passed, hold included.
+* ``electrical``: slew over 320 ps on 4 pins at SS (up to 350.1 ps,
+  ``place9999/A``), 2 at TT, 1 at FF, in both modes.
+* ``ir``: static drop 18.6% on VDD (131 mV at x = 390 um in the spine's
+  first row) and 6.2% on VSS (43.4 mV at tile 15), against 2%. Two
+  causes, read from the voltage map (``ir/VDD.voltage.csv``) and the
+  grid's vias (scratch script on the database): the spine's first and
+  last rails (y = 81.0 and 106.92 um) have 9 of the 93 via stacks to M5
+  that the other rails of the spine have, since the core grid kept
+  1.0 um from the tiles and its edge lay 0.08 um from those rails; and
+  on the other rails the cells still read 0.651 to 0.683 V, about 2.4 to
+  7% below the supply, so the path from the M9 sources down to the rails
+  is too resistive for the top's 2% share.
+
+Passed: lock, size, design, structure, equiv, crossings, bench,
+placement, grid, gatesim, coverage, rtl, macros, power, parasitics,
+corners, clocks, exceptions, constrained, sdc; not applicable: frozen,
+rebuilt, antenna.

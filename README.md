@@ -17,43 +17,57 @@ is, clock cells in cyan, hold buffers in magenta (most of them by the
 input pins along the north edge). No detailed-route violation is left
 (a marker would show in yellow).
 
+![top after its ECO](runs/pictures/top_eco_map.png)
+
+The top after its ECO (commit ab3db41), drawn the same way: the sixteen
+tiles in dark blue, the top's cells in the 28 um spine between the two
+rows, and the 1,687 violations its detailed route left in yellow to
+white, over the configuration bank near the middle of the spine.
+
 ## Targets and results
 
-The machine was replaced before the session of commit c33e73e and its
-build cache came back empty, so both levels are being rebuilt from a fresh
-clone (`runs/clean_signoff.rst`, last section; twelve threads). Tile
+Both levels were rebuilt from a fresh clone on twelve threads after the
+machine was replaced (`runs/clean_signoff.rst`, last sections). Tile
 figures come from that rebuild (commit c33e73e; sign-off with the
-configuration of commit 60bf396). Top figures marked "earlier" come from
-the previous machine's runs (commits 23fa7dd to a6079fa), whose databases
-are gone. Timing is at SS with 5% OCV; routed figures use parasitics
-extracted by OpenRCX.
+configuration of commit 60bf396). Top figures come from its route stage
+of commit 1ad6af2 and its ECO of commit ab3db41, on the same databases;
+the top's sign-off ran on that ECO's result (commit ab3db41). Figures
+marked "earlier" come from the previous machine's runs (commits 23fa7dd
+to a6079fa), whose databases are gone. Timing is at SS with 5% OCV;
+routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +20.0 ps routed (sign-off +22.1 ps); top: +1.1 ps after its clock stage against the implementation constraints (40 ps tighter than the functional SDC), with the head gates split (commit 1ad6af2); routed top about -61.4 ps against the functional SDC before its ECO, +0.04 ps after the ECO's sizing on the same parasitics (its route not finished) | `build/tile/8_eco.timing.txt`, `build/signoff/rxeq_tile`, `build/top/5_cts.timing.txt` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.6 ps SS, +9.9 ps FF routed (sign-off +9.9 ps); top +18.7 ps SS, +6.5 ps FF after its clock stage; routed top -21.8 ps before its ECO, +8.0 ps (with margin) after its hold repair on the same parasitics | same |
-| core skew across the hierarchy | at most 100 ps | top's registers at SS after the clock stage: 31.6 ps among themselves (tiles' registers at their clk pin plus 176.0 ps); earlier routed top 64.9 ps at SS with the tiles' registers (commit a6079fa) | `build/top/5_cts.timing.txt`, `runs/top_lockup_skew.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +20.0 ps routed (sign-off +22.1 ps); top **-33.6 ps** (TNS -334.8 ps) after its ECO, on the LMS tap adder's carry chain through the crowded spot of the spine (route stage about -61.4 ps, clock stage +1.1 ps against the implementation constraints) | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.6 ps SS, +9.9 ps FF routed (sign-off +9.9 ps); top +13.8 ps SS, +3.4 ps FF after its ECO (route stage -21.8 ps) | same |
+| core skew across the hierarchy | at most 100 ps | top's registers after its ECO: 64.6 ps at SS, 41.9 ps at FF among themselves (tiles' registers at their clk pin plus 176.0 ps at SS) | `build/top/8_eco.timing.txt`, `runs/top_lockup_skew.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
 | bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass, RTL and the tile's netlist | sign-off `bench`, `gatesim` |
-| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,414 per tile routed; top 36,238 after its clock stage | synthesis, `runs/ntaps.rst` |
-| SLVT share | at most 35% | tile 6.1% routed; top 6.4% after the clock tree | routing, clock tree |
+| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,414 per tile routed; top 36,376 after its ECO | synthesis, `runs/ntaps.rst` |
+| SLVT share | at most 35% | tile 6.1% routed; top 6.5% after its ECO | routing, ECO |
 | tile utilization | 58% at start | 58% target, 61.8% routed (73.008 x 73.440 um) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
 | outline | about 4:1 | 676.9 x 188.5 um, 3.59:1 (28 um spine) | floorplan |
-| layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top recorded M2 to M7, routing in progress | `flow/check_floorplan.tcl` |
-| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.90% VDD, 0.75% VSS (sign-off `ir`); top not routed yet | `build/signoff/rxeq_tile` |
+| layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top routed on M2 to M7 | `flow/check_floorplan.tcl`, route logs |
+| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.90% VDD, 0.75% VSS (sign-off `ir`); top **18.6% VDD, 6.2% VSS** (sign-off `ir`, ECO of commit ab3db41) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, commit c33e73e); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (27 checks pass, the lock among them; configuration of commit 60bf396 on the tile of commit c33e73e; `runs/excerpts/tile_signoff_c33e73e.txt`); top: not run on this machine (earlier: SIGNOFF FAIL on a trial of the route stage's database of commit 6751a87) | `build/signoff/rxeq_tile/report.json`, `runs/excerpts/` |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (27 checks pass, the lock among them; configuration of commit 60bf396 on the tile of commit c33e73e; `runs/excerpts/tile_signoff_c33e73e.txt`); top: SIGNOFF FAIL (23 checks pass; routing, drc, lvs, slack, electrical, ir and record fail, all listed in `signoff/pending`) on its ECO's database of commit ab3db41 (`runs/excerpts/top_signoff_ab3db41.txt`) | `build/signoff/*/report.json`, `runs/excerpts/` |
 
 ## Status
 
-The tile is **signed off** (SIGNOFF PASS); the top is not, and no
-`make signoff` from a clean checkout has yet finished at both levels. The
-RTL is frozen at commit 1a4e439 (below).
+The tile is **signed off** (SIGNOFF PASS). The top has run its whole
+sign-off for the first time, on its ECO's database of commit ab3db41:
+SIGNOFF FAIL (23 checks passed; routing, drc, lvs, slack, electrical, ir
+and record failed), and every miss is now listed in `signoff/pending`; the
+top's row of `runs/signoff.csv` was written afterwards by a run with
+`--record` on the checks that give the figures. No single
+`make signoff` from a clean checkout has yet run both levels end to end
+(the top alone needs more than a session; `make` resumes at the first
+stage whose inputs changed). The RTL is frozen at commit 1a4e439 (below).
 
 Closed: the specification, interface and design review; the RTL of tile
 and top at NTAPS = 16; the bit-exact model, its cases and studies; both
@@ -63,59 +77,51 @@ model for SS, TT and FF, each written from the routed tile in a session of
 its own) and its sign-off: SIGNOFF PASS with 27 checks passed, on the
 rebuild of commit c33e73e with the configuration of commit 60bf396, and
 all the tile's own checks passed (`scan_tile`, `fourstate`,
-`targets_tile`, `own_faults`); the top's scan chains, clock trunk and
-clock tree; the project's own sign-off scripts, each seen to fail on a
-bad input (`make own-faults`); and CI (`make ci`, which runs coverage
-too; its last dry run, with an empty HOME, passed at commit 298afdd).
+`targets_tile`, `own_faults`); the top's scan chains (`scan_top` passed),
+clock trunk and clock tree, its floorplan and routed targets
+(`targets_top` passed 12 of 12 on the routed database); the project's own
+sign-off scripts, each seen to fail on a bad input (`make own-faults`);
+and CI (`make ci`, which runs coverage too; its last dry run, with an
+empty HOME, passed at commit ab3db41).
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Top route, ECO, GDS and sign-off.** The rebuild's top ran its
-  floorplan, placement and clock stage (the floorplan check passed 11 of
-  11, the tiles now on the row-pair grid). Its clock stage met setup at
-  SS against the implementation constraints (+1.1 ps, that is about
-  +41 ps against the functional SDC) after commit 1ad6af2 split the
-  window's head gates (`flow/head_split.tcl`): before it, all nine setup
-  misses were `pin_valid` to the head pins of tile 15 (-40.5 ps against
-  the functional SDC), routed from the register at the centre west to
-  the gate beside the sample registers and back east across the die.
-  Its route stage (commit 1ad6af2) left 504 detailed-route violations
-  after iteration 7 and read setup about -61.4 ps against the functional
-  SDC once extracted (the reset register's high-fanout tree into the
-  LMS clock gate's enable), hold -21.8 ps; the ECO stage's sizing took
-  setup to +0.04 ps on the same parasitics and hold repair to +8.0 ps,
-  before its detailed route (`runs/clean_signoff.rst`). That route did
-  not converge: 3,200 violations after its iteration 5, from the 504 it
-  started with; GDS and the top's phase of `make signoff` have not run.
-  The fixes from the top's sign-off trial of commit 6751a87 (supply pins
-  of the trunk's cells tied, the APB bits listed, the tiles' `scan_in`
-  held in functional comparison, slew upsizing and early port registers
-  in the ECO, implementation constraints for the clock and route stages)
-  are in the flow; the ECO's (slew, port registers, supply ties) are
-  running on the routed top, and the sign-off has not run on it. On the
-  earlier routed top, extraction read setup about 80 ps worse than the
-  second global route's estimate (commit a6079fa). `make top-gap` (commit e39d4ef) compares
-  the two path by path: on the routed top of commit 1ad6af2 the gap is
-  again 60 to 100 ps on the long paths across the die, all of it in the
-  data path's wires (clock within about 10 ps), and on the head path
-  every net carries 30 to 50% more capacitance extracted than estimated.
-  The next top run needs an estimate calibrated on that extraction (a
-  change to a script the tile shares, so the tile reruns too). On the
-  tile's 50 worst endpoints, extraction reads between 11 ps worse and
-  30 ps better than the estimate.
-* **Top row-pair grid** (pending row `own:targets_top`): fixed in
-  commit c33e73e and seen in the floorplan check; the row stays until the
-  top's own targets check passes on its routed database.
-* **Clean `make signoff`.** On twelve threads the tile takes 1 h 28 min
-  from synthesis to its views and its signoff command about 45 minutes on
-  two or three jobs; the top takes about 10 minutes to placement, 20 for
-  its clock stage, 35 for its global routes and repair and about 3 h 25
-  min for iterations 0 to 7 of its detailed route, so the whole flow does
-  not fit in one session; `make` resumes at the first stage whose inputs
-  changed.
-* The ECO's keep-out rounds, now in sessions of their own, were not
-  exercised on a real route: the rebuilt tile routed clean and its ECO
-  had nothing to do. The phases were run once on a stub database.
+* **Top detailed route** (`rxeq_top:routing`, `lvs`). The route stage of
+  commit 1ad6af2 left 504 violations after its iteration 7, all over the
+  configuration bank in the spine (APB block, configuration, preset and
+  snapshot registers, their broadcast to the tiles: 3,353 cells in 45 x
+  18 um). The ECO now routes in single steps of the router
+  (`flow/eco_route.tcl`, commit 11d5805): an incremental pass, two passes
+  over every net in each window, then passes over the nets at a marker.
+  Within its 95-minute budget (commit ab3db41) it went 9,245, 8,045,
+  8,638, then 1,687 after the first marker pass, which ended the budget;
+  the router's own schedule had gone to 3,200 and not finished. The
+  1,687 violations give the sign-off's 106 LVS shorts.
+* **Top setup** (`rxeq_top:slack`, own `flat_timing`): -33.6 ps at SS on
+  the top alone (LMS tap adder through the crowded spot; the ECO's sizing
+  had read +0.04 ps before the route), -34.5 ps flat across the hierarchy
+  (the window's tail into tile 1: 170 ps of buffered wire across the die
+  and five of the tile's hold buffers). Hold is met: +3.1 ps at FF flat,
+  +17.6 ps at the tile boundary. The route stage's estimate reads about
+  80 ps better than extraction on the long paths; `make top-rcfit`
+  (commit 61af1be) finds the top's M4 and M6 extracting 21% and 36% above
+  the estimate's capacitance, 10.8% over all.
+* **Top slew** (`rxeq_top:electrical`): 4 pins over 320 ps at SS, up to
+  350.1 ps.
+* **Top static IR drop** (`rxeq_top:ir`): 18.6% on VDD, 6.2% on VSS,
+  against 2%. The spine's first and last rails kept 9 of the 93 via
+  stacks to M5 of the other rails (the core grid kept 1.0 um from the
+  tiles), and the other rails still read 2.4 to 7% below the supply, so
+  the grid from the M9 sources down is too resistive for the top's share.
+* **The next top run** (commits after ab3db41, not yet run at the top):
+  the estimate's wire capacitance scaled on each level to its extraction
+  (`rxeq_set_rc`), the configuration bank padded by 3 sites at placement
+  (`TOP_BANK_PADDING`), the ECO's step route on both levels with a
+  150-minute budget, and the top's grid in a file of its own
+  (`flow/pdn_top.tcl`) with the core grid 0.5 um from the tiles (both
+  rails then have 93 via stacks). The grid's resistance from M9 down is
+  not yet addressed. These change scripts that the tile shares, so the
+  tile is rebuilt first.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
