@@ -54,13 +54,43 @@ proc rxeq_read_libs {{corner SS} {lefs 1}} {
   }
 }
 
+# Wire capacitance of the estimate, scaled on each level to what OpenRCX extracts on its routed
+# wires: factors on the platform's per-layer values (setRC.tcl), fitted net by net against the
+# routed length on each layer (make tile-rcfit, top-rcfit, on the route stages of commits c33e73e
+# and 1ad6af2; runs/clean_signoff.rst), and on the average signal wire of placement. On the top
+# the extraction read 10.8% above the estimate over all and up to 36% on M6, and the clock and
+# route stages repaired against too little load: about 80 ps of setup went missing between the
+# second global route and extraction on the long paths along the spine.
+set rxeq_cap_scale {
+  tile {wire 1.056 M2 0.97 M3 1.11 M4 1.02 M5 1.13}
+  top  {wire 1.108 M2 0.97 M3 0.93 M4 1.21 M5 0.85 M6 1.36 M7 0.62}
+}
+
 proc rxeq_set_rc {} {
-  global rxeq_platform
+  global rxeq_platform rxeq_level rxeq_cap_scale
   source $rxeq_platform/setRC.tcl
   # The platform leaves M8 and M9 without resistance ('signoff help closing'); use the
   # extraction rules' values so that the top's mesh can be analysed.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+  set fh [open $rxeq_platform/setRC.tcl]
+  set text [read $fh]
+  close $fh
+  set num {([0-9.eE+-]+)}
+  dict for {layer factor} [dict get $rxeq_cap_scale $rxeq_level] {
+    if {$layer eq "wire"} {
+      set pattern "set_wire_rc -signal -resistance $num -capacitance $num"
+    } else {
+      set pattern "set_layer_rc -layer $layer -resistance $num -capacitance $num"
+    }
+    if {![regexp $pattern $text -> r c]} { error "rxeq_set_rc: no '$pattern' in the platform's setRC.tcl" }
+    set c [expr {$c * $factor}]
+    if {$layer eq "wire"} {
+      set_wire_rc -signal -resistance $r -capacitance $c
+    } else {
+      set_layer_rc -layer $layer -resistance $r -capacitance $c
+    }
+  }
 }
 
 # Cells that repair and placement must not introduce:
