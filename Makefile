@@ -136,7 +136,7 @@ TOP_PLACE_REPAIR_TIMING ?= 1
 ENV_top  := RXEQ_TOP_WEST=$(TOP_WEST) RXEQ_TOP_CHANNEL=$(TOP_CHANNEL) RXEQ_TOP_EAST=$(TOP_EAST) \
             RXEQ_TOP_SPINE=$(TOP_SPINE) RXEQ_TOP_BAND=$(TOP_BAND) RXEQ_TILE_HALO=$(TOP_HALO) \
             RXEQ_PLACE_DENSITY=$(TOP_DENSITY) RXEQ_PLACE_REPAIR_TIMING=$(TOP_PLACE_REPAIR_TIMING) \
-            RXEQ_PLACE_PADDING=$(TOP_PADDING)
+            RXEQ_PLACE_PADDING=$(TOP_PADDING) RXEQ_BANK_PADDING=$(TOP_BANK_PADDING)
 VARS_tile := "env=$(ENV_tile)"
 VARS_top  := "env=$(ENV_top)"
 
@@ -177,7 +177,7 @@ $(T)/7_route.odb: $(T)/7_route.stamp | $(T)/5_cts.odb
 GDS_META := --meta $(PLATFORM)/KLayout/asap7.lyt $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*.gds) \
   --var "klayout=$(shell klayout -v 2>/dev/null)"
 $(T)/8_eco.stamp: $(T)/7_route.stamp FORCE
-	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco.sh $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(T)/7_route.stamp \
+	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/eco.sh $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(T)/7_route.stamp \
 	  $(CONS)/rxeq_tile.func.sdc --var $(VARS_tile_back) "grt=$(TILE_GRT_ADJUST)" $(TOOLS)
 $(T)/8_eco.odb: $(T)/8_eco.stamp | $(T)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=tile RXEQ_BUILD=$(T) RXEQ_LIBDIR=$(LIBDIR) NUM_THREADS=$(NUM_THREADS) \
@@ -256,7 +256,7 @@ TOP_ECO_ROUNDS ?= 1
 TOP_ECO_STEPS ?= 24
 TOP_ECO_STEP_STALL ?= 6
 # and the minutes after which no further pass starts, so that the stage ends within a session
-TOP_ECO_STEP_MINUTES ?= 95
+TOP_ECO_STEP_MINUTES ?= 150
 # iterations of the clock stage's trial global route, on which the branches are aligned again
 # (0: alignment on the clock stage's wire estimate only). Off: on the placed top of the trunk
 # trial, the register spread on the route stage's global route grew from 105.5 to 159.7 ps at SS
@@ -265,7 +265,7 @@ TOP_TRUNK_GRT_ITERATIONS ?= 0
 # the routed tile's mean insertion delay at SS, from its ECO summary (the last figure, after the
 # ECO; the summary also gives the routed stage's)
 TILE_LATENCY_SS = $(shell sed -n 's/^SS  insertion delay mean \([0-9.]*\) ps.*/\1/p' $(T)/8_eco.timing.txt | tail -n 1)
-ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_PLACE_PADDING=$(TOP_PADDING) RXEQ_TILE_LATENCY_SS=$(TILE_LATENCY_SS) RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)" \
+ENV_top_back = RXEQ_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RXEQ_PLACE_PADDING=$(TOP_PADDING) RXEQ_BANK_PADDING=$(TOP_BANK_PADDING) RXEQ_TILE_LATENCY_SS=$(TILE_LATENCY_SS) RXEQ_GRT_ADJUST="$(TOP_GRT_ADJUST)" \
                RXEQ_GRT_SETUP_FLOOR=$(TOP_GRT_SETUP_FLOOR) RXEQ_GRT_ALLOW_CONGESTION=1 \
                RXEQ_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) RXEQ_GRT_REPAIR=$(TOP_GRT_REPAIR) RXEQ_DRT_END_ITER=$(TOP_DRT_END_ITER) \
                RXEQ_TRUNK_GRT_ITERATIONS=$(TOP_TRUNK_GRT_ITERATIONS) RXEQ_GRT_RESISTANCE_AWARE=$(TOP_GRT_RESISTANCE_AWARE) \
@@ -277,7 +277,7 @@ TOP_IMPL_SDC := $(CONS)/rxeq_top.impl.sdc
 $(P)/5_cts.stamp: $(P)/4_place.stamp $(T)/10_views.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/cts.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/head_split.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/4_place.stamp \
 	  $(T)/10_views.stamp $(CONS)/rxeq_top.func.sdc $(TOP_IMPL_SDC) --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" \
-	  "trunk_grt=$(TOP_TRUNK_GRT_ITERATIONS)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" "padding=$(TOP_PADDING)" $(TOOLS)
+	  "trunk_grt=$(TOP_TRUNK_GRT_ITERATIONS)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" "padding=$(TOP_PADDING) $(TOP_BANK_PADDING)" $(TOOLS)
 $(P)/5_cts.odb: $(P)/5_cts.stamp | $(P)/4_place.odb $(T)/10_views.done
 	test -n "$(TILE_LATENCY_SS)" || { echo "no tile insertion delay in $(T)/8_eco.timing.txt"; exit 1; }
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
@@ -285,14 +285,14 @@ $(P)/5_cts.odb: $(P)/5_cts.stamp | $(P)/4_place.odb $(T)/10_views.done
 	  || { tail -30 $(P)/5_cts.log; exit 1; }
 $(P)/7_route.stamp: $(P)/5_cts.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/route.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/5_cts.stamp \
-	  $(CONS)/rxeq_top.func.sdc $(TOP_IMPL_SDC) --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" "floor=$(TOP_GRT_SETUP_FLOOR)" "iterations=$(TOP_GRT_ITERATIONS)" allow_congestion=1 "grt_repair=$(TOP_GRT_REPAIR)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" "padding=$(TOP_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" $(TOOLS)
+	  $(CONS)/rxeq_top.func.sdc $(TOP_IMPL_SDC) --var "hold=$(TOP_HOLD_MARGIN)" "grt=$(TOP_GRT_ADJUST)" "floor=$(TOP_GRT_SETUP_FLOOR)" "iterations=$(TOP_GRT_ITERATIONS)" allow_congestion=1 "grt_repair=$(TOP_GRT_REPAIR)" "resistance_aware=$(TOP_GRT_RESISTANCE_AWARE)" "padding=$(TOP_PADDING) $(TOP_BANK_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" $(TOOLS)
 $(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) RXEQ_SDC=$(TOP_IMPL_SDC) $(OR) $(FLOW)/route.tcl > $(P)/7_route.log 2>&1 \
 	  || { tail -30 $(P)/7_route.log; exit 1; }
 $(P)/8_eco.stamp: $(P)/7_route.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco.sh $(FLOW)/eco_top.tcl $(FLOW)/eco_route.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/head_split.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
-	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" "padding=$(TOP_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" "eco_rounds=$(TOP_ECO_ROUNDS)" "eco_steps=$(TOP_ECO_STEPS) $(TOP_ECO_STEP_STALL) $(TOP_ECO_STEP_MINUTES)" $(TOOLS)
+	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" "padding=$(TOP_PADDING) $(TOP_BANK_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" "eco_rounds=$(TOP_ECO_ROUNDS)" "eco_steps=$(TOP_ECO_STEPS) $(TOP_ECO_STEP_STALL) $(TOP_ECO_STEP_MINUTES)" $(TOOLS)
 $(P)/8_eco.odb: $(P)/8_eco.stamp | $(P)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(FLOW)/eco.sh $(OR)

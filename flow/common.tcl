@@ -125,11 +125,21 @@ proc rxeq_load {odb} {
   rxeq_padding
 }
 
-# Sites kept free on each side of every cell in placement and legalization (RXEQ_PLACE_PADDING);
-# the padding is not kept in the database, so each stage that legalizes sets it again.
+# Sites kept free on each side of every cell in placement and legalization (RXEQ_PLACE_PADDING),
+# and on each side of the top's configuration bank (RXEQ_BANK_PADDING: the APB block, the
+# configuration, preset and snapshot registers and the broadcast, found by name); the padding is
+# not kept in the database, so each stage that legalizes sets it again.
 proc rxeq_padding {} {
+  global rxeq_level
   set sites [rxeq_env RXEQ_PLACE_PADDING 0]
   if {$sites > 0} { set_placement_padding -global -left $sites -right $sites }
+  set bank [rxeq_env RXEQ_BANK_PADDING 0]
+  if {$rxeq_level eq "top" && $bank > 0} {
+    set cells [get_cells -quiet {u_apb.* u_broadcast.* cfg_* preset_* snap_*}]
+    if {[llength $cells] == 0} { error "rxeq_padding: no cell of the configuration bank found by name" }
+    set_placement_padding -instances $cells -left $bank -right $bank
+    puts "padding: $bank sites on each side of [llength $cells] cells of the configuration bank"
+  }
 }
 
 # Supply connections of every instance, new repair buffers too.

@@ -17,6 +17,10 @@ TOP_HALO         ?= 1.08
 TOP_DENSITY      ?= 0.60
 # sites kept free on each side of the top's cells at legalization
 TOP_PADDING      ?= 1
+# and on each side of the cells of the configuration bank (APB, configuration, preset and
+# snapshot registers, broadcast): on the routed top of commit 1ad6af2 all 504 violations of the
+# detailed route lay over that bank, 3,353 cells in 45 x 18 um of the spine (runs/clean_signoff.rst)
+TOP_BANK_PADDING ?= 3
 # setup repair after placement (0: repair_design only)
 PLACE_REPAIR_TIMING ?= 0
 # corners of the tile's timing model

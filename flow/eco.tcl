@@ -160,33 +160,15 @@ proc drc_count {path} {
   return $n
 }
 
-# Detailed route; the router can stop with DRT-1231 (a pin without access point) on a net that
-# the ECO did not touch, as on the tile with 1,287 hold buffers (a flop's SE pin): that net loses
-# its wires too, and the router runs again, at most five times.
-proc eco_detailed_route {end_iteration} {
-  global rpt block
-  set lines {}
-  for {set attempt 1} {1} {incr attempt} {
-    # the router's messages are kept (and still printed) to find the pin it names
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $rpt.drc.rpt -droute_end_iter $end_iteration -verbose 1} err]
-    set messages [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} { error $err }
-    # the router prints the database's name, whose brackets may carry backslashes
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "$err (no instance for $pin_name)" }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL"} { error "$err (no net on $pin_name)" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    lappend lines "detailed route stopped on $pin_name (DRT-1231): [$net getName] routed again"
-    puts "ECO: $pin_name has no access point; [$net getName] loses its wires, detailed route again"
-  }
-  return $lines
+# Detailed route of the ECO: in single steps of the router (flow/eco_route.tcl), which keep the
+# wires that are there and, after the incremental pass and two passes over every net in a window,
+# rip up only the nets at a violation; at most 'passes' passes after the incremental one. The
+# router's whole schedule, which a detailed_route call runs, took the routed top of commit
+# 1ad6af2 from 504 violations to 3,200 (runs/clean_signoff.rst).
+source $rxeq_flow_dir/eco_route.tcl
+proc eco_detailed_route {passes} {
+  global rpt
+  return [rxeq_eco_route_steps $rpt.drc.rpt $passes]
 }
 
 if {$phase eq "repair"} {
@@ -312,7 +294,7 @@ if {[llength $names] || $hold_eco || $skew_eco || $setup_eco || $slew_eco || $to
     lappend grt_end -allow_congestion -congestion_report_file $rpt.congestion.rpt
   }
   global_route {*}$grt_end
-  lappend lines {*}[eco_detailed_route [rxeq_env RXEQ_DRT_END_ITER 64]]
+  lappend lines {*}[eco_detailed_route [rxeq_env RXEQ_ECO_STEPS 30]]
   set violations [drc_count $rpt.drc.rpt]
   lappend lines "ECO route, round 1: $violations DRC violations"
 } else {

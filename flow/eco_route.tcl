@@ -1,5 +1,5 @@
 # The ECO's detailed route in single steps of the router, for a routed database (sourced by
-# flow/eco_top.tcl; the top's ECO routes with it).
+# flow/eco.tcl on both levels).
 #
 # Why: a detailed_route call on a routed database runs the router's whole schedule from its
 # iteration 0, and its first iterations rip up every net in each window. On the routed top of
@@ -15,16 +15,17 @@
 #   3. repair passes (mode 0): only the nets at a marker are ripped up, in windows of 7 gcells
 #      whose offset steps from 0 to -6, with the costs of routing shapes and markers doubled
 #      after every seven passes (at most four times);
-#   until no violation is left, RXEQ_ECO_STEPS passes of 2 and 3 have run, the count has not
+#   until no violation is left, 'passes' passes of 2 and 3 have run, the count has not
 #   fallen for RXEQ_ECO_STEP_STALL passes, or RXEQ_ECO_STEP_MINUTES have gone since the first
 #   session began (no pass starts after that). drt::step_end writes the wires to the database.
 # The step arguments are those of the router's own search-and-repair passes: window size,
 # offset, maze iterations, route-shape cost, marker cost, fixed-shape cost, marker decay,
 # rip-up mode, follow guides.
 #
-# On the top of commit 1ad6af2 the incremental pass left 9,245 violations after 26 minutes,
-# and a first repair pass of mode 0 had reached only 6,949 after 70% of its windows and 31
-# minutes; the router's own pass of mode 1 had taken 9,000 to 2,108 in 23 minutes.
+# On the top of commit 1ad6af2 the incremental pass left 9,245 violations after 26 minutes. A
+# repair pass of mode 0 straight after it had reached only 6,949 after 70% of its windows and 31
+# minutes; after the two passes of mode 1 (8,045 and 8,638) one pass of mode 0 took 8,638 to
+# 1,687 in 14 minutes (commit ab3db41, runs/clean_signoff.rst).
 #
 # A pass can stop with DRT-1231 (a pin without an access point; on the top of commit 1ad6af2
 # a scan flop's SE pin). The session is then dropped, with the database as it was before it;
@@ -42,9 +43,8 @@ proc rxeq_eco_step_args {pass} {
     [expr {8 * $scale}] 0.8 0 false]
 }
 
-proc rxeq_eco_route_steps {report} {
+proc rxeq_eco_route_steps {report max_steps} {
   set block [ord::get_db_block]
-  set max_steps [rxeq_env RXEQ_ECO_STEPS 30]
   set stall_max [rxeq_env RXEQ_ECO_STEP_STALL 6]
   set minutes [rxeq_env RXEQ_ECO_STEP_MINUTES 600]
   set lines {}

@@ -1,12 +1,6 @@
 # ECO steps of the top alone, sourced by eco.tcl on the top after clock_trunk.tcl (the tile's ECO
 # stamp does not list this file).
 #
-# Detailed route: on the top this file replaces eco.tcl's eco_detailed_route with the single-step
-# route of flow/eco_route.tcl, which keeps the wires that are there and rips up only the nets at
-# a violation (eco.tcl's own call runs the router's whole schedule, which on the routed top of
-# commit 1ad6af2 went from 504 violations to 3,200). The tile keeps eco.tcl's call until its next
-# rebuild, so that its routed database and views stand as they are.
-#
 # Port registers: sign-off wants every register on a path from or to a data port of clk within 5%
 # of the period of the clock's mean arrival at every corner (the port budgets count from that
 # mean). On the routed top of commit 6751a87 four of the 333 were up to 43.4 ps early at SS,
@@ -137,10 +131,4 @@ proc rxeq_eco_top_repair {{rounds 2} {buffer BUFx2_ASAP7_75t_L}} {
   set left [rxeq_port_offsets $limit]
   lappend lines "port registers: $added delay buffers, [llength $left] registers beyond the limit after them (new nets without parasitics)"
   return $lines
-}
-
-source [file join [file dirname [info script]] eco_route.tcl]
-proc eco_detailed_route {end_iteration} {
-  global rpt
-  return [rxeq_eco_route_steps $rpt.drc.rpt]
 }
