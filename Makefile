@@ -210,7 +210,7 @@ $(T)/10_views.done: $(T)/10_views.stamp | $(T)/rxeq_tile.gds
 tile-views: $(T)/10_views.done
 
 $(eval $(call or_stage,top,$(P),2_floorplan,floorplan.tcl,$(P)/1_synth.stamp $(T)/10_views.stamp,$(P)/1_synth.v $(T)/10_views.done,$(FLOW)/scan_swap.tcl,$(VARS_top)))
-$(eval $(call or_stage,top,$(P),3_pdn,pdn.tcl,$(P)/2_floorplan.stamp,$(P)/2_floorplan.odb,,$(VARS_top)))
+$(eval $(call or_stage,top,$(P),3_pdn,pdn.tcl,$(P)/2_floorplan.stamp,$(P)/2_floorplan.odb,$(FLOW)/pdn_top.tcl,$(VARS_top)))
 $(P)/4_place.stamp: $(P)/3_pdn.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/place.tcl $(COMMON_SCRIPTS) $(P)/3_pdn.stamp $(CONS)/rxeq_top.func.sdc \
 	  $(FLOW)/scan_swap.tcl --var $(VARS_top) $(TOOLS)
