@@ -82,7 +82,7 @@ clock trunk and clock tree, its floorplan and routed targets
 (`targets_top` passed 12 of 12 on the routed database); the project's own
 sign-off scripts, each seen to fail on a bad input (`make own-faults`);
 and CI (`make ci`, which runs coverage too; its last dry run, with an
-empty HOME, passed at commit ab3db41).
+empty HOME, passed at commit ab3db41, in 60 minutes on three threads).
 
 Open, with the pending rows in `signoff/pending`:
 
@@ -121,7 +121,13 @@ Open, with the pending rows in `signoff/pending`:
   (`flow/pdn_top.tcl`) with the core grid 0.5 um from the tiles (both
   rails then have 93 via stacks). The grid's resistance from M9 down is
   not yet addressed. These change scripts that the tile shares, so the
-  tile is rebuilt first.
+  tile is rebuilt first: that rebuild (twelve threads, started at the
+  end of the session of commit ab3db41, not committed as a result) routed
+  the calibrated tile with 21 violations left after iteration 30, where
+  the tile of commit c33e73e had routed clean; its ECO's step route was
+  running when the session closed. The CI dry run covered commit ab3db41;
+  the commits merged after it (estimate, padding, step route on both
+  levels, the top's grid file) have not had one.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
