@@ -485,8 +485,13 @@ The sizes of the tile, the channels, the bands and the die come from the
 first synthesis and are recorded in ``runs/``.
 
 Tiles route on M1 to M5 and bring their supply pins up on M5. The top
-routes signals on M1 to M7 and crosses the tiles on M6 and M7, where its
-power straps stay sparse. M8 and M9 carry the top's power mesh.
+routes signals on M1 to M7 and crosses the tiles on M6 and M7. M8 and M9
+carry the top's power mesh, 1.6 um straps of each net every 5.4 um, fed by
+the chip's bumps (one rail's bumps on a 43.2 um grid, each a 16 um pad).
+Below it, M7 straps come every 5.4 um and M6 straps every 10.8 um, or every
+5.4 um over the tiles, where they feed the tiles' M5 pins. The tiles draw
+most of the current (236 of 271 mW), so the top's share of the 3% drop
+(2%) is spent between the bumps and the tiles' pins.
 
 Clock tree
 ~~~~~~~~~~
