@@ -1,7 +1,8 @@
-# Prints the [power] sources of a level's sign-off configuration (TOML), from its power grid.
+# Writes the [power] sources of a level's sign-off configuration (TOML), from its power grid.
 #   tile: where the top's M6 straps cross the tile's M5 straps of the same net (every 5.4 um)
 #   top:  the chip's bumps, one rail's bumps on a 43.2 um grid, each a 16 um pad on the M9 straps
-# Usage: RXEQ_LEVEL=tile|top RXEQ_DB=<3_pdn.odb> openroad -no_init -exit flow/power_sources.tcl
+# Usage: RXEQ_LEVEL=tile|top RXEQ_DB=<3_pdn.odb> RXEQ_OUT=<file> openroad -no_init -exit
+#          flow/power_sources.tcl
 source [file join [file dirname [info script]] common.tcl]
 read_db [rxeq_env RXEQ_DB]
 set block [ord::get_db_block]
@@ -56,4 +57,7 @@ if {$rxeq_level eq "tile"} {
     lappend lines "sources.$net = \[[join $points {, }]\]"
   }
 }
-foreach line $lines { puts "SOURCES $line" }
+# to a file: the tool's log breaks lines of more than 4,096 characters
+set out [open [rxeq_env RXEQ_OUT] w]
+foreach line $lines { puts $out $line }
+close $out
