@@ -10,8 +10,9 @@
 # Here one router session runs (detailed_route -single_step_dr, then drt::step_dr):
 #   1. one incremental pass (rip-up mode 3): routes the nets that have no wires and checks
 #      every window, which gives the markers of the violations;
-#   2. two passes that rip up every net in each window (mode 1), with the window offset at -2
-#      and -5 gcells, as the router's own schedule does while violations are many;
+#   2. while the incremental pass leaves RXEQ_ECO_STEP_RIPUP_MIN violations or more, two passes
+#      that rip up every net in each window (mode 1), with the window offset at -2 and -5
+#      gcells, as the router's own schedule does while violations are many;
 #   3. repair passes (mode 0): only the nets at a marker are ripped up, in windows of 7 gcells
 #      whose offset steps from 0 to -6, with the costs of routing shapes and markers doubled
 #      after every seven passes (at most four times);
@@ -25,7 +26,9 @@
 # On the top of commit 1ad6af2 the incremental pass left 9,245 violations after 26 minutes. A
 # repair pass of mode 0 straight after it had reached only 6,949 after 70% of its windows and 31
 # minutes; after the two passes of mode 1 (8,045 and 8,638) one pass of mode 0 took 8,638 to
-# 1,687 in 14 minutes (commit ab3db41, runs/clean_signoff.rst).
+# 1,687 in 14 minutes (commit ab3db41, runs/clean_signoff.rst). On the tile the same passes took
+# 431 violations to 1,350 and 2,112, and 28 repair passes brought them down to 3 in 59 minutes
+# (commit e16fd5a), so with a few hundred violations the repair passes start at once.
 #
 # A pass can stop with DRT-1231 (a pin without an access point; on the top of commit 1ad6af2
 # a scan flop's SE pin). The session is then dropped, with the database as it was before it;
@@ -47,6 +50,7 @@ proc rxeq_eco_route_steps {report max_steps} {
   set block [ord::get_db_block]
   set stall_max [rxeq_env RXEQ_ECO_STEP_STALL 6]
   set minutes [rxeq_env RXEQ_ECO_STEP_MINUTES 600]
+  set ripup_min [rxeq_env RXEQ_ECO_STEP_RIPUP_MIN 2000]
   set lines {}
   # the time budget counts from the first session, over any that start again
   set start [clock seconds]
@@ -61,11 +65,13 @@ proc rxeq_eco_route_steps {report max_steps} {
       set best $count
       set stall 0
       set stop "no violation left"
+      # few violations: straight to the repair passes
+      set first [expr {$count >= $ripup_min ? 0 : 2}]
       for {set pass 0} {$count > 0} {incr pass} {
         if {$pass >= $max_steps} { set stop "$max_steps passes"; break }
         if {$stall >= $stall_max} { set stop "$stall passes without a lower count"; break }
         if {[clock seconds] - $start >= 60 * $minutes} { set stop "$minutes minutes"; break }
-        drt::step_dr {*}[rxeq_eco_step_args $pass]
+        drt::step_dr {*}[rxeq_eco_step_args [expr {$first + $pass}]]
         set count [drt::detailed_route_num_drvs]
         lappend trail $count
         if {$count < $best} { set best $count; set stall 0 } else { incr stall }
@@ -87,7 +93,8 @@ proc rxeq_eco_route_steps {report max_steps} {
     lappend lines "detailed route stopped on $pin_name (DRT-1231): [$net getName] routed again, session $attempt dropped"
     puts "ECO: $pin_name has no access point; [$net getName] loses its wires, the route session starts again"
   }
-  lappend lines "detailed route in single steps: incremental pass, then [expr {[llength $trail] - 1}] passes ($stop, [expr {([clock seconds] - $start) / 60}] minutes); violations after each: [join $trail {, }]"
+  set kind [expr {$first ? "repair passes only" : "passes"}]
+  lappend lines "detailed route in single steps: incremental pass, then [expr {[llength $trail] - 1}] $kind ($stop, [expr {([clock seconds] - $start) / 60}] minutes); violations after each: [join $trail {, }]"
   # drt::step_end writes the router's report of the violations left
   if {![file exists $report]} { error "ECO: the single-step route wrote no $report" }
   return $lines
