@@ -132,6 +132,7 @@ proc rxeq_clock_trunk {} {
   set y [rxeq_um $spine_y]
   rxeq_split_gates
   rxeq_split_head
+  rxeq_place_tail
 
   # sinks by branch, taken off the port's net
   set sinks [dict create]

@@ -1,5 +1,5 @@
-# Split of the window's head gates at the top's clock stage (called by rxeq_clock_trunk, before
-# the trunk is built).
+# Split of the window's head gates and placement of its tail register at the top's clock stage
+# (called by rxeq_clock_trunk, before the trunk is built).
 #
 # The window zeroes the pin register's word with pin_valid after the register (rtl/rxeq_window.sv),
 # so each sample bit has one NOR gate that feeds both its history register, at the sample's
@@ -147,4 +147,102 @@ proc rxeq_head_prune {net} {
     set net $in
   }
   return $removed
+}
+
+# Tail register beside the tiles it feeds (called by rxeq_clock_trunk, after the head split).
+#
+# The window's tail register holds the last POST samples of word n-1 for tiles 0 to 5. The placer
+# kept it beside the history register that it copies: on the routed top of commit 1ad6af2 its
+# bits stood at x = 380 to 610 um, 300 to 500 um east of the tiles that read them, and flat
+# timing missed by 34.5 ps at SS on tail_data[69] into tile 1 (about 440 ps of buffered wire).
+# Each bit now moves, with its output inverter, to the centre of the tile pins it drives. The
+# buffers of its output nets and the buffers that feed only its D input go first, and
+# repair_design buffers the new wires. The copy from the history register then has the whole
+# cycle for the distance, and the wire into the tiles is short.
+proc rxeq_tail_unbuffer {net} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach it [$net getITerms] {
+      if {![$it isInputSignal]} continue
+      set buffer [$it getInst]
+      if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+      set out [rxeq_head_out $buffer]
+      if {$out eq "NULL" || [llength [$out getBTerms]]} continue
+      set sinks {}
+      foreach sink [$out getITerms] { if {[$sink isInputSignal]} { lappend sinks $sink } }
+      foreach sink $sinks { $sink disconnect; $sink connect $net }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      incr removed
+      set again 1
+      break
+    }
+  }
+  return $removed
+}
+
+proc rxeq_place_tail {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set removed 0
+  foreach reg [$block getInsts] {
+    if {![string match {u_window.tail_data*} [$reg getName]]} continue
+
+    # input side: buffers that feed only this register
+    set d_it [$reg findITerm D]
+    set net [$d_it getNet]
+    while {$net ne "NULL"} {
+      set sinks 0; set driver ""
+      foreach it [$net getITerms] {
+        if {[$it isInputSignal]} { incr sinks }
+        if {[$it isOutputSignal]} { set driver [$it getInst] }
+      }
+      if {$sinks != 1 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      set in NULL
+      foreach it [$driver getITerms] { if {[$it isInputSignal]} { set in [$it getNet] } }
+      $d_it disconnect
+      $d_it connect $in
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $in
+    }
+
+    # output side: unbuffered, through the output inverters, to the tile pins
+    set followers [list $reg]
+    set nets [list [rxeq_head_out $reg]]
+    set sum_x 0; set sum_y 0; set pins 0
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      incr removed [rxeq_tail_unbuffer $net]
+      foreach it [$net getITerms] {
+        if {![$it isInputSignal]} continue
+        set sink [$it getInst]
+        if {[[$sink getMaster] getName] eq "rxeq_tile"} {
+          set box [$it getBBox]
+          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr pins
+        } elseif {[regexp {^INV} [[$sink getMaster] getName]]} {
+          lappend followers $sink
+          lappend nets [rxeq_head_out $sink]
+        }
+      }
+    }
+    if {!$pins} { error "tail register [$reg getName] drives no tile pin" }
+    foreach inst $followers {
+      $inst setLocation [expr {$sum_x / $pins}] [expr {$sum_y / $pins}]
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  if {!$moved} { error "tail register: no u_window.tail_data* register" }
+  puts "tail register: $moved bits moved to the centre of their tile pins, $removed buffers removed"
+  estimate_parasitics -placement
+  repair_design
+  return $moved
 }
