@@ -65,7 +65,12 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        reads -34.5 ps at SS, worst on the tail into tile 1
        (``u_window.tail_data[69]`` to a sample register of its FFE): about
        170 ps of buffered wire across the die and five hold buffers inside
-       the tile (``runs/clean_signoff.rst``). Open until a routed top
+       the tile (``runs/clean_signoff.rst``). The placer had kept the tail
+       register beside the history register, 300 to 500 um east of the
+       tiles it feeds. The clock stage now moves each tail bit to the
+       centre of the tile pins it drives (``flow/head_split.tcl``, commit
+       2fd799c); on the placed top of commit 1ad6af2 the copy into it from
+       the history register then keeps +82.4 ps. Open until a routed top
        meets setup
    * - L1
      - A gap in ``adc_valid`` left head and tail inconsistent, and in
