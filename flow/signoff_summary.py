@@ -1,6 +1,7 @@
 """Summary of flow/signoff.sh: the signoff command's verdicts and the project's own checks.
 
-A failed own check is open when signoff/pending or tb/pending has a row 'own:NAME reason';
+A failed own check is open when signoff/pending or tb/pending has a row 'NAME reason' (a key
+without a colon, which the signoff command leaves to the project);
 any other failure fails the summary.
 """
 import json
@@ -51,9 +52,8 @@ def main(results, tile_report, top_report, *pending_files):
             continue
         note = ""
         if result == "FAIL":
-            key = f"own:{name}"
-            if key in rows:
-                note = f"open: {rows[key]}"
+            if name in rows:
+                note = f"open: {rows[name]}"
                 status = "FAIL" if status == "FAIL" else "OPEN"
             else:
                 note = "not listed as pending"
