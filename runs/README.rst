@@ -47,6 +47,8 @@ top, rebuild, clock stage       c33e73e  clock     -40.5 (9) n/a       n/a      
 top, head gates split           1ad6af2  clock     +23.7(10) 0         +6.0      n/a       n/a         5,112 (see clean_signoff)
 top, rebuild, route stage       1ad6af2  route     -61.4(11) n/a       -21.8     0         504         5,126 (see clean_signoff)
 top, ECO, step route, 95 min    ab3db41  ECO       -33.6     -334.8    +3.4      n/a       1,687       5,131 (see clean_signoff)
+tile, calibrated, ECO rounds    c9a008f  ECO       +10.2     0         +3.2      0         1 (12)      3,302 (see clean_signoff)
+top, tail moved, clock stage    2fd799c  clock     -32.7(13) -62.6     +4.5      n/a       n/a         5,322 (see clean_signoff)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -75,7 +77,11 @@ against the implementation constraints, so about +41.1 ps against the
 functional SDC. The area includes the buffers that repair_design added
 against the implementation constraints' 250 ps slew. (11) -101.4 ps (TNS -10,400.7 ps) against the
 implementation constraints, so about -61.4 ps against the functional SDC,
-before the ECO stage.
+before the ECO stage. (12) one M5 spacing between VSS and a signal on
+the west edge, after three rounds of the ECO's route; sign-off's drc and
+lvs pass. (13) against the implementation constraints (40 ps more setup
+uncertainty), so about +7 ps against the functional SDC; tile 14's
+``mm_sum`` into the TED's partial sums, a 92 ps wire at its end.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the
@@ -106,6 +112,8 @@ Records
   register spread; a branch of their own for them.
 * ``tile_hold_band.rst``: the band of hold buffers by the tile's input pins,
   where its two M3 spacings are, and a padding trial.
+* ``top_power_grid.rst``: the top's grid for its 2% share of the drop, and
+  the bumps as pads.
 
 Pictures of the last placements and of the routed tile are in
 ``pictures/``. Cells of the top are too small to show in the GUI's picture

@@ -28,106 +28,106 @@ white, over the configuration bank near the middle of the spine.
 
 Both levels were rebuilt from a fresh clone on twelve threads after the
 machine was replaced (`runs/clean_signoff.rst`, last sections). Tile
-figures come from that rebuild (commit c33e73e; sign-off with the
-configuration of commit 60bf396). Top figures come from its route stage
-of commit 1ad6af2 and its ECO of commit ab3db41, on the same databases;
-the top's sign-off ran on that ECO's result (commit ab3db41). Figures
+figures come from the tile rebuilt with the calibrated estimate (route
+stage of commit e16fd5a, ECO and sign-off of commit c9a008f); the tile
+of commit c33e73e before it had SIGNOFF PASS. Top figures come from its
+route stage of commit 1ad6af2 and its ECO of commit ab3db41, on the same
+databases; the top's sign-off ran on that ECO's result (commit ab3db41).
+A top built on the rebuilt tile, with the new power grid, was in
+detailed routing when these figures were written. Figures
 marked "earlier" come from the previous machine's runs (commits 23fa7dd
 to a6079fa), whose databases are gone. Timing is at SS with 5% OCV;
 routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +20.0 ps routed (sign-off +22.1 ps); top **-33.6 ps** (TNS -334.8 ps) after its ECO, on the LMS tap adder's carry chain through the crowded spot of the spine (route stage about -61.4 ps, clock stage +1.1 ps against the implementation constraints) | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.6 ps SS, +9.9 ps FF routed (sign-off +9.9 ps); top +13.8 ps SS, +3.4 ps FF after its ECO (route stage -21.8 ps) | same |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +10.2 ps routed (sign-off +10.2 ps); top **-33.6 ps** (TNS -334.8 ps) after its ECO, on the LMS tap adder's carry chain through the crowded spot of the spine (route stage about -61.4 ps, clock stage +1.1 ps against the implementation constraints) | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +23.6 ps SS, +3.2 ps FF routed (sign-off +6.2 ps); top +13.8 ps SS, +3.4 ps FF after its ECO (route stage -21.8 ps) | same |
 | core skew across the hierarchy | at most 100 ps | top's registers after its ECO: 64.6 ps at SS, 41.9 ps at FF among themselves (tiles' registers at their clk pin plus 176.0 ps at SS) | `build/top/8_eco.timing.txt`, `runs/top_lockup_skew.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
 | bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass, RTL and the tile's netlist | sign-off `bench`, `gatesim` |
-| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,414 per tile routed; top 36,376 after its ECO | synthesis, `runs/ntaps.rst` |
-| SLVT share | at most 35% | tile 6.1% routed; top 6.5% after its ECO | routing, ECO |
-| tile utilization | 58% at start | 58% target, 61.8% routed (73.008 x 73.440 um) | floorplan, routing |
+| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,531 per tile routed; top 36,376 after its ECO | synthesis, `runs/ntaps.rst` |
+| SLVT share | at most 35% | tile 6.0% routed; top 6.5% after its ECO | routing, ECO |
+| tile utilization | 58% at start | 58% at the floorplan, 57.5% placed, **62.0% routed** (73.008 x 73.440 um; the routed check allows 58 +- 4 points, `targets_tile` pending) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
 | outline | about 4:1 | 676.9 x 188.5 um, 3.59:1 (28 um spine) | floorplan |
 | layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top routed on M2 to M7 | `flow/check_floorplan.tcl`, route logs |
-| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.90% VDD, 0.75% VSS (sign-off `ir`); top **18.6% VDD, 6.2% VSS** (sign-off `ir`, ECO of commit ab3db41) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
+| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.71% VDD, 0.69% VSS (sign-off `ir`, fed every 5.4 um by the top's M6); top **18.6% VDD, 6.2% VSS** (sign-off `ir`, ECO of commit ab3db41); the top's new grid estimated at 1.55% and 1.65% on that database (`runs/top_power_grid.rst`) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
-| scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, commit c33e73e); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (27 checks pass, the lock among them; configuration of commit 60bf396 on the tile of commit c33e73e; `runs/excerpts/tile_signoff_c33e73e.txt`); top: SIGNOFF FAIL (23 checks pass; routing, drc, lvs, slack, electrical, ir and record fail, all listed in `signoff/pending`) on its ECO's database of commit ab3db41 (`runs/excerpts/top_signoff_ab3db41.txt`) | `build/signoff/*/report.json`, `runs/excerpts/` |
+| scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, rebuilt tile); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL on the rebuilt tile (25 checks pass; `routing` fails on one M5 spacing, and `record` on the old row, since rewritten; `runs/excerpts/tile_signoff_c9a008f.txt`), after **SIGNOFF PASS** on the tile of commit c33e73e (`runs/excerpts/tile_signoff_c33e73e.txt`); top: SIGNOFF FAIL (23 checks pass; routing, drc, lvs, slack, electrical, ir and record fail, all listed in `signoff/pending`) on its ECO's database of commit ab3db41 (`runs/excerpts/top_signoff_ab3db41.txt`) | `build/signoff/*/report.json`, `runs/excerpts/` |
 
 ## Status
 
-The tile is **signed off** (SIGNOFF PASS). The top has run its whole
-sign-off for the first time, on its ECO's database of commit ab3db41:
-SIGNOFF FAIL (23 checks passed; routing, drc, lvs, slack, electrical, ir
-and record failed), and every miss is now listed in `signoff/pending`; the
-top's row of `runs/signoff.csv` was written afterwards by a run with
-`--record` on the checks that give the figures. No single
-`make signoff` from a clean checkout has yet run both levels end to end
-(the top alone needs more than a session; `make` resumes at the first
-stage whose inputs changed). The RTL is frozen at commit 1a4e439 (below).
+Neither level is signed off today. The tile had SIGNOFF PASS at commit
+c33e73e; the tile rebuilt with the calibrated estimate (commit c9a008f)
+fails `routing` on one M5 spacing, and its routed utilization (62.0%)
+misses the routed check's 58 +- 4 points. The top has run its whole
+sign-off once, on its ECO's database of commit ab3db41: SIGNOFF FAIL (23
+checks passed; routing, drc, lvs, slack, electrical, ir and record
+failed). Every miss is listed in `signoff/pending`. No single `make
+signoff` from a clean checkout has yet run both levels end to end (the
+top alone needs more than a session; `make` resumes at the first stage
+whose inputs changed). The RTL is frozen at commit 1a4e439 (below).
 
 Closed: the specification, interface and design review; the RTL of tile
 and top at NTAPS = 16; the bit-exact model, its cases and studies; both
 benches with coverage and mutants above their bars; the SDC of both levels
-and modes; the tile from synthesis to GDS, its abstract (LEF and a Liberty
-model for SS, TT and FF, each written from the routed tile in a session of
-its own) and its sign-off: SIGNOFF PASS with 27 checks passed, on the
-rebuild of commit c33e73e with the configuration of commit 60bf396, and
-all the tile's own checks passed (`scan_tile`, `fourstate`,
-`targets_tile`, `own_faults`); the top's scan chains (`scan_top` passed),
-clock trunk and clock tree, its floorplan and routed targets
-(`targets_top` passed 12 of 12 on the routed database); the project's own
-sign-off scripts, each seen to fail on a bad input (`make own-faults`);
-and CI (`make ci`, which runs coverage too; its last dry run, with an
-empty HOME, passed at commit ab3db41, in 60 minutes on three threads).
+and modes; the tile from synthesis to GDS and its abstract (LEF and a
+Liberty model for SS, TT and FF, each written from the routed tile in a
+session of its own); the tile's own checks `scan_tile`, `fourstate` and
+`own_faults` on the rebuilt tile; the top's scan chains (`scan_top`
+passed), clock trunk and clock tree, its floorplan and routed targets
+(`targets_top` passed 12 of 12 on the routed database of commit
+ab3db41); the project's own sign-off scripts, each seen to fail on a bad
+input (`make own-faults`); and CI (`make ci`, which runs coverage too;
+its last dry run, with an empty HOME, passed at commit abe7db9 in 40
+minutes on three threads; the commits after it change the ECO route, the
+top's clock stage and documents, none of which CI runs).
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Top detailed route** (`rxeq_top:routing`, `lvs`). The route stage of
-  commit 1ad6af2 left 504 violations after its iteration 7, all over the
-  configuration bank in the spine (APB block, configuration, preset and
-  snapshot registers, their broadcast to the tiles: 3,353 cells in 45 x
-  18 um). The ECO now routes in single steps of the router
-  (`flow/eco_route.tcl`, commit 11d5805): an incremental pass, two passes
-  over every net in each window, then passes over the nets at a marker.
-  Within its 95-minute budget (commit ab3db41) it went 9,245, 8,045,
-  8,638, then 1,687 after the first marker pass, which ended the budget;
-  the router's own schedule had gone to 3,200 and not finished. The
-  1,687 violations give the sign-off's 106 LVS shorts.
-* **Top setup** (`rxeq_top:slack`, own `flat_timing`): -33.6 ps at SS on
-  the top alone (LMS tap adder through the crowded spot; the ECO's sizing
-  had read +0.04 ps before the route), -34.5 ps flat across the hierarchy
-  (the window's tail into tile 1: 170 ps of buffered wire across the die
-  and five of the tile's hold buffers). Hold is met: +3.1 ps at FF flat,
-  +17.6 ps at the tile boundary. The route stage's estimate reads about
-  80 ps better than extraction on the long paths; `make top-rcfit`
-  (commit 61af1be) finds the top's M4 and M6 extracting 21% and 36% above
-  the estimate's capacitance, 10.8% over all.
+* **Tile route** (`rxeq_tile:routing`): one M5 spacing between VSS and a
+  signal on the tile's west edge, left by the third round of the ECO's
+  route. The ECO's step route now skips its rip-up passes when the
+  incremental pass leaves fewer than 2,000 violations (commit c9a008f):
+  on the tile they had taken 431 violations to 2,112.
+* **Tile utilization** (`targets_tile`): 62.0% routed against the routed
+  check's 58 +- 4 points; the floorplan starts at 58% (57.5% placed).
+* **Top detailed route** (`rxeq_top:routing`, `drc`, `lvs`). The route
+  stage of commit 1ad6af2 left 504 violations after its iteration 7, all
+  over the configuration bank in the spine (APB block, configuration,
+  preset and snapshot registers, their broadcast to the tiles: 3,353
+  cells in 45 x 18 um). Its ECO's step route (`flow/eco_route.tcl`) went
+  9,245, 8,045, 8,638, then 1,687 within its 95-minute budget (commit
+  ab3db41); those give the sign-off's 106 LVS shorts. The next top pads
+  the bank by 3 sites and gives the ECO route 150 minutes.
+* **Top setup** (`rxeq_top:slack`, `flat_timing`): -33.6 ps at SS on the
+  top alone (LMS tap adder through the crowded spot), -34.5 ps flat across
+  the hierarchy (the window's tail into tile 1: the placer had kept the
+  tail register 300 to 500 um east of its tiles). Hold is met: +3.1 ps
+  at FF flat, +17.6 ps at the tile boundary. The estimate is now scaled
+  per level to the extraction (commit eaa97c8; the top's M4 and M6 had
+  extracted 21% and 36% above it), and the clock stage moves the tail
+  register beside tiles 0 to 5 (commit 2fd799c).
 * **Top slew** (`rxeq_top:electrical`): 4 pins over 320 ps at SS, up to
-  350.1 ps.
-* **Top static IR drop** (`rxeq_top:ir`): 18.6% on VDD, 6.2% on VSS,
-  against 2%. The spine's first and last rails kept 9 of the 93 via
-  stacks to M5 of the other rails (the core grid kept 1.0 um from the
-  tiles), and the other rails still read 2.4 to 7% below the supply, so
-  the grid from the M9 sources down is too resistive for the top's share.
-* **The next top run** (commits after ab3db41, not yet run at the top):
-  the estimate's wire capacitance scaled on each level to its extraction
-  (`rxeq_set_rc`), the configuration bank padded by 3 sites at placement
-  (`TOP_BANK_PADDING`), the ECO's step route on both levels with a
-  150-minute budget, and the top's grid in a file of its own
-  (`flow/pdn_top.tcl`) with the core grid 0.5 um from the tiles (both
-  rails then have 93 via stacks). The grid's resistance from M9 down is
-  not yet addressed. These change scripts that the tile shares, so the
-  tile is rebuilt first: that rebuild (twelve threads, started at the
-  end of the session of commit ab3db41, not committed as a result) routed
-  the calibrated tile with 21 violations left after iteration 30, where
-  the tile of commit c33e73e had routed clean; its ECO's step route was
-  running when the session closed. The CI dry run covered commit ab3db41;
-  the commits merged after it (estimate, padding, step route on both
-  levels, the top's grid file) have not had one.
+  350.1 ps, on long wires.
+* **Top static IR drop** (`rxeq_top:ir`, `ir_sum`): 18.6% on VDD, 6.2% on
+  VSS against 2% on the top of commit ab3db41. The grid is redesigned
+  (commit 74d2a06, `runs/top_power_grid.rst`): M7 and the M8/M9 mesh every
+  5.4 um, M6 every 5.4 um over the tiles, and the bumps modelled as 16 um
+  pads in the sign-off's feed points. On the old database it reads 1.55%
+  on VDD and 1.65% on VSS (an estimate with OpenROAD's solver and the
+  sign-off's resistances and powers); the rebuilt tile reads 0.71% and
+  0.69%, so the sum would be 2.3%.
+* **The next top run** (second clone, twelve threads): placed at +1.8 ps,
+  clock stage -32.7 ps against the implementation constraints (about +7
+  ps against the functional SDC), first global route without overflow;
+  in detailed routing at the time of writing. Its ECO, GDS and sign-off
+  follow.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
