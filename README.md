@@ -11,11 +11,11 @@ LMS adapts the taps, the DFE tap and the eight tracked levels. The block is
 
 ![tile routed](runs/pictures/tile_route_map.png)
 
-Cell map of the routed tile of the clean checkout (commit c33e73e,
+Cell map of the rebuilt tile after its ECO (commit c9a008f,
 `flow/layout_map.tcl`): cells grey to red by how full each square micron
 is, clock cells in cyan, hold buffers in magenta (most of them by the
-input pins along the north edge). No detailed-route violation is left
-(a marker would show in yellow).
+input pins along the north edge). The one detailed-route violation left,
+an M5 spacing to the supply on the west edge, shows in yellow.
 
 ![top after its ECO](runs/pictures/top_eco_map.png)
 
