@@ -120,8 +120,8 @@ Pictures of the last placements and of the routed tile are in
 of the whole top, so ``top_place.png`` shows the floorplan;
 ``flow/layout_map.tcl`` bins the cells instead: ``top_grt_map.png`` (the
 top after repair at global route, ``build/h_top6``, commit afcd75c) and
-``tile_route_map.png`` (the routed tile of the clean checkout at commit
-c33e73e, clean), ``top_route_map.png`` (the top's route stage of commit
+``tile_route_map.png`` (the rebuilt tile after its ECO at commit
+c9a008f, one violation on the west edge), ``top_route_map.png`` (the top's route stage of commit
 1ad6af2 with its 504 violations, all in one spot of the spine) and
 ``top_eco_map.png`` (the top after its ECO of commit ab3db41, 1,687
 violations around the same spot). In these maps the blocks are dark
