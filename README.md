@@ -125,9 +125,11 @@ Open, with the pending rows in `signoff/pending`:
   0.69%, so the sum would be 2.3%.
 * **The next top run** (second clone, twelve threads): placed at +1.8 ps,
   clock stage -32.7 ps against the implementation constraints (about +7
-  ps against the functional SDC), first global route without overflow;
-  in detailed routing at the time of writing. Its ECO, GDS and sign-off
-  follow.
+  ps against the functional SDC), -11.9 ps against them after the route
+  stage's repair and second global route (hold +6.3 ps, no overflow).
+  Its detailed route had 935 violations after iteration 5 (810 on the
+  top of commit 1ad6af2) and was running iterations 6 and 7 at the time
+  of writing. Its ECO, GDS and sign-off follow.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
