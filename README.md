@@ -94,7 +94,11 @@ Open, with the pending rows in `signoff/pending`:
   signal on the tile's west edge, left by the third round of the ECO's
   route. The ECO's step route now skips its rip-up passes when the
   incremental pass leaves fewer than 2,000 violations (commit c9a008f):
-  on the tile they had taken 431 violations to 2,112.
+  on the tile they had taken 431 violations to 2,112. The tile's grid
+  stage now keeps M5 signals out of the 0.372 um between the west die
+  edge and the first strap, where that marker lies (`flow/pdn.tcl`); the
+  tile has not yet been rebuilt with it, and every figure here comes from
+  the tile of commit c9a008f.
 * **Tile utilization** (`targets_tile`): 62.0% routed against the routed
   check's 58 +- 4 points; the floorplan starts at 58% (57.5% placed).
 * **Top detailed route** (`rxeq_top:routing`, `drc`, `lvs`). The route
