@@ -316,3 +316,11 @@ a limit of its sign-off configuration.
     python3 flow/ir_sum.py
     python3 flow/ir_sum.py --tile tests/faults/ir_tile_report.json --top tests/faults/ir_top_over.json       # 3.13% on VDD
     python3 flow/ir_sum.py --tile tests/faults/ir_tile_report.json --top tests/faults/ir_top_no_figure.json  # no figure
+
+flow/guide_cut.tcl is a report, not a check: it reads the global-route guides of a top database and
+counts, at each vertical cut, the nets that cross it on M2, M4 and M6 inside the spine (between the
+tile rows) and elsewhere, against the spine's tracks on that layer. It is how the spine's load is
+judged at global route, before a detailed route is started. It stops with an error when the
+database has no guides or no spine between two rows of blocks (a clock-stage database or the tile).
+
+    RXEQ_CHECK_DB=build/top/6_grt.odb RXEQ_CUTS="150 290 450" openroad -no_init -exit flow/guide_cut.tcl
