@@ -480,9 +480,15 @@ spans about four columns.
      south edge: adc_data (samples 0 .. 31 west to east), clk and ted_* at the centre
      west edge: APB, pclk, presetn, rst_n, scan
 
-The west end holds the APB bank, the synchronizers and the tail register.
+The west end holds the APB port, the synchronizers and the tail register's
+first placement. The placer puts the configuration registers and the LMS
+adders near the middle of the spine, where their wires reach every column.
 The sizes of the tile, the channels, the bands and the die come from the
-first synthesis and are recorded in ``runs/``.
+first synthesis and are recorded in ``runs/``. The spine's width is set by
+its horizontal tracks: at 28 um the busiest cut of the global route (over
+the LMS adders and the configuration registers) used 96% of its M4 tracks
+and the detailed route did not converge there, so the spine is 36 um and
+the die 676.9 x 196.6 um (3.44:1).
 
 Tiles route on M1 to M5 and bring their supply pins up on M5. The top
 routes signals on M1 to M7 and crosses the tiles on M6 and M7. M8 and M9

@@ -52,7 +52,7 @@ routed figures use parasitics extracted by OpenRCX.
 | SLVT share | at most 35% | tile 6.0% routed; top 6.5% after its ECO | routing, ECO |
 | tile utilization | 58% at start | 58% at the floorplan, 57.5% placed, **62.0% routed** (73.008 x 73.440 um; the routed check allows 58 +- 4 points, `targets_tile` pending) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
-| outline | about 4:1 | 676.9 x 188.5 um, 3.59:1 (28 um spine) | floorplan |
+| outline | about 4:1 | 676.9 x 188.5 um, 3.59:1 (28 um spine) on every routed top so far; 676.9 x 196.6 um, 3.44:1 (36 um spine) from commit after 7c9bd9c, placed and globally routed only | floorplan |
 | layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top routed on M2 to M7 | `flow/check_floorplan.tcl`, route logs |
 | static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.71% VDD, 0.69% VSS (sign-off `ir`, fed every 5.4 um by the top's M6); top **18.6% VDD, 6.2% VSS** (sign-off `ir`, ECO of commit ab3db41); the top's new grid estimated at 1.55% and 1.65% on that database (`runs/top_power_grid.rst`) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
