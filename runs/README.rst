@@ -49,6 +49,9 @@ top, rebuild, route stage       1ad6af2  route     -61.4(11) n/a       -21.8    
 top, ECO, step route, 95 min    ab3db41  ECO       -33.6     -334.8    +3.4      n/a       1,687       5,131 (see clean_signoff)
 tile, calibrated, ECO rounds    c9a008f  ECO       +10.2     0         +3.2      0         1 (12)      3,302 (see clean_signoff)
 top, tail moved, clock stage    2fd799c  clock     -32.7(13) -62.6     +4.5      n/a       n/a         5,322 (see clean_signoff)
+top, tail moved, route stage    2fd799c  global    -11.9(14) -69.1     +6.3      0         10,583 (15) n/a (see clean_signoff)
+top, spine 36 trial             1c80ef6  global    -16.9(14) -81.6     +1.9      0         n/a         5,378 (16)
+top, spine 36, density 0.40     1eba24e  global    -11.3(14) -169.6    +4.7      0         n/a         5,336 (16)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -82,6 +85,15 @@ the west edge, after three rounds of the ECO's route; sign-off's drc and
 lvs pass. (13) against the implementation constraints (40 ps more setup
 uncertainty), so about +7 ps against the functional SDC; tile 14's
 ``mm_sum`` into the TED's partial sums, a 92 ps wire at its end.
+(14) after the route stage's repair and second global route, against the
+implementation constraints (40 ps more setup uncertainty), so about 28
+to 29 ps better against the functional SDC. (15) after iteration 2 of the
+detailed route, the same counts as the first run of that stage (29,207,
+11,177, 10,583); the run was stopped in iteration 3. (16) a clone of commit
+1c80ef6 with ``TOP_SPINE=36`` (and ``TOP_DENSITY=0.40`` in the second row)
+on make's command line, the rebuilt tile's views, stopped after global
+route (``RXEQ_ROUTE_STOP=grt``); commit 1eba24e makes the second row's
+settings the default.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the

@@ -52,7 +52,7 @@ routed figures use parasitics extracted by OpenRCX.
 | SLVT share | at most 35% | tile 6.0% routed; top 6.5% after its ECO | routing, ECO |
 | tile utilization | 58% at start | 58% at the floorplan, 57.5% placed, **62.0% routed** (73.008 x 73.440 um; the routed check allows 58 +- 4 points, `targets_tile` pending) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
-| outline | about 4:1 | 676.9 x 188.5 um, 3.59:1 (28 um spine) on every routed top so far; 676.9 x 196.6 um, 3.44:1 (36 um spine) from commit after 7c9bd9c, placed and globally routed only | floorplan |
+| outline | about 4:1 | 676.9 x 188.5 um, 3.59:1 (28 um spine) on every routed top so far; 676.9 x 196.6 um, 3.44:1 (36 um spine) from commit 1eba24e, placed and globally routed only | floorplan |
 | layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top routed on M2 to M7 | `flow/check_floorplan.tcl`, route logs |
 | static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.71% VDD, 0.69% VSS (sign-off `ir`, fed every 5.4 um by the top's M6); top **18.6% VDD, 6.2% VSS** (sign-off `ir`, ECO of commit ab3db41); the top's new grid estimated at 1.55% and 1.65% on that database (`runs/top_power_grid.rst`) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
@@ -84,9 +84,10 @@ passed), clock trunk and clock tree, its floorplan and routed targets
 (`targets_top` passed 12 of 12 on the routed database of commit
 ab3db41); the project's own sign-off scripts, each seen to fail on a bad
 input (`make own-faults`); and CI (`make ci`, which runs coverage too;
-its last dry run, with an empty HOME, passed at commit abe7db9 in 40
-minutes on three threads; the commits after it change the ECO route, the
-top's clock stage and documents, none of which CI runs).
+its last dry run, with an empty HOME, passed at commit 7c9bd9c in about
+40 minutes on three threads, and its top-early step passed again on
+commit 1eba24e, which changes the top's floorplan settings and the
+sign-off's feed points).
 
 Open, with the pending rows in `signoff/pending`:
 
@@ -102,13 +103,17 @@ Open, with the pending rows in `signoff/pending`:
 * **Tile utilization** (`targets_tile`): 62.0% routed against the routed
   check's 58 +- 4 points; the floorplan starts at 58% (57.5% placed).
 * **Top detailed route** (`rxeq_top:routing`, `drc`, `lvs`). The route
-  stage of commit 1ad6af2 left 504 violations after its iteration 7, all
-  over the configuration bank in the spine (APB block, configuration,
-  preset and snapshot registers, their broadcast to the tiles: 3,353
-  cells in 45 x 18 um). Its ECO's step route (`flow/eco_route.tcl`) went
-  9,245, 8,045, 8,638, then 1,687 within its 95-minute budget (commit
-  ab3db41); those give the sign-off's 106 LVS shorts. The next top pads
-  the bank by 3 sites and gives the ECO route 150 minutes.
+  stage of commit 1ad6af2 left 504 violations after its iteration 7, and
+  its ECO's step route 1,687 within its 95-minute budget (commit ab3db41);
+  those give the sign-off's 106 LVS shorts. The cause is the spine's
+  load: on the global route of commit 2fd799c the nets across x = 290 um
+  fill 96% of the spine's M4 tracks and 88% of its M6 tracks, over the
+  LMS adders and the configuration registers, and the violations lie
+  there (`flow/guide_cut.tcl`). Padding the bank did not help (935
+  violations after iteration 5, 810 before). Commit 1eba24e widens the
+  spine to 36 um and lowers the top's placement density to 0.40, which
+  takes that cut to 74 to 81% at the same slack after the second global
+  route. This has been judged at global route only.
 * **Top setup** (`rxeq_top:slack`, `flat_timing`): -33.6 ps at SS on the
   top alone (LMS tap adder through the crowded spot), -34.5 ps flat across
   the hierarchy (the window's tail into tile 1: the placer had kept the
@@ -127,13 +132,11 @@ Open, with the pending rows in `signoff/pending`:
   on VDD and 1.65% on VSS (an estimate with OpenROAD's solver and the
   sign-off's resistances and powers); the rebuilt tile reads 0.71% and
   0.69%, so the sum would be 2.3%.
-* **The next top run** (second clone, twelve threads): placed at +1.8 ps,
-  clock stage -32.7 ps against the implementation constraints (about +7
-  ps against the functional SDC), -11.9 ps against them after the route
-  stage's repair and second global route (hold +6.3 ps, no overflow).
-  Its detailed route had 935 violations after iteration 5 (810 on the
-  top of commit 1ad6af2) and was running iterations 6 and 7 at the time
-  of writing. Its ECO, GDS and sign-off follow.
+* **The next top run** waits for the tile rebuilt with the M5 keep-out
+  (commit a20c041, on a clone at the time of writing), then runs from
+  synthesis with the 36 um spine. Its route stage, ECO and sign-off take
+  more than one session at twelve threads; `make` resumes at the first
+  stage whose inputs changed.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
