@@ -51,7 +51,7 @@ tile, calibrated, ECO rounds    c9a008f  ECO       +10.2     0         +3.2     
 top, tail moved, clock stage    2fd799c  clock     -32.7(13) -62.6     +4.5      n/a       n/a         5,322 (see clean_signoff)
 top, tail moved, route stage    2fd799c  global    -11.9(14) -69.1     +6.3      0         10,583 (15) n/a (see clean_signoff)
 top, spine 36 trial             1c80ef6  global    -16.9(14) -81.6     +1.9      0         n/a         5,378 (16)
-top, spine 36, density 0.40     1eba24e  global    -11.3(14) -169.6    +4.7      0         n/a         5,336 (16)
+top, spine 36, density 0.40     1eba24e  global    -11.3(14) -169.6    +4.7      0         19,710 (17) 5,336 (16)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -93,7 +93,8 @@ detailed route, the same counts as the first run of that stage (29,207,
 1c80ef6 with ``TOP_SPINE=36`` (and ``TOP_DENSITY=0.40`` in the second row)
 on make's command line, the rebuilt tile's views, stopped after global
 route (``RXEQ_ROUTE_STOP=grt``); commit 1eba24e makes the second row's
-settings the default.
+settings the default. (17) after the first detailed-route iteration
+(29,207 on the 28 um spine); the route went on past the landing.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the
