@@ -114,7 +114,7 @@ Open, with the pending rows in `signoff/pending`:
   spine to 36 um and lowers the top's placement density to 0.40, which
   takes that cut to 74 to 81% at the same slack after the second global
   route; the first detailed-route iteration on it left 19,710 violations
-  against 29,207 (a trial on the old tile, not continued to the end).
+  against 29,207 (a trial on the old tile, still routing at the landing).
 * **Top setup** (`rxeq_top:slack`, `flat_timing`): -33.6 ps at SS on the
   top alone (LMS tap adder through the crowded spot), -34.5 ps flat across
   the hierarchy (the window's tail into tile 1: the placer had kept the
