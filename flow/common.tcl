@@ -97,10 +97,16 @@ proc rxeq_set_rc {} {
 #   weak *xp*/*x1p* cells (platform default), DFFHQx4/DFFLQx4 (no scan twin),
 #   every RVT cell (only the RTL's ICGx1_ASAP7_75t_R is RVT),
 #   SLVT sequential and clock cells (flops, latches, clock gates, scan flops stay LVT).
+# The LVT delay cells HB1xp67 to HB4xp67 are freed for hold repair. With BUFx2 alone the tile
+# took 2,168 hold buffers at its clock stage, packed along the north edge's input pins to 89.7% of
+# the area at its north-west corner, where 110 of the route stage's 114 violations lay (tile of
+# commit a20c041); HB4xp67 gives about 35 ps at FF in 0.378 um against BUFx2's 14 ps in 0.27 um,
+# and the same clock stage took 887, the corner 80.0% and the tile 60.8% (runs/clean_signoff.rst).
 proc rxeq_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
                 DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 }
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 }
 
 proc rxeq_routing_layers {} {
