@@ -52,6 +52,8 @@ top, tail moved, clock stage    2fd799c  clock     -32.7(13) -62.6     +4.5     
 top, tail moved, route stage    2fd799c  global    -11.9(14) -69.1     +6.3      0         10,583 (15) n/a (see clean_signoff)
 top, spine 36 trial             1c80ef6  global    -16.9(14) -81.6     +1.9      0         n/a         5,378 (16)
 top, spine 36, density 0.40     1eba24e  global    -11.3(14) -169.6    +4.7      0         19,710 (17) 5,336 (16)
+tile, M5 keep-out, route stage  a20c041  route     +11.7     0         +3.7      0         114 (18)    3,302 (see clean_signoff; stopped)
+tile, delay cells for hold      42c407f  ECO       +1.8      0         +9.5      0         0           3,213 (see clean_signoff; SIGNOFF PASS)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -95,6 +97,9 @@ on make's command line, the rebuilt tile's views, stopped after global
 route (``RXEQ_ROUTE_STOP=grt``); commit 1eba24e makes the second row's
 settings the default. (17) after the first detailed-route iteration
 (29,207 on the 28 um spine); the route went on past the landing.
+(18) after iteration 30, 110 of them at the tile's north-west corner,
+where the BUFx2 hold buffers stood at 89.7% of the area; the ECO's
+rounds went to 146, 250 and 1,586, and the run was stopped.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the
@@ -133,8 +138,8 @@ Pictures of the last placements and of the routed tile are in
 of the whole top, so ``top_place.png`` shows the floorplan;
 ``flow/layout_map.tcl`` bins the cells instead: ``top_grt_map.png`` (the
 top after repair at global route, ``build/h_top6``, commit afcd75c) and
-``tile_route_map.png`` (the rebuilt tile after its ECO at commit
-c9a008f, one violation on the west edge), ``top_route_map.png`` (the top's route stage of commit
+``tile_route_map.png`` (the tile after its ECO at commit 42c407f, no
+violation, its hold cells in a band along the north edge), ``top_route_map.png`` (the top's route stage of commit
 1ad6af2 with its 504 violations, all in one spot of the spine) and
 ``top_eco_map.png`` (the top after its ECO of commit ab3db41, 1,687
 violations around the same spot). In these maps the blocks are dark

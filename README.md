@@ -11,11 +11,11 @@ LMS adapts the taps, the DFE tap and the eight tracked levels. The block is
 
 ![tile routed](runs/pictures/tile_route_map.png)
 
-Cell map of the rebuilt tile after its ECO (commit c9a008f,
+Cell map of the tile after its ECO (commit 42c407f,
 `flow/layout_map.tcl`): cells grey to red by how full each square micron
-is, clock cells in cyan, hold buffers in magenta (most of them by the
-input pins along the north edge). The one detailed-route violation left,
-an M5 spacing to the supply on the west edge, shows in yellow.
+is, clock cells in cyan, hold cells (HB4xp67 delay cells) in magenta, in
+a band along the input pins of the north edge. It routed with no
+violation and has SIGNOFF PASS.
 
 ![top after its ECO](runs/pictures/top_eco_map.png)
 
@@ -26,11 +26,12 @@ white, over the configuration bank near the middle of the spine.
 
 ## Targets and results
 
-Both levels were rebuilt from a fresh clone on twelve threads after the
-machine was replaced (`runs/clean_signoff.rst`, last sections). Tile
-figures come from the tile rebuilt with the calibrated estimate (route
-stage of commit e16fd5a, ECO and sign-off of commit c9a008f); the tile
-of commit c33e73e before it had SIGNOFF PASS. Top figures come from its
+The machine was replaced again before the session of commit 42c407f,
+and both levels are built again from the committed files
+(`runs/clean_signoff.rst`, last sections). Tile figures come from the
+tile of commit 42c407f (hold repair with delay cells), built from
+synthesis to its views and signed off on twelve threads: SIGNOFF PASS.
+Top figures come from its
 route stage of commit 1ad6af2 and its ECO of commit ab3db41, on the same
 databases; the top's sign-off ran on that ECO's result (commit ab3db41).
 A top built on the rebuilt tile, with the new power grid, was in
@@ -41,37 +42,40 @@ routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +10.2 ps routed (sign-off +10.2 ps); top **-33.6 ps** (TNS -334.8 ps) after its ECO, on the LMS tap adder's carry chain through the crowded spot of the spine (route stage about -61.4 ps, clock stage +1.1 ps against the implementation constraints) | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +23.6 ps SS, +3.2 ps FF routed (sign-off +6.2 ps); top +13.8 ps SS, +3.4 ps FF after its ECO (route stage -21.8 ps) | same |
-| core skew across the hierarchy | at most 100 ps | top's registers after its ECO: 64.6 ps at SS, 41.9 ps at FF among themselves (tiles' registers at their clk pin plus 176.0 ps at SS) | `build/top/8_eco.timing.txt`, `runs/top_lockup_skew.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +1.8 ps routed (sign-off +7.6 ps); top **-33.6 ps** (TNS -334.8 ps) after its ECO, on the LMS tap adder's carry chain through the crowded spot of the spine (route stage about -61.4 ps, clock stage +1.1 ps against the implementation constraints) | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +27.2 ps SS, +9.5 ps FF routed (sign-off +9.5 ps); top +13.8 ps SS, +3.4 ps FF after its ECO (route stage -21.8 ps) | same |
+| core skew across the hierarchy | at most 100 ps | top's registers after its ECO: 64.6 ps at SS, 41.9 ps at FF among themselves (tiles' registers at their clk pin plus 176.0 ps at SS on that top's tile; 179.2 ps on the tile of commit 42c407f) | `build/top/8_eco.timing.txt`, `runs/top_lockup_skew.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
 | bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass, RTL and the tile's netlist | sign-off `bench`, `gatesim` |
-| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 24,531 per tile routed; top 36,376 after its ECO | synthesis, `runs/ntaps.rst` |
-| SLVT share | at most 35% | tile 6.0% routed; top 6.5% after its ECO | routing, ECO |
-| tile utilization | 58% at start | 58% at the floorplan, 57.5% placed, **62.0% routed** (73.008 x 73.440 um; the routed check allows 58 +- 4 points, `targets_tile` pending) | floorplan, routing |
+| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 23,259 per tile routed; top 36,376 after its ECO | synthesis, `runs/ntaps.rst` |
+| SLVT share | at most 35% | tile 6.4% routed; top 6.5% after its ECO | routing, ECO |
+| tile utilization | 58% at start | 58% at the floorplan, 58% placed, 60.4% routed (73.008 x 73.440 um; `targets_tile` passed) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
 | outline | about 4:1 | 676.9 x 188.5 um, 3.59:1 (28 um spine) on every routed top so far; 676.9 x 196.6 um, 3.44:1 (36 um spine) from commit 1eba24e, placed and globally routed only | floorplan |
 | layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top routed on M2 to M7 | `flow/check_floorplan.tcl`, route logs |
-| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.71% VDD, 0.69% VSS (sign-off `ir`, fed every 5.4 um by the top's M6); top **18.6% VDD, 6.2% VSS** (sign-off `ir`, ECO of commit ab3db41); the top's new grid estimated at 1.55% and 1.65% on that database (`runs/top_power_grid.rst`) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
+| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.55% VDD, 0.51% VSS (sign-off `ir`, fed every 5.4 um by the top's M6); top **18.6% VDD, 6.2% VSS** (sign-off `ir`, ECO of commit ab3db41); the top's new grid estimated at 1.55% and 1.65% on that database (`runs/top_power_grid.rst`) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
-| scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, rebuilt tile); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL on the rebuilt tile (25 checks pass; `routing` fails on one M5 spacing, and `record` on the old row, since rewritten; `runs/excerpts/tile_signoff_c9a008f.txt`), after **SIGNOFF PASS** on the tile of commit c33e73e (`runs/excerpts/tile_signoff_c33e73e.txt`); top: SIGNOFF FAIL (23 checks pass; routing, drc, lvs, slack, electrical, ir and record fail, all listed in `signoff/pending`) on its ECO's database of commit ab3db41 (`runs/excerpts/top_signoff_ab3db41.txt`) | `build/signoff/*/report.json`, `runs/excerpts/` |
+| mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 (sign-off of commit 42c407f); top 27 of 30, 18 of 20 | sign-off `mutants` |
+| scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, tile of commit 42c407f); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** on the tile of commit 42c407f (`runs/excerpts/tile_signoff_42c407f.txt`); top: SIGNOFF FAIL (23 checks pass; routing, drc, lvs, slack, electrical, ir and record fail, all listed in `signoff/pending`) on its ECO's database of commit ab3db41 (`runs/excerpts/top_signoff_ab3db41.txt`) | `build/signoff/*/report.json`, `runs/excerpts/` |
 
 ## Status
 
-Neither level is signed off today. The tile had SIGNOFF PASS at commit
-c33e73e; the tile rebuilt with the calibrated estimate (commit c9a008f)
-fails `routing` on one M5 spacing, and its routed utilization (62.0%)
-misses the routed check's 58 +- 4 points. The top has run its whole
-sign-off once, on its ECO's database of commit ab3db41: SIGNOFF FAIL (23
-checks passed; routing, drc, lvs, slack, electrical, ir and record
-failed). Every miss is listed in `signoff/pending`. No single `make
-signoff` from a clean checkout has yet run both levels end to end (the
-top alone needs more than a session; `make` resumes at the first stage
-whose inputs changed). The RTL is frozen at commit 1a4e439 (below).
+The tile is signed off: SIGNOFF PASS at commit 42c407f (27 checks
+passed), with its own checks `scan_tile`, `fourstate`, `targets_tile`
+and `own_faults` passing, built from synthesis on a new machine. The
+hold repair now uses the kit's delay cells, which took the tile from
+2,168 BUFx2 hold buffers to 887 delay cells, cleared the crowding at its
+north-west corner where the detailed route had stalled, and brought its
+routed utilization from 62.0% to 60.4%. The top is not signed off: it
+has run its whole sign-off once, on its ECO's database of commit ab3db41
+(SIGNOFF FAIL; 23 checks passed; routing, drc, lvs, slack, electrical,
+ir and record failed), and a top on the 36 um spine and the signed-off
+tile is being built. Every miss is listed in `signoff/pending`. No
+single `make signoff` from a clean checkout has yet run both levels end
+to end. The RTL is frozen at commit 1a4e439 (below).
 
 Closed: the specification, interface and design review; the RTL of tile
 and top at NTAPS = 16; the bit-exact model, its cases and studies; both
@@ -91,17 +95,6 @@ sign-off's feed points).
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Tile route** (`rxeq_tile:routing`): one M5 spacing between VSS and a
-  signal on the tile's west edge, left by the third round of the ECO's
-  route. The ECO's step route now skips its rip-up passes when the
-  incremental pass leaves fewer than 2,000 violations (commit c9a008f):
-  on the tile they had taken 431 violations to 2,112. The tile's grid
-  stage now keeps M5 signals out of the 0.372 um between the west die
-  edge and the first strap, where that marker lies (`flow/pdn.tcl`); the
-  tile has not yet been rebuilt with it, and every figure here comes from
-  the tile of commit c9a008f.
-* **Tile utilization** (`targets_tile`): 62.0% routed against the routed
-  check's 58 +- 4 points; the floorplan starts at 58% (57.5% placed).
 * **Top detailed route** (`rxeq_top:routing`, `drc`, `lvs`). The route
   stage of commit 1ad6af2 left 504 violations after its iteration 7, and
   its ECO's step route 1,687 within its 95-minute budget (commit ab3db41);
@@ -133,11 +126,16 @@ Open, with the pending rows in `signoff/pending`:
   on VDD and 1.65% on VSS (an estimate with OpenROAD's solver and the
   sign-off's resistances and powers); the rebuilt tile reads 0.71% and
   0.69%, so the sum would be 2.3%.
-* **The next top run** waits for the tile rebuilt with the M5 keep-out
-  (commit a20c041, on a clone at the time of writing), then runs from
-  synthesis with the 36 um spine. Its route stage, ECO and sign-off take
-  more than one session at twelve threads; `make` resumes at the first
-  stage whose inputs changed.
+* **The top on the 36 um spine** (commit 42c407f, being built at the
+  time of writing, eleven threads, on the signed-off tile's views):
+  placement +0.2 ps at SS; clock stage -15.1 ps against the
+  implementation constraints after repair (40 ps more setup uncertainty
+  than the functional SDC); second global route -12.8 ps (TNS -252.3 ps)
+  against them, hold +0.2 ps at FF, no overflow, the busiest cut
+  (x = 290 um) at 78% of the spine's M4 tracks and 80% of its M6; the
+  first detailed-route iteration left 19,784 violations. Its ECO and
+  sign-off follow; `make` resumes at the first stage whose inputs
+  changed.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
