@@ -54,6 +54,7 @@ top, spine 36 trial             1c80ef6  global    -16.9(14) -81.6     +1.9     
 top, spine 36, density 0.40     1eba24e  global    -11.3(14) -169.6    +4.7      0         19,710 (17) 5,336 (16)
 tile, M5 keep-out, route stage  a20c041  route     +11.7     0         +3.7      0         114 (18)    3,302 (see clean_signoff; stopped)
 tile, delay cells for hold      42c407f  ECO       +1.8      0         +9.5      0         0           3,213 (see clean_signoff; SIGNOFF PASS)
+top, spine 36, route stage      42c407f  route     -14.6(19) n/a       -12.5     0         0           4,924 (see clean_signoff)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -100,6 +101,8 @@ settings the default. (17) after the first detailed-route iteration
 (18) after iteration 30, 110 of them at the tile's north-west corner,
 where the BUFx2 hold buffers stood at 89.7% of the area; the ECO's
 rounds went to 146, 250 and 1,586, and the run was stopped.
+(19) -54.6 ps (TNS -7,834.2 ps) against the implementation constraints,
+so about -14.6 ps against the functional SDC, before the ECO stage.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the
@@ -140,7 +143,7 @@ of the whole top, so ``top_place.png`` shows the floorplan;
 top after repair at global route, ``build/h_top6``, commit afcd75c) and
 ``tile_route_map.png`` (the tile after its ECO at commit 42c407f, no
 violation, its hold cells in a band along the north edge), ``top_route_map.png`` (the top's route stage of commit
-1ad6af2 with its 504 violations, all in one spot of the spine) and
+42c407f on the 36 um spine, no violation) and
 ``top_eco_map.png`` (the top after its ECO of commit ab3db41, 1,687
 violations around the same spot). In these maps the blocks are dark
 blue, the cells grey to red by how full each square micron is, clock

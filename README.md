@@ -17,12 +17,12 @@ is, clock cells in cyan, hold cells (HB4xp67 delay cells) in magenta, in
 a band along the input pins of the north edge. It routed with no
 violation and has SIGNOFF PASS.
 
-![top after its ECO](runs/pictures/top_eco_map.png)
+![top route stage](runs/pictures/top_route_map.png)
 
-The top after its ECO (commit ab3db41), drawn the same way: the sixteen
-tiles in dark blue, the top's cells in the 28 um spine between the two
-rows, and the 1,687 violations its detailed route left in yellow to
-white, over the configuration bank near the middle of the spine.
+The top's route stage of commit 42c407f, drawn the same way: the sixteen
+tiles in dark blue, the top's cells in the 36 um spine between the two
+rows, clock cells in cyan and hold buffers in magenta. Its detailed
+route reached no violation at iteration 6.
 
 ## Targets and results
 
@@ -95,19 +95,17 @@ sign-off's feed points).
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Top detailed route** (`rxeq_top:routing`, `drc`, `lvs`). The route
-  stage of commit 1ad6af2 left 504 violations after its iteration 7, and
-  its ECO's step route 1,687 within its 95-minute budget (commit ab3db41);
-  those give the sign-off's 106 LVS shorts. The cause is the spine's
-  load: on the global route of commit 2fd799c the nets across x = 290 um
-  fill 96% of the spine's M4 tracks and 88% of its M6 tracks, over the
-  LMS adders and the configuration registers, and the violations lie
-  there (`flow/guide_cut.tcl`). Padding the bank did not help (935
-  violations after iteration 5, 810 before). Commit 1eba24e widens the
-  spine to 36 um and lowers the top's placement density to 0.40, which
-  takes that cut to 74 to 81% at the same slack after the second global
-  route; the first detailed-route iteration on it left 19,710 violations
-  against 29,207 (a trial on the old tile, still routing at the landing).
+* **Top detailed route** (`rxeq_top:routing`, `drc`, `lvs`). On the
+  28 um spine the route stage of commit 1ad6af2 left 504 violations after
+  its iteration 7 and its ECO's step route 1,687 (commit ab3db41), which
+  gave the sign-off's 106 LVS shorts: the nets across x = 290 um filled
+  96% of the spine's M4 tracks and 88% of its M6 tracks
+  (`flow/guide_cut.tcl`). With the 36 um spine and a placement density of
+  0.40 (commit 1eba24e) that cut reads 78% and 80%, and the route stage of
+  commit 42c407f reached no violation at iteration 6 (19,784, 4,008,
+  2,783, 78, 4, 4, 0; 67 minutes on eleven threads). Its ECO (hold
+  repair, the routed stage reading -12.5 ps of hold at SS) was routing
+  at the time of writing; the rows stay until that top is signed off.
 * **Top setup** (`rxeq_top:slack`, `flat_timing`): -33.6 ps at SS on the
   top alone (LMS tap adder through the crowded spot), -34.5 ps flat across
   the hierarchy (the window's tail into tile 1: the placer had kept the
@@ -126,16 +124,16 @@ Open, with the pending rows in `signoff/pending`:
   on VDD and 1.65% on VSS (an estimate with OpenROAD's solver and the
   sign-off's resistances and powers); the rebuilt tile reads 0.71% and
   0.69%, so the sum would be 2.3%.
-* **The top on the 36 um spine** (commit 42c407f, being built at the
-  time of writing, eleven threads, on the signed-off tile's views):
-  placement +0.2 ps at SS; clock stage -15.1 ps against the
-  implementation constraints after repair (40 ps more setup uncertainty
-  than the functional SDC); second global route -12.8 ps (TNS -252.3 ps)
-  against them, hold +0.2 ps at FF, no overflow, the busiest cut
-  (x = 290 um) at 78% of the spine's M4 tracks and 80% of its M6; the
-  first detailed-route iteration left 19,784 violations. Its ECO and
-  sign-off follow; `make` resumes at the first stage whose inputs
-  changed.
+* **The top on the 36 um spine** (commit 42c407f, built from synthesis
+  on the signed-off tile's views, eleven threads): placement +0.2 ps at
+  SS; clock stage -15.1 ps against the implementation constraints after
+  repair (40 ps more setup uncertainty than the functional SDC); second
+  global route -12.8 ps (TNS -252.3 ps) against them, hold +0.2 ps at FF,
+  no overflow; routed with no violation, extracted -54.6 ps against the
+  implementation constraints (about -14.6 ps against the functional
+  SDC), hold -12.5 ps at SS and -8.3 ps at FF, register spread 95.2 ps at
+  SS. Its ECO, GDS and sign-off follow (`runs/clean_signoff.rst`, last
+  section); `make` resumes at the first stage whose inputs changed.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
