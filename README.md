@@ -42,24 +42,24 @@ routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +1.8 ps routed (sign-off +7.6 ps); top **-33.6 ps** (TNS -334.8 ps) after its ECO, on the LMS tap adder's carry chain through the crowded spot of the spine (route stage about -61.4 ps, clock stage +1.1 ps against the implementation constraints) | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +27.2 ps SS, +9.5 ps FF routed (sign-off +9.5 ps); top +13.8 ps SS, +3.4 ps FF after its ECO (route stage -21.8 ps) | same |
-| core skew across the hierarchy | at most 100 ps | top's registers after its ECO: 64.6 ps at SS, 41.9 ps at FF among themselves (tiles' registers at their clk pin plus 176.0 ps at SS on that top's tile; 179.2 ps on the tile of commit 42c407f) | `build/top/8_eco.timing.txt`, `runs/top_lockup_skew.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +1.8 ps routed (sign-off +7.6 ps); top **-2.0 ps** (TNS -2.5 ps, 2 of 20,497 endpoints; sign-off -1.96 ps) after its ECO of commit 42c407f, the top's `cfg_thr[14]` register into tile 14; **-52.3 ps** flat across the hierarchy, from the top's configuration registers into the tiles' first hold cells (`flat_timing`); the top of commit ab3db41 read -33.6 ps | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +27.2 ps SS, +9.5 ps FF routed (sign-off +9.5 ps); top +12.6 ps SS, +6.1 ps FF after its ECO (route stage -9.9 ps at SS), and the sign-off's hold passes; flat, -18.1 ps at SS and -8.7 ps at FF on `adc_data` ports counted from the hierarchy's mean arrival (`flat_timing`) | same |
+| core skew across the hierarchy | at most 100 ps | 97.0 ps at SS and 61.5 ps at FF over all 36,620 registers, flat (ECO of commit 42c407f); the top's own registers 77.3 ps at SS | `build/signoff/flat/top_func_SS.skew.txt`, `runs/clean_signoff.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
 | bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass, RTL and the tile's netlist | sign-off `bench`, `gatesim` |
-| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 23,259 per tile routed; top 36,376 after its ECO | synthesis, `runs/ntaps.rst` |
-| SLVT share | at most 35% | tile 6.4% routed; top 6.5% after its ECO | routing, ECO |
+| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 23,259 per tile routed; top 35,509 after its ECO (commit 42c407f) | synthesis, `runs/ntaps.rst` |
+| SLVT share | at most 35% | tile 6.4% routed; top 7.6% after its ECO | routing, ECO |
 | tile utilization | 58% at start | 58% at the floorplan, 58% placed, 60.4% routed (73.008 x 73.440 um; `targets_tile` passed) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
-| outline | about 4:1 | 676.9 x 188.5 um, 3.59:1 (28 um spine) on every routed top so far; 676.9 x 196.6 um, 3.44:1 (36 um spine) from commit 1eba24e, placed and globally routed only | floorplan |
+| outline | about 4:1 | 676.9 x 196.6 um, 3.44:1 (36 um spine, commit 1eba24e), routed at commit 42c407f; 676.9 x 188.5 um (3.59:1) on the tops before | floorplan |
 | layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top routed on M2 to M7 | `flow/check_floorplan.tcl`, route logs |
 | static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.55% VDD, 0.51% VSS (sign-off `ir`, fed every 5.4 um by the top's M6); top **18.6% VDD, 6.2% VSS** (sign-off `ir`, ECO of commit ab3db41); the top's new grid estimated at 1.55% and 1.65% on that database (`runs/top_power_grid.rst`) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 (sign-off of commit 42c407f); top 27 of 30, 18 of 20 | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, tile of commit 42c407f); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** on the tile of commit 42c407f (`runs/excerpts/tile_signoff_42c407f.txt`); top: SIGNOFF FAIL (23 checks pass; routing, drc, lvs, slack, electrical, ir and record fail, all listed in `signoff/pending`) on its ECO's database of commit ab3db41 (`runs/excerpts/top_signoff_ab3db41.txt`) | `build/signoff/*/report.json`, `runs/excerpts/` |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** on the tile of commit 42c407f (`runs/excerpts/tile_signoff_42c407f.txt`); top of commit 42c407f: sign-off running at the time of writing, 21 checks passed so far, `slack` (-1.96 ps) and `electrical` (slew at TT and FF) open, `lvs` failed only on the stale `lvs:shorts` row, now removed (`runs/clean_signoff.rst`); the top of commit ab3db41 read SIGNOFF FAIL (`runs/excerpts/top_signoff_ab3db41.txt`) | `build/signoff/*/report.json`, `runs/excerpts/` |
 
 ## Status
 
@@ -69,11 +69,11 @@ and `own_faults` passing, built from synthesis on a new machine. The
 hold repair now uses the kit's delay cells, which took the tile from
 2,168 BUFx2 hold buffers to 887 delay cells, cleared the crowding at its
 north-west corner where the detailed route had stalled, and brought its
-routed utilization from 62.0% to 60.4%. The top is not signed off: it
-has run its whole sign-off once, on its ECO's database of commit ab3db41
-(SIGNOFF FAIL; 23 checks passed; routing, drc, lvs, slack, electrical,
-ir and record failed), and a top on the 36 um spine and the signed-off
-tile is being built. Every miss is listed in `signoff/pending`. No
+routed utilization from 62.0% to 60.4%. The top is not signed off. The top of commit
+42c407f, on the 36 um spine and the signed-off tile, routed with no
+violation at its route stage and again after its ECO, and reads -2.0 ps
+of setup at SS on two endpoints; its sign-off was running at the time of
+writing (below). Every miss is listed in `signoff/pending`. No
 single `make signoff` from a clean checkout has yet run both levels end
 to end. The RTL is frozen at commit 1a4e439 (below).
 
@@ -95,45 +95,44 @@ sign-off's feed points).
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Top detailed route** (`rxeq_top:routing`, `drc`, `lvs`). On the
-  28 um spine the route stage of commit 1ad6af2 left 504 violations after
-  its iteration 7 and its ECO's step route 1,687 (commit ab3db41), which
-  gave the sign-off's 106 LVS shorts: the nets across x = 290 um filled
-  96% of the spine's M4 tracks and 88% of its M6 tracks
-  (`flow/guide_cut.tcl`). With the 36 um spine and a placement density of
-  0.40 (commit 1eba24e) that cut reads 78% and 80%, and the route stage of
-  commit 42c407f reached no violation at iteration 6 (19,784, 4,008,
-  2,783, 78, 4, 4, 0; 67 minutes on eleven threads). Its ECO (hold
-  repair, the routed stage reading -12.5 ps of hold at SS) was routing
-  at the time of writing; the rows stay until that top is signed off.
-* **Top setup** (`rxeq_top:slack`, `flat_timing`): -33.6 ps at SS on the
-  top alone (LMS tap adder through the crowded spot), -34.5 ps flat across
-  the hierarchy (the window's tail into tile 1: the placer had kept the
-  tail register 300 to 500 um east of its tiles). Hold is met: +3.1 ps
-  at FF flat, +17.6 ps at the tile boundary. The estimate is now scaled
-  per level to the extraction (commit eaa97c8; the top's M4 and M6 had
-  extracted 21% and 36% above it), and the clock stage moves the tail
-  register beside tiles 0 to 5 (commit 2fd799c).
-* **Top slew** (`rxeq_top:electrical`): 4 pins over 320 ps at SS, up to
-  350.1 ps, on long wires.
+* **Top detailed route** (`rxeq_top:routing`, `drc`). On the 28 um spine
+  the top of commit ab3db41 kept 1,687 violations after its ECO, over the
+  spine's busiest cut (96% of its M4 tracks at x = 290 um). With the
+  36 um spine and a placement density of 0.40 (commit 1eba24e) that cut
+  reads 78% (M4) and 80% (M6); the route stage of commit 42c407f reached
+  no violation at iteration 6 (67 minutes on eleven threads), and its
+  ECO's step route went from 1,061 to 0 in 45 minutes. The sign-off's
+  `lvs` found no short and no open; its `routing` and `drc` had not
+  ended at the time of writing, so the rows stay.
+* **Top setup** (`rxeq_top:slack`, `flat_timing`): -2.0 ps at SS on the
+  top alone (2 endpoints, the top's `cfg_thr[14]` into tile 14), and
+  -52.3 ps flat across the hierarchy: the tiles' first HB4xp67 hold cells
+  at their input pins see a 231 ps slew from the top's wire and take up
+  to 146 ps, more than the tile's timing model gives, and the top's
+  registers arrive 20 to 40 ps after the tiles' (97.0 ps of skew over all
+  registers at SS). Flat hold misses by 18.1 ps at SS on `adc_data`
+  ports, whose input delay the script counts from the hierarchy's mean
+  arrival; the signoff command passes hold.
+* **Top slew** (`rxeq_top:electrical`): 8 pins over 320 ps at FF and 7 at
+  TT (up to 339.6 ps), the scan-enable pins of the APB's snapshot
+  coefficient registers; none at SS.
 * **Top static IR drop** (`rxeq_top:ir`, `ir_sum`): 18.6% on VDD, 6.2% on
   VSS against 2% on the top of commit ab3db41. The grid is redesigned
   (commit 74d2a06, `runs/top_power_grid.rst`): M7 and the M8/M9 mesh every
   5.4 um, M6 every 5.4 um over the tiles, and the bumps modelled as 16 um
   pads in the sign-off's feed points. On the old database it reads 1.55%
   on VDD and 1.65% on VSS (an estimate with OpenROAD's solver and the
-  sign-off's resistances and powers); the rebuilt tile reads 0.71% and
-  0.69%, so the sum would be 2.3%.
+  sign-off's resistances and powers); the tile of commit 42c407f reads
+  0.55% and 0.51%. The top of commit 42c407f is the first built with
+  that grid; its `ir` check had not ended at the time of writing.
 * **The top on the 36 um spine** (commit 42c407f, built from synthesis
-  on the signed-off tile's views, eleven threads): placement +0.2 ps at
-  SS; clock stage -15.1 ps against the implementation constraints after
-  repair (40 ps more setup uncertainty than the functional SDC); second
-  global route -12.8 ps (TNS -252.3 ps) against them, hold +0.2 ps at FF,
-  no overflow; routed with no violation, extracted -54.6 ps against the
-  implementation constraints (about -14.6 ps against the functional
-  SDC), hold -12.5 ps at SS and -8.3 ps at FF, register spread 95.2 ps at
-  SS. Its ECO, GDS and sign-off follow (`runs/clean_signoff.rst`, last
-  section); `make` resumes at the first stage whose inputs changed.
+  on the signed-off tile's views, eleven threads, 03:14 to 05:28 from
+  floorplan to GDS): placement +0.2 ps at SS; second global route
+  -12.8 ps against the implementation constraints (40 ps more setup
+  uncertainty than the functional SDC), no overflow; routed clean;
+  after its ECO -2.0 ps at SS, hold +12.6 ps at SS and +6.1 ps at FF
+  (`runs/clean_signoff.rst`, last section). `make` resumes at the first
+  stage whose inputs changed.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
