@@ -55,6 +55,7 @@ top, spine 36, density 0.40     1eba24e  global    -11.3(14) -169.6    +4.7     
 tile, M5 keep-out, route stage  a20c041  route     +11.7     0         +3.7      0         114 (18)    3,302 (see clean_signoff; stopped)
 tile, delay cells for hold      42c407f  ECO       +1.8      0         +9.5      0         0           3,213 (see clean_signoff; SIGNOFF PASS)
 top, spine 36, route stage      42c407f  route     -14.6(19) n/a       -12.5     0         0           4,924 (see clean_signoff)
+top, spine 36, ECO              42c407f  ECO       -2.0      -2.5      +6.1      n/a       0           4,933 (see clean_signoff; SIGNOFF FAIL)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its

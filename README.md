@@ -31,13 +31,11 @@ and both levels are built again from the committed files
 (`runs/clean_signoff.rst`, last sections). Tile figures come from the
 tile of commit 42c407f (hold repair with delay cells), built from
 synthesis to its views and signed off on twelve threads: SIGNOFF PASS.
-Top figures come from its
-route stage of commit 1ad6af2 and its ECO of commit ab3db41, on the same
-databases; the top's sign-off ran on that ECO's result (commit ab3db41).
-A top built on the rebuilt tile, with the new power grid, was in
-detailed routing when these figures were written. Figures
-marked "earlier" come from the previous machine's runs (commits 23fa7dd
-to a6079fa), whose databases are gone. Timing is at SS with 5% OCV;
+Top figures come from the
+top of commit 42c407f (36 um spine, the new power grid, on that tile's
+views), built from synthesis through its ECO, GDS and sign-off on eleven
+threads in the same session; figures of earlier tops name their commit.
+Timing is at SS with 5% OCV;
 routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
@@ -55,11 +53,11 @@ routed figures use parasitics extracted by OpenRCX.
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
 | outline | about 4:1 | 676.9 x 196.6 um, 3.44:1 (36 um spine, commit 1eba24e), routed at commit 42c407f; 676.9 x 188.5 um (3.59:1) on the tops before | floorplan |
 | layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top routed on M2 to M7 | `flow/check_floorplan.tcl`, route logs |
-| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.55% VDD, 0.51% VSS (sign-off `ir`, fed every 5.4 um by the top's M6); top **18.6% VDD, 6.2% VSS** (sign-off `ir`, ECO of commit ab3db41); the top's new grid estimated at 1.55% and 1.65% on that database (`runs/top_power_grid.rst`) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
+| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.55% VDD, 0.51% VSS (sign-off `ir`, fed every 5.4 um by the top's M6); top 1.52% VDD, 1.61% VSS (sign-off `ir` passed, ECO of commit 42c407f, the grid of commit 74d2a06 fed by the bumps as 16 um pads); 18.6% and 6.2% on the top of commit ab3db41 before that grid (`runs/top_power_grid.rst`) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 (sign-off of commit 42c407f); top 27 of 30, 18 of 20 | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, tile of commit 42c407f); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** on the tile of commit 42c407f (`runs/excerpts/tile_signoff_42c407f.txt`); top of commit 42c407f: sign-off running at the time of writing, 21 checks passed so far, `slack` (-1.96 ps) and `electrical` (slew at TT and FF) open, `lvs` failed only on the stale `lvs:shorts` row, now removed (`runs/clean_signoff.rst`); the top of commit ab3db41 read SIGNOFF FAIL (`runs/excerpts/top_signoff_ab3db41.txt`) | `build/signoff/*/report.json`, `runs/excerpts/` |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** on the tile of commit 42c407f (`runs/excerpts/tile_signoff_42c407f.txt`); top: SIGNOFF FAIL on its ECO of commit 42c407f (23 checks passed; `slack` open on -1.96 ps and `electrical` on slew at TT and FF; `routing`, `drc`, `lvs` and `ir` failed only on their pending rows, since nothing failed under them any more, and the rows are removed; `record` failed on the figures that moved; `runs/excerpts/top_signoff_42c407f.txt`) | `build/signoff/*/report.json`, `runs/excerpts/` |
 
 ## Status
 
@@ -71,9 +69,13 @@ hold repair now uses the kit's delay cells, which took the tile from
 north-west corner where the detailed route had stalled, and brought its
 routed utilization from 62.0% to 60.4%. The top is not signed off. The top of commit
 42c407f, on the 36 um spine and the signed-off tile, routed with no
-violation at its route stage and again after its ECO, and reads -2.0 ps
-of setup at SS on two endpoints; its sign-off was running at the time of
-writing (below). Every miss is listed in `signoff/pending`. No
+violation and ran its whole sign-off: SIGNOFF FAIL, with 23 checks
+passed and routing, drc, lvs and the static drop now clean. What is left
+is -1.96 ps of setup at SS on two endpoints, 8 pins over the slew limit
+at FF (7 at TT) on two scan-enable pins, flat timing across the
+hierarchy (-52.3 ps into the tiles), and the sign-off's record of the
+top's figures, which moved with the new floorplan (to be renewed with
+`--record` on the next full run). Every miss is listed in `signoff/pending`. No
 single `make signoff` from a clean checkout has yet run both levels end
 to end. The RTL is frozen at commit 1a4e439 (below).
 
@@ -82,28 +84,24 @@ and top at NTAPS = 16; the bit-exact model, its cases and studies; both
 benches with coverage and mutants above their bars; the SDC of both levels
 and modes; the tile from synthesis to GDS and its abstract (LEF and a
 Liberty model for SS, TT and FF, each written from the routed tile in a
-session of its own); the tile's own checks `scan_tile`, `fourstate` and
-`own_faults` on the rebuilt tile; the top's scan chains (`scan_top`
-passed), clock trunk and clock tree, its floorplan and routed targets
-(`targets_top` passed 12 of 12 on the routed database of commit
-ab3db41); the project's own sign-off scripts, each seen to fail on a bad
+session of its own); the tile's sign-off (SIGNOFF PASS, commit 42c407f) and its own checks
+`scan_tile`, `fourstate`, `targets_tile` and `own_faults`; the top's
+scan chains (`scan_top` passed), clock trunk and clock tree, its
+floorplan and routed targets (`targets_top` passed on the ECO of commit
+42c407f); the top's detailed route, DRC, LVS and static drop (sign-off
+`routing`, `drc`, `lvs` and `ir` clean on that ECO, and `ir_sum` at
+2.07% and 2.12% of the supply against 3%); the project's own sign-off scripts, each seen to fail on a bad
 input (`make own-faults`); and CI (`make ci`, which runs coverage too;
-its last dry run, with an empty HOME, passed at commit 7c9bd9c in about
-40 minutes on three threads, and its top-early step passed again on
-commit 1eba24e, which changes the top's floorplan settings and the
-sign-off's feed points).
+its last dry run, with an empty HOME, passed at commit 9a62929 in about
+30 minutes on three threads).
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Top detailed route** (`rxeq_top:routing`, `drc`). On the 28 um spine
-  the top of commit ab3db41 kept 1,687 violations after its ECO, over the
-  spine's busiest cut (96% of its M4 tracks at x = 290 um). With the
-  36 um spine and a placement density of 0.40 (commit 1eba24e) that cut
-  reads 78% (M4) and 80% (M6); the route stage of commit 42c407f reached
-  no violation at iteration 6 (67 minutes on eleven threads), and its
-  ECO's step route went from 1,061 to 0 in 45 minutes. The sign-off's
-  `lvs` found no short and no open; its `routing` and `drc` had not
-  ended at the time of writing, so the rows stay.
+* **Top record**: the sign-off's `record` compares the top's figures with
+  `runs/signoff.csv`, written on the top of commit ab3db41; the 36 um
+  spine moved die and core area (+4.3%), wire length (+8.2%), cell area
+  (-3.9%) and setup slack. The figures are renewed by a full run with
+  `--record`, which has not been made on this top.
 * **Top setup** (`rxeq_top:slack`, `flat_timing`): -2.0 ps at SS on the
   top alone (2 endpoints, the top's `cfg_thr[14]` into tile 14), and
   -52.3 ps flat across the hierarchy: the tiles' first HB4xp67 hold cells
@@ -116,15 +114,6 @@ Open, with the pending rows in `signoff/pending`:
 * **Top slew** (`rxeq_top:electrical`): 8 pins over 320 ps at FF and 7 at
   TT (up to 339.6 ps), the scan-enable pins of the APB's snapshot
   coefficient registers; none at SS.
-* **Top static IR drop** (`rxeq_top:ir`, `ir_sum`): 18.6% on VDD, 6.2% on
-  VSS against 2% on the top of commit ab3db41. The grid is redesigned
-  (commit 74d2a06, `runs/top_power_grid.rst`): M7 and the M8/M9 mesh every
-  5.4 um, M6 every 5.4 um over the tiles, and the bumps modelled as 16 um
-  pads in the sign-off's feed points. On the old database it reads 1.55%
-  on VDD and 1.65% on VSS (an estimate with OpenROAD's solver and the
-  sign-off's resistances and powers); the tile of commit 42c407f reads
-  0.55% and 0.51%. The top of commit 42c407f is the first built with
-  that grid; its `ir` check had not ended at the time of writing.
 * **The top on the 36 um spine** (commit 42c407f, built from synthesis
   on the signed-off tile's views, eleven threads, 03:14 to 05:28 from
   floorplan to GDS): placement +0.2 ps at SS; second global route
