@@ -145,8 +145,7 @@ top after repair at global route, ``build/h_top6``, commit afcd75c) and
 ``tile_route_map.png`` (the tile after its ECO at commit 42c407f, no
 violation, its hold cells in a band along the north edge), ``top_route_map.png`` (the top's route stage of commit
 42c407f on the 36 um spine, no violation) and
-``top_eco_map.png`` (the top after its ECO of commit ab3db41, 1,687
-violations around the same spot). In these maps the blocks are dark
+``top_eco_map.png`` (the top after its ECO of commit 42c407f, no violation). In these maps the blocks are dark
 blue, the cells grey to red by how full each square micron is, clock
 cells cyan, hold buffers magenta and the detailed router's violations
 yellow to white.

@@ -17,12 +17,13 @@ is, clock cells in cyan, hold cells (HB4xp67 delay cells) in magenta, in
 a band along the input pins of the north edge. It routed with no
 violation and has SIGNOFF PASS.
 
-![top route stage](runs/pictures/top_route_map.png)
+![top after its ECO](runs/pictures/top_eco_map.png)
 
-The top's route stage of commit 42c407f, drawn the same way: the sixteen
+The top after its ECO (commit 42c407f), drawn the same way: the sixteen
 tiles in dark blue, the top's cells in the 36 um spine between the two
 rows, clock cells in cyan and hold buffers in magenta. Its detailed
-route reached no violation at iteration 6.
+route reached no violation at iteration 6 of the route stage and again
+after the ECO.
 
 ## Targets and results
 
