@@ -132,3 +132,64 @@ proc rxeq_eco_top_repair {{rounds 2} {buffer BUFx2_ASAP7_75t_L}} {
   lappend lines "port registers: $added delay buffers, [llength $left] registers beyond the limit after them (new nets without parasitics)"
   return $lines
 }
+
+# Setup on the routed result by threshold swaps alone: an LVT cell outside the clock network on
+# a path that misses becomes its SLVT twin, which has the same footprint and pins, so no wire
+# changes. On the top of commit 42c407f the ECO's sizing before its route left the routed result
+# at -2.0 ps at SS on two endpoints (the top's cfg_thr[14] register into tile 14's pin). A first
+# version of this step, without the clock-network test, swapped 18 cells, six of them clock
+# buffers, against the specification's LVT clock buffers (runs/clean_signoff.rst). Timing here
+# is on this session's own extraction. Each round swaps the LVT cells of the worst path of every
+# endpoint that misses (at most RXEQ_ECO_VT_ROUNDS rounds); if hold at SS or FF then falls below
+# zero and below its value before them, every swap is undone. Called by flow/eco.tcl's finish
+# phase; returns report lines.
+proc rxeq_eco_top_after {rpt} {
+  set rounds [rxeq_env RXEQ_ECO_VT_ROUNDS 4]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rxeq_platform/rcx_patterns.rules
+  write_spef $rpt.vt.spef
+  foreach corner {SS FF} { read_spef -corner $corner $rpt.vt.spef }
+  set before [worst_slack -max]
+  set hold_before [worst_slack -min]
+  set lines [list [format "threshold swaps on the routed result: setup %.1f ps at SS, hold %.1f ps before" $before $hold_before]]
+  set swapped {}
+  for {set round 1} {$round <= $rounds && [worst_slack -max] < 0} {incr round} {
+    set cells [dict create]
+    foreach end [find_timing_paths -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$end path] pins] {
+        if {[string first / [get_full_name $pin]] < 0} continue
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+        # clock buffers and the tree's loads stay LVT (specification, Vt use): a path's pins
+        # include its launch clock's network
+        set on_clock 0
+        foreach it [$inst getITerms] {
+          set net [$it getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+        }
+        if {$on_clock} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.+)_ASAP7_75t_L$} $master -> base]} continue
+        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+        if {$twin eq "" || [get_property [lindex $twin 0] dont_use]} continue
+        dict set cells $cell [list $master ${base}_ASAP7_75t_SL]
+      }
+    }
+    if {![dict size $cells]} break
+    dict for {cell pair} $cells {
+      replace_cell $cell [lindex $pair 1]
+      lappend swapped $cell [lindex $pair 0]
+    }
+    lappend lines [format "  round %d: %d cells to SLVT, setup %.1f ps at SS" $round [dict size $cells] [worst_slack -max]]
+  }
+  set hold [worst_slack -min]
+  if {$hold < 0 && $hold < $hold_before} {
+    foreach {cell master} $swapped { replace_cell $cell $master }
+    lappend lines [format "  hold %.1f ps after the swaps: all %d undone" $hold [expr {[llength $swapped] / 2}]]
+  } else {
+    lappend lines [format "  %d cells swapped, setup %.1f ps and hold %.1f ps after them" [expr {[llength $swapped] / 2}] [worst_slack -max] $hold]
+  }
+  file delete -force $rpt.vt.spef
+  return $lines
+}

@@ -107,11 +107,25 @@ Open, with the pending rows in `signoff/pending`:
   top alone (2 endpoints, the top's `cfg_thr[14]` into tile 14), and
   -52.3 ps flat across the hierarchy: the tiles' first HB4xp67 hold cells
   at their input pins see a 231 ps slew from the top's wire and take up
-  to 146 ps, more than the tile's timing model gives, and the top's
+  to 146 ps, more than the tile's timing model gives (its setup and hold
+  constraints are single values, with no slew axis), and the top's
   registers arrive 20 to 40 ps after the tiles' (97.0 ps of skew over all
   registers at SS). Flat hold misses by 18.1 ps at SS on `adc_data`
   ports, whose input delay the script counts from the hierarchy's mean
   arrival; the signoff command passes hold.
+* **Top setup, the ECO's threshold swaps**: the top's ECO now ends with
+  a step that swaps LVT cells on the paths that still miss for their
+  SLVT twins on the routed result (`flow/eco_top.tcl`). Its first
+  version also swapped six clock buffers, against the specification's
+  LVT clock buffers, and read +10.3 ps; that database is not taken as
+  the result, and the step now leaves the clock network alone. The
+  corrected step has not yet run in a full ECO stage (`make` runs the
+  ECO stage again), so the figures above stay those of the ECO of commit
+  42c407f without it.
+* **Clock-tree dummy loads in SLVT**: the clock stage's dummy loads
+  (`clkload*`, inverters that drive nothing) are SLVT cells, 95 at the
+  top and 46 in the tile; the specification keeps clock buffers LVT. No
+  check judges it yet.
 * **Top slew** (`rxeq_top:electrical`): 8 pins over 320 ps at FF and 7 at
   TT (up to 339.6 ps), the scan-enable pins of the APB's snapshot
   coefficient registers; none at SS.

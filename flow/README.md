@@ -158,8 +158,12 @@ and the first route), each further round, and the finish phase (keep-outs remove
 extraction, summary). Each round's keep-outs are made in a new session before its first
 detailed route, since keep-outs made after a detailed route in the same session did not clear
 the tile's two M3 spacings. Supply pins of cells held with dont_touch (the trunk), which global_connect
-passes over, are tied to VDD and VSS before the database is written. The tile's ECO stamp does
-not list eco_top.tcl, so a change there reruns the top's ECO alone.
+passes over, are tied to VDD and VSS before the database is written. At the top, the finish
+phase then calls eco_top.tcl's last step on the routed result: it extracts the database, swaps
+the LVT cells outside the clock network on the worst path of each endpoint that still misses
+setup for their SLVT twins (same footprint, no wire changes; RXEQ_ECO_VT_ROUNDS rounds, default
+4), and undoes the swaps if hold gets worse below zero. The tile's ECO stamp does not list
+eco_top.tcl, so a change there reruns the top's ECO alone.
 
 ## GDS
 
