@@ -81,7 +81,73 @@ proc rxeq_port_offsets {bound} {
 proc rxeq_eco_top_needed {} {
   set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
   set margin [rxeq_env RXEQ_ECO_PORT_MARGIN 3]
-  return [expr {[llength [rxeq_port_offsets [expr {$limit - $margin}]]] > 0}]
+  if {[llength [rxeq_port_offsets [expr {$limit - $margin}]]]} { return 1 }
+  return [expr {[llength [rxeq_slew_split_nets]] > 0}]
+}
+
+# Slew by splitting a net: sizing cannot meet a pin whose slew the wire sets. On the routed top
+# of commit 42c407f the scan-enable net of the APB's snapshot coefficient registers (29 SE pins
+# along 62 um of one row, x 260 to 322 um) kept 8 pins over the 320 ps limit at FF, up to
+# 339.6 ps, with its driver sized up to BUFx24 (8_eco.lines.txt: five sizing rounds, 8 pins over
+# after them). Every net with a pin over its limit and at least RXEQ_ECO_SPLIT_MIN loads
+# (default 8) gets one buffer that takes the half of its loads farthest from the driver, placed
+# at their centroid. Returns {net_name ...}.
+proc rxeq_slew_split_nets {} {
+  set least [rxeq_env RXEQ_ECO_SPLIT_MIN 8]
+  set nets [dict create]
+  foreach name [slew_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "ECO: no pin $name of the slew report" }
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] >= $least} { dict set nets [get_full_name $net] 1 }
+  }
+  return [dict keys $nets]
+}
+
+# {x y} in database units of an OpenSTA pin's cell origin
+proc rxeq_pin_xy {pin} {
+  return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+}
+
+proc rxeq_eco_slew_split {{buffer BUFx12_ASAP7_75t_L}} {
+  set lines {}
+  set index 0
+  foreach name [rxeq_slew_split_nets] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} { error "ECO: net $name has [llength $driver] drivers" }
+    set dinst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[$dinst isDoNotTouch]} { lappend lines "  $name: driver held with dont_touch, left"; continue }
+    lassign [rxeq_pin_xy $driver] dx dy
+    set far {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      lassign [rxeq_pin_xy $load] x y
+      lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $load]
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    set half [lrange $far 0 [expr {[llength $far] / 2 - 1}]]
+    set sx 0; set sy 0; set pins {}
+    foreach item $half {
+      lassign $item - x y load
+      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+      lappend pins $load
+    }
+    set cx [rxeq_um [expr {$sx / [llength $half]}]]
+    set cy [rxeq_um [expr {$sy / [llength $half]}]]
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $cx $cy] \
+      -buffer_name slew_split_$index -net_name slew_split_${index}_out
+    # the new buffer drives the first load now
+    set inst [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    if {[[$inst getMaster] getName] ne $buffer} {
+      error "ECO: no buffer ahead of [get_full_name [lindex $pins 0]] after insert_buffer on $name"
+    }
+    rxeq_connect_supply $inst
+    lappend lines [format "  %s: %d of %d loads, the farthest from the driver, behind %s %s at (%.1f, %.1f) um" \
+      $name [llength $pins] [llength $far] $buffer [$inst getName] $cx $cy]
+    incr index
+  }
+  return [list "slew repair by splitting: $index nets" {*}$lines]
 }
 
 # Delay buffers for early port registers, one for the early registers of each clock net, at
@@ -130,6 +196,7 @@ proc rxeq_eco_top_repair {{rounds 2} {buffer BUFx2_ASAP7_75t_L}} {
   }
   set left [rxeq_port_offsets $limit]
   lappend lines "port registers: $added delay buffers, [llength $left] registers beyond the limit after them (new nets without parasitics)"
+  lappend lines {*}[rxeq_eco_slew_split]
   return $lines
 }
 
@@ -143,15 +210,75 @@ proc rxeq_eco_top_repair {{rounds 2} {buffer BUFx2_ASAP7_75t_L}} {
 # endpoint that misses (at most RXEQ_ECO_VT_ROUNDS rounds); if hold at SS or FF then falls below
 # zero and below its value before them, every swap is undone. Called by flow/eco.tcl's finish
 # phase; returns report lines.
+# Cells of the clock network: buffers, inverters, clock gates and the tree's dummy loads reached
+# from the clock ports through buffers, inverters and clock gates (a register or tile ends a walk).
+# Returns {db_inst ...}.
+proc rxeq_clock_network_cells {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach port {clk pclk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "ECO: no clock port $port" }
+    set todo [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach it [$net getITerms] {
+        if {![$it isInputSignal]} continue
+        set inst [$it getInst]
+        if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+        dict set cells [$inst getName] $inst
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend todo [$other getNet] }
+        }
+      }
+    }
+  }
+  if {![dict size $cells]} { error "ECO: no clock network cells found" }
+  return [dict values $cells]
+}
+
+# The clock network stays LVT (specification, Vt use), but the clock stage leaves SLVT cells in
+# it: the resizer's buffers on the long pclk wire from the west edge (wire16396, wire16397 on the
+# top of commit 42c407f) and the tree's dummy loads (95 clkload cells). Each becomes its LVT
+# twin, with the same footprint and pins, so no wire changes. Returns report lines.
+proc rxeq_clock_cells_lvt {} {
+  set swapped 0
+  set cells [rxeq_clock_network_cells]
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_SL$} $master -> base]} continue
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+    if {$twin eq ""} { error "ECO: no LVT twin of $master ([$inst getName])" }
+    set held [$inst isDoNotTouch]
+    if {$held} { $inst setDoNotTouch 0 }
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] != 1} { error "ECO: no single timing cell for [$inst getName]" }
+    replace_cell $cell ${base}_ASAP7_75t_L
+    if {$held} { $inst setDoNotTouch 1 }
+    incr swapped
+  }
+  set left 0
+  foreach inst $cells { if {[string match *_SL [[$inst getMaster] getName]]} { incr left } }
+  if {$left} { error "ECO: $left clock network cells still SLVT" }
+  return [list "clock network: $swapped of [llength $cells] cells from SLVT to their LVT twins"]
+}
+
 proc rxeq_eco_top_after {rpt} {
   set rounds [rxeq_env RXEQ_ECO_VT_ROUNDS 4]
+  set clock_lines [rxeq_clock_cells_lvt]
+  set clock_cells [dict create]
+  foreach inst [rxeq_clock_network_cells] { dict set clock_cells [$inst getName] 1 }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::rxeq_platform/rcx_patterns.rules
   write_spef $rpt.vt.spef
   foreach corner {SS FF} { read_spef -corner $corner $rpt.vt.spef }
   set before [worst_slack -max]
   set hold_before [worst_slack -min]
-  set lines [list [format "threshold swaps on the routed result: setup %.1f ps at SS, hold %.1f ps before" $before $hold_before]]
+  set lines [list {*}$clock_lines [format "threshold swaps on the routed result: setup %.1f ps at SS, hold %.1f ps before" $before $hold_before]]
   set swapped {}
   for {set round 1} {$round <= $rounds && [worst_slack -max] < 0} {incr round} {
     set cells [dict create]
@@ -163,7 +290,7 @@ proc rxeq_eco_top_after {rpt} {
         if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
         # clock buffers and the tree's loads stay LVT (specification, Vt use): a path's pins
         # include its launch clock's network
-        set on_clock 0
+        set on_clock [dict exists $clock_cells [$inst getName]]
         foreach it [$inst getITerms] {
           set net [$it getNet]
           if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
