@@ -291,11 +291,14 @@ $(P)/7_route.odb: $(P)/7_route.stamp | $(P)/5_cts.odb
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) RXEQ_SDC=$(TOP_IMPL_SDC) $(OR) $(FLOW)/route.tcl > $(P)/7_route.log 2>&1 \
 	  || { tail -30 $(P)/7_route.log; exit 1; }
 $(P)/8_eco.stamp: $(P)/7_route.stamp FORCE
-	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco.sh $(FLOW)/eco_top.tcl $(FLOW)/eco_route.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/head_split.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
+	@$(STAMP) $@ --file $(FLOW)/eco.tcl $(FLOW)/eco.sh $(FLOW)/eco_top.tcl $(FLOW)/eco_top_after.tcl $(FLOW)/eco_route.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/head_split.tcl $(FLOW)/corners.tcl $(COMMON_SCRIPTS) $(P)/7_route.stamp \
 	  $(CONS)/rxeq_top.func.sdc --var "grt=$(TOP_GRT_ADJUST)" "hold=$(TOP_HOLD_MARGIN)" "padding=$(TOP_PADDING) $(TOP_BANK_PADDING)" "drt_end=$(TOP_DRT_END_ITER)" "eco_rounds=$(TOP_ECO_ROUNDS)" "eco_steps=$(TOP_ECO_STEPS) $(TOP_ECO_STEP_STALL) $(TOP_ECO_STEP_MINUTES)" $(TOOLS)
 $(P)/8_eco.odb: $(P)/8_eco.stamp | $(P)/7_route.odb
 	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
 	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(FLOW)/eco.sh $(OR)
+	cd $(CURDIR) && RXEQ_LEVEL=top RXEQ_BUILD=$(P) RXEQ_LIBDIR=$(LIBDIR) RXEQ_TILE_DIR=$(T) NUM_THREADS=$(NUM_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) $(ENV_top_back) $(OR) $(FLOW)/eco_top_after.tcl > $(P)/8_eco_after.log 2>&1 \
+	  || { tail -30 $(P)/8_eco_after.log; exit 1; }
 $(P)/9_gds.stamp: $(P)/8_eco.stamp $(T)/9_gds.stamp FORCE
 	@$(STAMP) $@ --file $(FLOW)/gds.tcl $(FLOW)/def2gds.py $(FLOW)/abstract.tcl $(COMMON_SCRIPTS) $(P)/8_eco.stamp \
 	  $(T)/9_gds.stamp $(GDS_META) $(TOOLS)

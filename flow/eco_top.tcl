@@ -82,6 +82,7 @@ proc rxeq_eco_top_needed {} {
   set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
   set margin [rxeq_env RXEQ_ECO_PORT_MARGIN 3]
   if {[llength [rxeq_port_offsets [expr {$limit - $margin}]]]} { return 1 }
+  if {[rxeq_env RXEQ_ECO_TILE_PIN_SLEW 0] > 0 && [llength [rxeq_tile_pin_slews [rxeq_env RXEQ_ECO_TILE_PIN_SLEW]]]} { return 1 }
   return [expr {[llength [rxeq_slew_split_nets]] > 0}]
 }
 
@@ -103,6 +104,76 @@ proc rxeq_slew_split_nets {} {
     if {[llength $loads] >= $least} { dict set nets [get_full_name $net] 1 }
   }
   return [dict keys $nets]
+}
+
+# Slew at the tiles' input pins. The tile is closed, and its timing model written, with its
+# inputs driven by BUFx4 (interface document), about 15 ps at the pin; the top's wire delivered up
+# to 281 ps at SS (routed top of commit 42c407f), where flat timing found the tiles' first hold
+# cells 28 ps slower than in the tile's own run (-52.3 ps flat against -2.0 ps on the model, from
+# cfg_coef[65] into tile 0). With RXEQ_ECO_TILE_PIN_SLEW set (ps; unset or 0: off, the default),
+# every driver of a net into a tile input pin whose slew is over it at a loaded corner is sized
+# up, at most RXEQ_ECO_TILE_PIN_ROUNDS times (default 3); a register, latch, port or held driver
+# is left. On a copy of the ECO database of commit 4394354, without routing the resized cells'
+# nets again, 120 ps sized 1,686 drivers in three rounds and left 551 of 2,078 pins over (the
+# wire sets their slew), and flat timing at SS read -26.2 ps in place of -52.3 ps (150 ps: 832
+# drivers, -39.0 ps); not yet run in a full ECO.
+proc rxeq_tile_pin_slews {limit} {
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach it [$inst getITerms] {
+      if {![$it isInputSignal] || [$it getNet] eq "NULL"} continue
+      if {[[$it getMTerm] getSigType] eq "CLOCK" || [[$it getMTerm] getName] eq "clk"} continue
+      set pin [sta::find_pin "[$inst getName]/[[$it getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} { error "ECO: no timing pin for [$inst getName]/[[$it getMTerm] getName]" }
+      set slew 0.0
+      foreach rf {rise fall} {
+        set v [get_property $pin slew_max_$rf]
+        if {![string is double -strict $v]} { error "ECO: no slew at [get_full_name $pin]" }
+        set slew [expr {max($slew, $v)}]
+      }
+      if {$slew > $limit} { lappend over [list $pin $slew] }
+    }
+  }
+  return $over
+}
+
+proc rxeq_eco_tile_pin_repair {} {
+  set limit [rxeq_env RXEQ_ECO_TILE_PIN_SLEW]
+  set rounds [rxeq_env RXEQ_ECO_TILE_PIN_ROUNDS 3]
+  set first [llength [rxeq_tile_pin_slews $limit]]
+  set lines {}
+  set sized 0
+  set left {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers [dict create]
+    foreach item [rxeq_tile_pin_slews $limit] {
+      set net [[sta::sta_to_db_pin [lindex $item 0]] getNet]
+      set drv [$net getFirstOutput]
+      if {$drv eq "NULL"} continue
+      dict set drivers [[$drv getInst] getName] [$drv getInst]
+    }
+    set changed 0
+    set left {}
+    dict for {name inst} $drivers {
+      set master [$inst getMaster]
+      if {[$inst isDoNotTouch] || [$master isBlock] || [$master isSequential]} { lappend left $name; continue }
+      set next [stronger_master [$master getName]]
+      if {$next eq ""} { lappend left $name; continue }
+      set cell [get_cells -quiet $name]
+      if {[llength $cell] != 1} {
+        set cell [sta::find_instance $name]
+        if {$cell eq "" || $cell eq "NULL"} { error "ECO: no timing cell for $name" }
+      }
+      replace_cell $cell $next
+      incr changed
+    }
+    incr sized $changed
+    lappend lines [format "  round %d: %d drivers over the limit, %d sized up" $round [dict size $drivers] $changed]
+    if {!$changed} break
+  }
+  set after [llength [rxeq_tile_pin_slews $limit]]
+  return [list "tile input pins over $limit ps: $first, drivers sized up: $sized, pins over after it: $after (drivers left: [llength $left])" {*}$lines]
 }
 
 # {x y} in database units of an OpenSTA pin's cell origin
@@ -197,6 +268,7 @@ proc rxeq_eco_top_repair {{rounds 2} {buffer BUFx2_ASAP7_75t_L}} {
   set left [rxeq_port_offsets $limit]
   lappend lines "port registers: $added delay buffers, [llength $left] registers beyond the limit after them (new nets without parasitics)"
   lappend lines {*}[rxeq_eco_slew_split]
+  if {[rxeq_env RXEQ_ECO_TILE_PIN_SLEW 0] > 0} { lappend lines {*}[rxeq_eco_tile_pin_repair] }
   return $lines
 }
 
@@ -206,10 +278,14 @@ proc rxeq_eco_top_repair {{rounds 2} {buffer BUFx2_ASAP7_75t_L}} {
 # at -2.0 ps at SS on two endpoints (the top's cfg_thr[14] register into tile 14's pin). A first
 # version of this step, without the clock-network test, swapped 18 cells, six of them clock
 # buffers, against the specification's LVT clock buffers (runs/clean_signoff.rst). Timing here
-# is on this session's own extraction. Each round swaps the LVT cells of the worst path of every
-# endpoint that misses (at most RXEQ_ECO_VT_ROUNDS rounds); if hold at SS or FF then falls below
-# zero and below its value before them, every swap is undone. Called by flow/eco.tcl's finish
-# phase; returns report lines.
+# is on the ECO's extraction (8_eco.spef), which the caller loads. Each round swaps the LVT cells
+# of the worst path of every endpoint that misses (at most RXEQ_ECO_VT_ROUNDS rounds); if hold at
+# SS or FF then falls below zero and below its value before them, every swap is undone. Run by
+# flow/eco_top_after.tcl in a session of its own after the ECO: extract_parasitics drops the
+# wires' patches from the database in memory, and the step's first home, the ECO's finish phase,
+# extracted before writing 8_eco.odb, so that the routed top of commit 4394354 lost every M2
+# minimum-area patch (sign-off: 27,628 Min_Area markers on M2 and 27,061 V1.M2.EN.2 in the GDS).
+# Returns report lines.
 # Cells of the clock network: buffers, inverters, clock gates and the tree's dummy loads reached
 # from the clock ports through buffers, inverters and clock gates (a register or tile ends a walk).
 # Returns {db_inst ...}.
@@ -267,15 +343,11 @@ proc rxeq_clock_cells_lvt {} {
   return [list "clock network: $swapped of [llength $cells] cells from SLVT to their LVT twins"]
 }
 
-proc rxeq_eco_top_after {rpt} {
+proc rxeq_eco_top_vt {} {
   set rounds [rxeq_env RXEQ_ECO_VT_ROUNDS 4]
   set clock_lines [rxeq_clock_cells_lvt]
   set clock_cells [dict create]
   foreach inst [rxeq_clock_network_cells] { dict set clock_cells [$inst getName] 1 }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::rxeq_platform/rcx_patterns.rules
-  write_spef $rpt.vt.spef
-  foreach corner {SS FF} { read_spef -corner $corner $rpt.vt.spef }
   set before [worst_slack -max]
   set hold_before [worst_slack -min]
   set lines [list {*}$clock_lines [format "threshold swaps on the routed result: setup %.1f ps at SS, hold %.1f ps before" $before $hold_before]]
@@ -317,6 +389,5 @@ proc rxeq_eco_top_after {rpt} {
   } else {
     lappend lines [format "  %d cells swapped, setup %.1f ps and hold %.1f ps after them" [expr {[llength $swapped] / 2}] [worst_slack -max] $hold]
   }
-  file delete -force $rpt.vt.spef
   return $lines
 }

@@ -30,7 +30,7 @@ design.json (top). NTAPS is read from rtl/rxeq_pkg.sv. Settings are in flow/conf
 | check | check_floorplan.tcl | check_floorplan.log, exit status |
 | clock tree | cts.tcl, corners.tcl, clock_trunk.tcl and head_split.tcl (top) | 5_cts.odb, 5_cts.timing.txt |
 | routing | route.tcl, corners.tcl | 6_grt.odb/.timing.txt, 7_route.odb/.timing.txt/.drc.rpt |
-| ECO | eco.sh, eco.tcl (eco_top.tcl at the top) | 8_eco.odb/.spef/.timing.txt |
+| ECO | eco.sh, eco.tcl (eco_top.tcl and eco_top_after.tcl at the top) | 8_eco.odb/.spef/.timing.txt |
 | GDS, netlist | gds.tcl, def2gds.py (KLayout) | 8_eco.def, <design>.gds/.v/.spef |
 | views | abstract.tcl | rxeq_tile.lef, rxeq_tile_<corner>.lib (one session a corner); rxeq_top.lef |
 
@@ -158,12 +158,20 @@ and the first route), each further round, and the finish phase (keep-outs remove
 extraction, summary). Each round's keep-outs are made in a new session before its first
 detailed route, since keep-outs made after a detailed route in the same session did not clear
 the tile's two M3 spacings. Supply pins of cells held with dont_touch (the trunk), which global_connect
-passes over, are tied to VDD and VSS before the database is written. At the top, the finish
-phase then calls eco_top.tcl's last step on the routed result: it extracts the database, swaps
-the LVT cells outside the clock network on the worst path of each endpoint that still misses
-setup for their SLVT twins (same footprint, no wire changes; RXEQ_ECO_VT_ROUNDS rounds, default
-4), and undoes the swaps if hold gets worse below zero. The tile's ECO stamp does not list
-eco_top.tcl, so a change there reruns the top's ECO alone.
+passes over, are tied to VDD and VSS before the database is written. At the top, the repair
+phase also splits a net whose pins stay over their slew limit with the driver at its largest
+size: the farther half of its loads (at least 8) goes behind a BUFx12 at their centroid. Then
+eco_top_after.tcl runs the top's last step in a session of its own, on the ECO's database and
+extraction: the clock network's SLVT cells (the clock stage's dummy loads and its buffers on the
+pclk wire) become their LVT twins, and the LVT cells outside the clock network on the worst path
+of each endpoint that still misses setup become their SLVT twins (same footprints, no wire
+changes; RXEQ_ECO_VT_ROUNDS rounds, default 4), undone if hold gets worse below zero. The
+database is written before the session extracts again, since extract_parasitics drops the
+wires' patches from the database in memory (when the step ran inside the finish phase, before
+the database was written, the routed top lost its M2 minimum-area patches). RXEQ_ECO_TILE_PIN_SLEW
+(off by default) sizes up the drivers of nets into the tiles' input pins over that slew. The
+tile's ECO stamp lists neither eco_top.tcl nor eco_top_after.tcl, so a change there reruns the
+top's ECO alone.
 
 ## GDS
 
