@@ -56,6 +56,7 @@ tile, M5 keep-out, route stage  a20c041  route     +11.7     0         +3.7     
 tile, delay cells for hold      42c407f  ECO       +1.8      0         +9.5      0         0           3,213 (see clean_signoff; SIGNOFF PASS)
 top, spine 36, route stage      42c407f  route     -14.6(19) n/a       -12.5     0         0           4,924 (see clean_signoff)
 top, spine 36, ECO              42c407f  ECO       -2.0      -2.5      +6.1      n/a       0           4,933 (see clean_signoff; SIGNOFF FAIL)
+top, ECO, step in own session   0a33563  ECO       0.0       0         +6.1      n/a       0           4,933 (see clean_signoff; SIGNOFF PASS)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its

@@ -34,22 +34,24 @@ tile of commit 42c407f (hold repair with delay cells), built from
 synthesis to its views and signed off on twelve threads: SIGNOFF PASS.
 Top figures come from the
 top of commit 42c407f (36 um spine, the new power grid, on that tile's
-views), built from synthesis through its ECO, GDS and sign-off on eleven
-threads in the same session; figures of earlier tops name their commit.
+views), built from synthesis through its route stage on eleven threads,
+with its ECO, GDS and sign-off run again with the files of commit
+0a33563 (ECO 10:45 to 11:34, sign-off 14:13 to 14:44 on 2026-12-24);
+figures of earlier tops name their commit.
 Timing is at SS with 5% OCV;
 routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +1.8 ps routed (sign-off +7.6 ps); top **-2.0 ps** (TNS -2.5 ps, 2 of 20,497 endpoints; sign-off -1.96 ps) after its ECO of commit 42c407f, the top's `cfg_thr[14]` register into tile 14; **-52.3 ps** flat across the hierarchy, from the top's configuration registers into the tiles' first hold cells (`flat_timing`); the top of commit ab3db41 read -33.6 ps | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +27.2 ps SS, +9.5 ps FF routed (sign-off +9.5 ps); top +12.6 ps SS, +6.1 ps FF after its ECO (route stage -9.9 ps at SS), and the sign-off's hold passes; flat, -18.1 ps at SS and -8.7 ps at FF on `adc_data` ports counted from the hierarchy's mean arrival (`flat_timing`) | same |
-| core skew across the hierarchy | at most 100 ps | 97.0 ps at SS and 61.5 ps at FF over all 36,620 registers, flat (ECO of commit 42c407f); the top's own registers 77.3 ps at SS | `build/signoff/flat/top_func_SS.skew.txt`, `runs/clean_signoff.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +1.8 ps routed (sign-off +7.6 ps); top 0.0 ps after its ECO of commit 0a33563 (sign-off **+0.007 ps**, `slack` passed; -2.0 ps after the ECO of commit 42c407f); **-52.5 ps** flat across the hierarchy, from the top's configuration registers into the tiles' input delay cells (`flat_timing`); the top of commit ab3db41 read -33.6 ps | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +27.2 ps SS, +9.5 ps FF routed (sign-off +9.5 ps); top +12.5 ps SS, +6.1 ps FF after its ECO of commit 0a33563 (route stage -9.9 ps at SS), and the sign-off's hold passes (+2.7 ps); flat, -18.3 ps at SS and -8.3 ps at FF on `adc_data` ports counted from the hierarchy's mean arrival (`flat_timing`) | same |
+| core skew across the hierarchy | at most 100 ps | 96.8 ps at SS and 61.3 ps at FF over all 36,620 registers, flat (ECO of commit 0a33563); the top's own registers 77.1 ps at SS | `build/signoff/flat/top_func_SS.skew.txt`, `runs/clean_signoff.rst` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
 | bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass, RTL and the tile's netlist | sign-off `bench`, `gatesim` |
 | cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 23,259 per tile routed; top 35,509 after its ECO (commit 42c407f) | synthesis, `runs/ntaps.rst` |
-| SLVT share | at most 35% | tile 6.4% routed; top 7.6% after its ECO | routing, ECO |
+| SLVT share | at most 35% | tile 6.4% routed; top 7.4% after its ECO of commit 0a33563 (clock network all LVT at the top) | routing, ECO |
 | tile utilization | 58% at start | 58% at the floorplan, 58% placed, 60.4% routed (73.008 x 73.440 um; `targets_tile` passed) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
 | outline | about 4:1 | 676.9 x 196.6 um, 3.44:1 (36 um spine, commit 1eba24e), routed at commit 42c407f; 676.9 x 188.5 um (3.59:1) on the tops before | floorplan |
@@ -58,7 +60,7 @@ routed figures use parasitics extracted by OpenRCX.
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 (sign-off of commit 42c407f); top 27 of 30, 18 of 20 | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, tile of commit 42c407f); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** on the tile of commit 42c407f (`runs/excerpts/tile_signoff_42c407f.txt`); top: SIGNOFF FAIL on its ECO of commit 42c407f (23 checks passed; `slack` open on -1.96 ps and `electrical` on slew at TT and FF; `routing`, `drc`, `lvs` and `ir` failed only on their pending rows, since nothing failed under them any more, and the rows are removed; `record` failed on the figures that moved; `runs/excerpts/top_signoff_42c407f.txt`) | `build/signoff/*/report.json`, `runs/excerpts/` |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** on the tile of commit 42c407f (`runs/excerpts/tile_signoff_42c407f.txt`); top: **SIGNOFF PASS** on its ECO of commit 0a33563 (29 checks passed, in the run made with `--record`, which renewed `runs/signoff.csv` and so did not compare it; `runs/excerpts/top_signoff_0a33563.txt`); the own check `flat_timing` fails (listed) | `build/signoff/*/report.json`, `runs/excerpts/` |
 
 ## Status
 
@@ -68,17 +70,16 @@ and `own_faults` passing, built from synthesis on a new machine. The
 hold repair now uses the kit's delay cells, which took the tile from
 2,168 BUFx2 hold buffers to 887 delay cells, cleared the crowding at its
 north-west corner where the detailed route had stalled, and brought its
-routed utilization from 62.0% to 60.4%. The top is not signed off. The top of commit
-42c407f, on the 36 um spine and the signed-off tile, routed with no
-violation and ran its whole sign-off: SIGNOFF FAIL, with 23 checks
-passed and routing, drc, lvs and the static drop now clean. What is left
-is -1.96 ps of setup at SS on two endpoints, 8 pins over the slew limit
-at FF (7 at TT) on two scan-enable pins, flat timing across the
-hierarchy (-52.3 ps into the tiles), and the sign-off's record of the
-top's figures, which moved with the new floorplan (to be renewed with
-`--record` on the next full run). Every miss is listed in `signoff/pending`. No
-single `make signoff` from a clean checkout has yet run both levels end
-to end. The RTL is frozen at commit 1a4e439 (below).
+routed utilization from 62.0% to 60.4%. The top is signed off: SIGNOFF
+PASS on its ECO of commit 0a33563 (29 checks passed, setup +0.007 ps at
+SS), in a run made with `--record` after the 36 um spine moved the
+recorded figures; a run that compares the renewed record has not been
+made. Its own checks `scan_top`, `targets_top` and `ir_sum` pass; flat
+timing across the hierarchy fails (-52.5 ps of setup at SS into the
+tiles, -18.3 ps of hold on `adc_data` ports) and is listed in
+`signoff/pending`. The own checks of this top ran by hand beside the
+signoff command, not through `flow/signoff.sh`, and no single `make
+signoff` from a clean checkout has yet run both levels end to end. The RTL is frozen at commit 1a4e439 (below).
 
 Closed: the specification, interface and design review; the RTL of tile
 and top at NTAPS = 16; the bit-exact model, its cases and studies; both
@@ -89,46 +90,40 @@ session of its own); the tile's sign-off (SIGNOFF PASS, commit 42c407f) and its 
 `scan_tile`, `fourstate`, `targets_tile` and `own_faults`; the top's
 scan chains (`scan_top` passed), clock trunk and clock tree, its
 floorplan and routed targets (`targets_top` passed on the ECO of commit
-42c407f); the top's detailed route, DRC, LVS and static drop (sign-off
-`routing`, `drc`, `lvs` and `ir` clean on that ECO, and `ir_sum` at
-2.07% and 2.12% of the supply against 3%); the project's own sign-off scripts, each seen to fail on a bad
+0a33563); the top's sign-off (SIGNOFF PASS on its ECO of commit 0a33563,
+with `--record`: routing, DRC, LVS, static drop, slack, slew and the rest
+clean; `ir_sum` at 2.07% and 2.12% of the supply against 3% on the ECO
+of commit 42c407f); the project's own sign-off scripts, each seen to fail on a bad
 input (`make own-faults`); and CI (`make ci`, which runs coverage too;
 its last dry run, with an empty HOME, passed at commit 9a62929 in about
 30 minutes on three threads).
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Top record**: the sign-off's `record` compares the top's figures with
-  `runs/signoff.csv`, written on the top of commit ab3db41; the 36 um
-  spine moved die and core area (+4.3%), wire length (+8.2%), cell area
-  (-3.9%) and setup slack. The figures are renewed by a full run with
-  `--record`, which has not been made on this top.
-* **Top setup** (`rxeq_top:slack`, `flat_timing`): -2.0 ps at SS on the
-  top alone (2 endpoints, the top's `cfg_thr[14]` into tile 14), and
-  -52.3 ps flat across the hierarchy: the tiles' first HB4xp67 hold cells
-  at their input pins see a 231 ps slew from the top's wire and take up
-  to 146 ps, more than the tile's timing model gives (its setup and hold
-  constraints are single values, with no slew axis), and the top's
-  registers arrive 20 to 40 ps after the tiles' (97.0 ps of skew over all
-  registers at SS). Flat hold misses by 18.1 ps at SS on `adc_data`
-  ports, whose input delay the script counts from the hierarchy's mean
-  arrival; the signoff command passes hold.
-* **Top setup, the ECO's threshold swaps**: the top's ECO now ends with
-  a step that swaps LVT cells on the paths that still miss for their
-  SLVT twins on the routed result (`flow/eco_top.tcl`). Its first
-  version also swapped six clock buffers, against the specification's
-  LVT clock buffers, and read +10.3 ps; that database is not taken as
-  the result, and the step now leaves the clock network alone. The
-  corrected step has not yet run in a full ECO stage (`make` runs the
-  ECO stage again), so the figures above stay those of the ECO of commit
-  42c407f without it.
-* **Clock-tree dummy loads in SLVT**: the clock stage's dummy loads
-  (`clkload*`, inverters that drive nothing) are SLVT cells, 95 at the
-  top and 46 in the tile; the specification keeps clock buffers LVT. No
-  check judges it yet.
-* **Top slew** (`rxeq_top:electrical`): 8 pins over 320 ps at FF and 7 at
-  TT (up to 339.6 ps), the scan-enable pins of the APB's snapshot
-  coefficient registers; none at SS.
+* **Flat timing** (`flat_timing`): -52.5 ps of setup at SS flat across
+  the hierarchy, while the top alone passes on the tile's timing model.
+  The tiles' inputs pass two HB4xp67 delay cells before their first
+  register (hold at the pins is the tile's job, input delay -min 0),
+  which see up to 281 ps of slew from the top's wire where the tile was
+  closed with BUFx4 driving its pins, and the top's registers on these
+  paths are clocked after the tiles' registers they feed. Sizing up the
+  drivers into the tile pins (`RXEQ_ECO_TILE_PIN_SLEW`, off) read
+  -26.2 ps in a trial without routing again. The fix of the cause
+  changes the interface (a minimum input delay at the tiles' pins, a pin
+  slew limit the tile is closed at) and rebuilds both levels
+  (`runs/clean_signoff.rst`, last sections). Flat hold misses by 18.3 ps
+  at SS on `adc_data` ports, whose input delay the script counts from
+  the hierarchy's mean arrival; the signoff command passes hold.
+* **Top setup margin**: the signed-off top has +0.007 ps of setup at SS.
+* **Clock-tree dummy loads in SLVT in the tile**: the tile's clock stage
+  left 46 dummy loads (`clkload*`) in SLVT; the specification keeps clock
+  buffers LVT. The top's ECO turns its own 95 into LVT; the tile, signed
+  off at commit 42c407f, keeps them until it is built again (barring
+  SLVT cells during the clock stage is the planned fix). No check judges
+  it.
+* **Record and CI**: the sign-off of the top ran with `--record`; a run
+  that compares the renewed record, and a CI dry run on commit 0a33563,
+  have not been made.
 * **The top on the 36 um spine** (commit 42c407f, built from synthesis
   on the signed-off tile's views, eleven threads, 03:14 to 05:28 from
   floorplan to GDS): placement +0.2 ps at SS; second global route
