@@ -60,7 +60,7 @@ routed figures use parasitics extracted by OpenRCX.
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 (sign-off of commit 42c407f); top 27 of 30, 18 of 20 | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, tile of commit 42c407f); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** on the tile of commit 42c407f (`runs/excerpts/tile_signoff_42c407f.txt`); top: **SIGNOFF PASS** on its ECO of commit 0a33563 (29 checks passed, in the run made with `--record`, which renewed `runs/signoff.csv` and so did not compare it; `runs/excerpts/top_signoff_0a33563.txt`); the own check `flat_timing` fails (listed) | `build/signoff/*/report.json`, `runs/excerpts/` |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** on the tile of commit 42c407f (`runs/excerpts/tile_signoff_42c407f.txt`); top: **SIGNOFF PASS** on its ECO of commit 0a33563 (30 checks passed, `record` included, in `flow/signoff.sh top` after the run with `--record` that renewed `runs/signoff.csv`; `runs/excerpts/top_signoff_0a33563.txt`); the own check `flat_timing` fails (listed), so the summary of `flow/signoff.sh` is OPEN | `build/signoff/*/report.json`, `runs/excerpts/` |
 
 ## Status
 
@@ -71,15 +71,13 @@ hold repair now uses the kit's delay cells, which took the tile from
 2,168 BUFx2 hold buffers to 887 delay cells, cleared the crowding at its
 north-west corner where the detailed route had stalled, and brought its
 routed utilization from 62.0% to 60.4%. The top is signed off: SIGNOFF
-PASS on its ECO of commit 0a33563 (29 checks passed, setup +0.007 ps at
-SS), in a run made with `--record` after the 36 um spine moved the
-recorded figures; a run that compares the renewed record has not been
-made. Its own checks `scan_top`, `targets_top` and `ir_sum` pass; flat
+PASS on its ECO of commit 0a33563 (30 checks passed, setup +0.007 ps at
+SS), in `flow/signoff.sh top`, which compared the record renewed by a
+run with `--record` just before. Its own checks `scan_top`, `targets_top` and `ir_sum` pass; flat
 timing across the hierarchy fails (-52.5 ps of setup at SS into the
 tiles, -18.3 ps of hold on `adc_data` ports) and is listed in
-`signoff/pending`. The own checks of this top ran by hand beside the
-signoff command, not through `flow/signoff.sh`, and no single `make
-signoff` from a clean checkout has yet run both levels end to end. The RTL is frozen at commit 1a4e439 (below).
+`signoff/pending`. No single `make signoff` from a clean checkout has
+yet run both levels end to end. The RTL is frozen at commit 1a4e439 (below).
 
 Closed: the specification, interface and design review; the RTL of tile
 and top at NTAPS = 16; the bit-exact model, its cases and studies; both
@@ -95,7 +93,7 @@ with `--record`: routing, DRC, LVS, static drop, slack, slew and the rest
 clean; `ir_sum` at 2.07% and 2.12% of the supply against 3% on the ECO
 of commit 42c407f); the project's own sign-off scripts, each seen to fail on a bad
 input (`make own-faults`); and CI (`make ci`, which runs coverage too;
-its last dry run, with an empty HOME, passed at commit 9a62929 in about
+its last dry run, with an empty HOME, passed at commit 747fdcb in about
 30 minutes on three threads).
 
 Open, with the pending rows in `signoff/pending`:
@@ -121,9 +119,6 @@ Open, with the pending rows in `signoff/pending`:
   off at commit 42c407f, keeps them until it is built again (barring
   SLVT cells during the clock stage is the planned fix). No check judges
   it.
-* **Record and CI**: the sign-off of the top ran with `--record`; a run
-  that compares the renewed record, and a CI dry run on commit 0a33563,
-  have not been made.
 * **The top on the 36 um spine** (commit 42c407f, built from synthesis
   on the signed-off tile's views, eleven threads, 03:14 to 05:28 from
   floorplan to GDS): placement +0.2 ps at SS; second global route
