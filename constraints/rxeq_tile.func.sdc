@@ -36,10 +36,15 @@ set outside [at_mean_arrival clk]
 # registers of the top (pin/history/window and broadcast registers), across up to ~650 um of wire:
 #   top clk->Q ~60 ps + ~650 um of buffered wire ~400 ps  ->  480 ps max.
 # The tile keeps 853 - 480 - 26 = ~347 ps for its input buffering and the setup of its first register.
-# Min 0: hold is the tile's job at its pins (no stage is a bare wire across the boundary).
+# Min 40 ps: the top's registers of each column are clocked at the tile registers' mean arrival
+# (its tree matches the tile's insertion delay), and their clock-to-output at FF (~20 ps) plus the
+# buffered wire to the pin (at least ~20 ps) come before any change reaches the pin. The top's
+# timing checks this minimum against the hold arcs of the tile's model, and repairs on its side a
+# pin that arrives earlier. With a minimum of 0 the tile put two HB4xp67 delay cells behind each of
+# these pins, which cost setup across the hierarchy when the top's wire slew reached them.
 set from_top_regs [get_ports {win_data* win_valid win_pam8 win_adapt cfg_coef* cfg_dfe* cfg_thr* cfg_err_dfe* cfg_err_lvl* cfg_err_gain*}]
 set_input_delay {*}$outside -max 480 $from_top_regs
-set_input_delay {*}$outside -min 0 $from_top_regs
+set_input_delay {*}$outside -min 40 $from_top_regs
 
 # la_entry (edge 11): registered by the top at edge 10 in the spine, right at the tile's pin edge,
 # and used in the tile without a register (decision select and coding before the edge-11 register):

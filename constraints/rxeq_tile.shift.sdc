@@ -39,7 +39,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out]
 # endpoint is unconstrained while the chain shifts.
 set from_top_regs [get_ports {win_data* win_valid win_pam8 win_adapt cfg_coef* cfg_dfe* cfg_thr* cfg_err_dfe* cfg_err_lvl* cfg_err_gain*}]
 set_input_delay {*}$outside -max 480 $from_top_regs
-set_input_delay {*}$outside -min 0 $from_top_regs
+set_input_delay {*}$outside -min 40 $from_top_regs
 set_input_delay {*}$outside -max 350 [get_ports la_entry*]
 set_input_delay {*}$outside -min 0 [get_ports la_entry*]
 set to_prefix [get_ports {la_map* mm_sum* lms_tap* lms_dfe* lms_lvl*}]

@@ -14,6 +14,10 @@ rxeq_padding
 # clock tree
 set tree_args {-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
                -sink_clustering_enable -repair_clock_nets}
+# The specification keeps the clock network in LVT: SLVT cells are barred while the tree builder
+# picks its buffers and dummy loads and the top's branches are matched, and allowed again for the
+# repairs after that.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 if {$rxeq_level eq "tile"} {
   clock_tree_synthesis {*}$tree_args
 } else {
@@ -43,6 +47,9 @@ if {$rxeq_level eq "top"} {
   lappend match_lines [rxeq_hold_trunk]
   foreach line $match_lines { puts "MATCH $line" }
 }
+
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+rxeq_dont_use
 
 # The port budgets count from the tree's mean arrival, so the SDC is read again now that it exists.
 set ::clock_tree_built 1

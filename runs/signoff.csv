@@ -1,17 +1,17 @@
 name,figure,value
-rxeq_tile,cell_area_um2,3213.43
+rxeq_tile,cell_area_um2,3187.03
 rxeq_tile,core_area_um2,5322.28
 rxeq_tile,die_area_um2,5361.71
 rxeq_tile,excepted_endpoints,4066
 rxeq_tile,exceptions,3
-rxeq_tile,hold_slack_ns,0.009475
+rxeq_tile,hold_slack_ns,0.008743
 rxeq_tile,multicycles,21
 rxeq_tile,period_ns,0.853333
-rxeq_tile,power_mw,14.4596
-rxeq_tile,setup_slack_ns,0.007643
+rxeq_tile,power_mw,14.3899
+rxeq_tile,setup_slack_ns,0.026771
 rxeq_tile,synth_cells,22378
 rxeq_tile,timed_endpoints,10359
-rxeq_tile,wire_length_um,109543
+rxeq_tile,wire_length_um,107982
 rxeq_top,bench_decision_latency_cycles,13
 rxeq_top,bench_ted_latency_cycles,16
 rxeq_top,bench_words_per_cycle,1

@@ -17,10 +17,12 @@ sdc = ["constraints/rxeq_tile.shift.sdc"]
 
 # port budgets of the tile, from the pipeline of the specification:
 # inputs come from top registers up to about 650 um away, la_entry from the
-# top's edge-10 register, outputs leave from tile registers
+# top's edge-10 register, outputs leave from tile registers; the 40 ps
+# minimum of win_* and cfg_* is the top's clock-to-output and wire, with its
+# registers clocked at the tile registers' mean arrival
 [[timing.port]]
 name = ["win_*", "cfg_*"]
-input_ns = [0.0, 0.48]
+input_ns = [0.04, 0.48]
 
 [[timing.port]]
 name = ["la_entry*"]
