@@ -102,11 +102,16 @@ address          name      type fields                     reset
 0x1A0 + 4d       SLEVEL d  RO   [8:0] L_d in use           0
 ================ ========= ==== ========================== ==================
 
-COEF i exists for i = 0 .. NTAPS-1 and LEVEL d, SLEVEL d for d = 0 .. 7.
+COEF i and SCOEF i exist for i = 0 .. NTAPS-1, and LEVEL d and SLEVEL d for
+d = 0 .. 7; an access to SCOEF i or COEF i for a larger i is unmapped and
+ends with ``apb_slverr``.
 Coefficients, b and levels are two's complement in their fields, and the
 bits above a field read 0. The coefficient presets reset to 64 for
 i = NTAPS-1-PRE (the main tap) and to 0 elsewhere. The levels reset to
 -112, -80, -48, -16, 16, 48, 80 and 112.
+
+A read returns the register's value at the edge that completes it. Bits
+outside the listed fields are ignored on writes, CMD bits [31:3] included.
 
 CORE_READY is the inverse of core_down (see the specification, "Core reset
 seen from the APB side"), so it reads 1 once the core is out of reset and the
@@ -135,14 +140,15 @@ core reset while the access waits     completes with ``apb_slverr`` at the first
                                       bank forgets the access
 APPLY while traffic runs              lands on one word boundary, the landing edge
 SNAPSHOT while LMS adapts             one coherent set, the parameters of word T-1
-write with bits [2:0] all 0           completes at once; nothing happens
+write with bits [2:0] all 0           completes at once without error, also while
+                                      core_down is set; nothing happens
 ===================================== ============================================
 
 APPLY copies CTRL, GAIN and STEP into the core. With LOAD it also loads COEF,
 DFE and LEVEL into the integrators. LOAD without APPLY does nothing. A CMD
-access started less than eight ``pclk`` cycles after the previous one can
-wait longer for the four-phase handshake to finish, which moves its landing
-edge.
+access whose first access-phase edge comes less than eight ``pclk`` cycles
+after that of the previous CMD can wait longer for the four-phase handshake
+to finish, which moves its landing edge.
 
 Accesses during an APB reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -248,6 +248,17 @@ are 0 to 7. In PAM6 the levels 6 and 7 get no counts and keep their values.
 Each tile sends its share of the counts (see the interface document), and the
 top sums the 16 shares.
 
+Sign-sign LMS is decision directed and need not converge from presets at
+which the eye is closed. Convergence from the reset presets (main tap 64,
+levels G times the nominal levels) within 40,000 cycles is claimed for one
+lane, that of the bench cases: a two-pole pulse with its pole at 0.35 UI,
+smeared by a Gaussian of 0.12 UI and with a 4% echo 6 UI later, sampled
+0.15 UI before the Mueller-Muller lock point, 40 ADC codes per unit of
+amplitude and Gaussian noise of 0.5 LSB rms, with G = 16 in PAM8 and 20 in
+PAM6; there 16,248 of the 32,000 PAM8 decisions (51%) and 5,952 of the
+32,000 PAM6 decisions (19%) of the first 1,000 words after the presets are
+wrong, and none of the last 5,000 words.
+
 When an update takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
