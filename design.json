@@ -77,7 +77,8 @@
       "+test=apb_reset",
       "+test=extremes",
       "+test=apply_inflight",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_directed +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -81,14 +81,17 @@ set_max_delay -from [get_ports scan_in*] 9000
 set_max_delay -to [get_ports scan_out*] 9000
 
 # asynchronous resets
-# rst_n and presetn are asynchronous (specification, Core reset / APB reset): each only clears its
-# two-stage reset synchronizer (and rst_n the core_down flag) through asynchronous pins, and the
-# synchronizer re-times the release. The arrival is referred to the clock of its synchronizer.
+# rst_n and presetn are asynchronous (specification, Core reset / APB reset) and reach only
+# asynchronous clear pins. presetn clears the APB reset synchronizer. rst_n clears the core reset
+# synchronizer, the core's ready bit, the first stage of the bank's ready synchronizer and the
+# bank's request enable; the last three hold 0 at the release, since their D inputs are low until
+# e1+17. The synchronizers
+# re-time every release and every use. The arrival is referred to the core clock.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-# Reason: rst_n is asynchronous to every clock and only reaches asynchronous clear/set pins of the
-# reset synchronizer and core_down. Bound its wire from the west-edge pin to one clk period, so that
-# an assertion lands within a cycle; the synchronizer handles metastability on release.
+# Reason: rst_n is asynchronous to every clock and only reaches asynchronous clear pins (the core
+# reset synchronizer, the core's ready bit, the bank's ready_hold and request_enable). Bound its wire from the west-edge
+# pin to one clk period, so that an assertion lands within a cycle.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 # Reason: no hold (removal) relation exists for an asynchronous reset; the synchronizer re-times it.
 set_false_path -hold -from [get_ports rst_n]
@@ -108,8 +111,8 @@ set_false_path -hold -from [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $period
 # Reason: pclk -> clk has no hold relation (asynchronous clocks; data held across the handshake).
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# Reason: clk -> pclk crossing (acknowledge into its synchronizer; held snapshot values, core_down,
-# CORE_READY). Bounded like the other direction, to one clk period.
+# Reason: clk -> pclk crossing (acknowledge and ready bit into their synchronizers; held snapshot
+# values). Bounded like the other direction, to one clk period.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $period
 # Reason: clk -> pclk has no hold relation (asynchronous clocks; data held across the handshake).
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -58,8 +58,9 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_rdata* apb_ready apb_slverr}]
 # asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-# Reason: rst_n is asynchronous to every clock and only reaches asynchronous pins of the reset
-# synchronizer and core_down; bound its wire to one functional clk period (853.333 ps).
+# Reason: rst_n is asynchronous to every clock and only reaches asynchronous clear pins (the core
+# reset synchronizer, the core's ready bit, the bank's ready_hold and request_enable); bound its wire to one functional
+# clk period (853.333 ps).
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 853.333
 # Reason: no hold (removal) relation exists for an asynchronous reset; the synchronizer re-times it.
 set_false_path -hold -from [get_ports rst_n]
@@ -76,7 +77,7 @@ set_false_path -hold -from [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 853.333
 # Reason: pclk -> clk has no hold relation (asynchronous clocks; data held across the handshake).
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# Reason: clk -> pclk crossing (acknowledge synchronizer, held snapshot values, core_down).
+# Reason: clk -> pclk crossing (acknowledge and ready synchronizers, held snapshot values).
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 853.333
 # Reason: clk -> pclk has no hold relation (asynchronous clocks; data held across the handshake).
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -140,7 +140,8 @@ Bench runs are those of ``tb/rxeq_top_tb.sv`` (see the test plan in
        the write landed.
      - moderate
      - The core accepts a request only after it has seen it low since its
-       reset ended, and core_down is set asynchronously.
+       reset ended, and ``rst_n`` clears the first stage of core_down's
+       synchronizer asynchronously, so that no reset pulse is missed.
      - ``core_reset``
    * - B3
      - The MM stage that took a neighbour tile's operands was counted at

@@ -131,11 +131,14 @@ situation                             outcome
 ===================================== ============================================
 core running                          the access waits until the core has performed
                                       the command, then completes with no error
-core_down set at the first access     completes at once with ``apb_slverr``; nothing
+core_down seen at the first access    completes at once with ``apb_slverr``; nothing
 phase edge                            happens
 core reset while the access waits     completes with ``apb_slverr`` at the first
-                                      ``pclk`` edge that sees core_down; the core's
-                                      state is its reset state
+                                      ``pclk`` edge that sees core_down, the third
+                                      after ``rst_n`` falls, unless the
+                                      acknowledge of a command performed before
+                                      the reset comes first; the core's state is
+                                      its reset state
 ``presetn`` while the access waits    the command is performed by the core; the
                                       bank forgets the access
 APPLY while traffic runs              lands on one word boundary, the landing edge

@@ -390,8 +390,8 @@ APB reset
 ``presetn`` clears its synchronizer asynchronously and the bank's registers
 are reset at the ``pclk`` edges that follow, up to the second edge after
 ``presetn`` rises. An APB reset returns every APB register to its reset
-value and leaves the core and its traffic alone. core_down and the
-synchronizers of the core's acknowledge and ready bits are not reset by
+value and leaves the core and its traffic alone. The synchronizers of the
+core's acknowledge and ready bits, and so core_down, are not reset by
 ``presetn``, because they follow the core. While the bank is in reset,
 ``apb_ready`` is low and no access is taken.
 
@@ -414,15 +414,42 @@ lowers it.
 Core reset seen from the APB side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank keeps a flag, core_down, which ``rst_n`` sets asynchronously. It
-is cleared at the third ``pclk`` edge after the ``clk`` edge e1+17 at which
-the core leaves reset. A CMD access whose first access-phase edge samples
-core_down high, or that sees core_down high at any edge while it waits for
-the acknowledge, completes at once with ``apb_slverr`` and without waiting.
-An access that ends with an error therefore has no effect that outlasts the
+The bank keeps a flag, core_down, that records a core reset. The core's
+ready bit is low from the fall of ``rst_n``, however short the pulse, until
+the edge e1+17 at which the core leaves reset. The bank takes it through a
+three-stage synchronizer whose first stage ``rst_n`` also clears
+asynchronously, so that the bank records every core reset, also while
+``pclk`` is at rest. core_down is the inverse of the last stage, and every
+register and port of the bank reads it there, as one synchronized value:
+
+* core_down is set at the second ``pclk`` edge after ``rst_n`` falls, so an
+  access sees it from the third edge on;
+* it is cleared at the third ``pclk`` edge after e1+17, so an access sees it
+  at that edge and no longer at the next one;
+* both edges can move by one in silicon, since ``rst_n`` and ``clk`` are
+  asynchronous to ``pclk``. A second reset before the clear starts the count
+  again from its own e1+17. With ``pclk`` at rest, the edges are counted from
+  the first ``pclk`` edge after it starts again.
+
+The bank raises the request only at an edge that follows one at which the
+core was running, with no fall of ``rst_n`` between them. A CMD access that
+meets a core reset which the bank has not yet seen therefore waits, without
+a request, until core_down is seen. The core is held in reset for at least
+17 ``clk`` cycles (14.5 ns), longer than a ``pclk`` cycle, so it never
+leaves a reset and performs a command before the bank has seen that reset.
+
+STATUS.CORE_READY reads the inverse of core_down. A CMD access whose first
+access-phase edge sees core_down, or that sees core_down at any edge while it
+waits for the acknowledge, completes at that edge with ``apb_slverr``. An
+access that ends with an error therefore has no effect that outlasts the
 reset: either the core never performed it, or the core reset undid it. A
 SNAPSHOT that ends with an error leaves the bank's snapshot registers
-unchanged.
+unchanged. A command that the core performed before the reset, and whose
+acknowledge reaches the bank before core_down does, completes without error;
+the reset then undoes it.
+
+``pclk`` may stop while no APB access is under way, a core reset included;
+``clk`` must run during a core reset.
 
 An APPLY whose request was raised is always performed by a running core,
 even if ``presetn`` asserts before the access ends, because the request is
@@ -431,8 +458,9 @@ held for at least one ``pclk`` cycle.
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every flop is a scan flop except the two stages of each reset synchronizer
-and the core_down flag, which have asynchronous pins. ASAP7's
+Every flop is a scan flop except the two stages of each reset synchronizer,
+the core's ready bit, the first stage of the bank's ready synchronizer and
+the bank's request enable, which have asynchronous pins. ASAP7's
 scan flop has no asynchronous reset, so the datapath and control flops reset
 synchronously from the synchronizers. Each tile has one scan chain. The top
 forms chain c (0 to 7) from its own flops and tiles 2c and 2c+1, and chain 8

@@ -2,7 +2,8 @@
 # DFFLQNx<n> -> SDFLx<n>, same Vt. D, CLK and QN keep their nets; SE goes to the scan_en port.
 # SI is tied to the flop's own QN until the chains are stitched (a placeholder that adds no
 # wire and leaves every pin driven). Flops with asynchronous pins (DFFASRHQN: reset
-# synchronizers, core_down) have no scan twin and stay as they are, as the specification says.
+# synchronizers, the ready bit and its first synchronizer stage) have no scan twin and stay as
+# they are, as the specification says.
 proc rxeq_scan_swap {} {
   set block [ord::get_db_block]
   set db [ord::get_db]

@@ -288,8 +288,9 @@ def case_core_reset(presets8):
     landing = case.apply(presets8, pam8=True, adapt=True, step=(3, 3, 4)).landing
 
     # reset while adapting, CMD in the first pclk cycle after the release, reads
-    fall = landing + 250
-    rise = case.core_reset(fall, 4)
+    # (low for 40 lines, so that the bank sees core_down before the release)
+    fall = landing + 214
+    rise = case.core_reset(fall, 40)
     p1 = case.first_pclk_after_rise(rise)
     assert case.cursor <= p1 - 1
     case.cursor = p1 - 1
@@ -332,11 +333,11 @@ def case_core_reset(presets8):
     case.simulate(keep_words=True)
 
     assert failed.slverr, "CMD after the release must fail"
-    assert pending.slverr and pending.complete == p1 + 1, "pending APPLY must fail at p1+1"
+    assert pending.slverr and pending.complete == p1 + 3, "pending APPLY must fail at p1+3"
     assert snap.command.snapshot_values["coef"] == model.RESET_COEF
     errors = case.errors(landing + 20, case.lines - 20)
     assert errors == 0, "core_reset: %d errors after the last apply" % errors
-    case.note = "pending APPLY failed at pclk edge %d, core in its reset state after it" % (p1 + 1)
+    case.note = "pending APPLY failed at pclk edge %d, core in its reset state after it" % (p1 + 3)
     return case
 
 

@@ -591,7 +591,10 @@ class ResetTimeline:
         return any(f + 1 <= t <= e1 + 16 for f, e1 in self.core_windows)
 
     def core_down_at(self, k):
-        return any(set_time < pclk_edge_time(k) and k <= clear for set_time, clear, _ in self.core_down)
+        # rst_n clears the first stage of a three-stage synchronizer: core_down is set at the
+        # second pclk edge after rst_n falls and seen from the third, and it is cleared at the
+        # third edge after e1+17 (seen up to that edge).
+        return any(set_time < pclk_edge_time(k - 2) and k <= clear for set_time, clear, _ in self.core_down)
 
     def bank_ready_edge(self, k):
         while any(lo <= k <= hi for lo, hi in self.bank_blocked):
@@ -656,7 +659,8 @@ def run_apb(apb_ops, timeline):
                 cmd.levels = tuple(signed(bank[ADDR_LEVEL + 4 * d], 9) for d in range(8))
                 blocked = any(timeline.reset_edge(t) for t in range(c1, landing + 1))
                 if hit is not None:
-                    assert hit == p1 + 1, "core reset must fall between p1 and p1+1"
+                    # the bank sees core_down two pclk edges after the first edge past the fall
+                    assert hit <= p1 + 3, "core reset must fall before p1+1"
                     op.slverr = True
                     op.complete = hit
                     assert blocked, "landing before the reset is left out of the cases"
@@ -683,8 +687,10 @@ def run_apb(apb_ops, timeline):
                 op.rdata = PARAM_VALUE
             elif addr == ADDR_STATUS:
                 assert not timeline.near_presetn_release(complete, 8), "STATUS read too close to presetn"
-                for _, clear, _ in timeline.core_down:
+                for set_time, clear, _ in timeline.core_down:
                     assert abs(complete - clear) > 1, "STATUS read at the core_down clear edge"
+                    assert abs(pclk_edge_time(complete - 2) - set_time) >= EDGE_GUARD, \
+                        "STATUS read at the core_down set edge"
                 op.rdata = 0 if timeline.core_down_at(complete) else 1
             elif addr == ADDR_CMD:
                 op.rdata = 0

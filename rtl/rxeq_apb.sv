@@ -65,8 +65,10 @@ module rxeq_apb
   logic bank_live;
   logic reset;
   logic ack_sync;
+  logic ready_hold;
+  logic request_enable;
+  logic ready_meta;
   logic ready_sync;
-  logic ready_seen;
   logic core_down;
 
   logic access;
@@ -106,27 +108,42 @@ module rxeq_apb
     .q    (ack_sync)
   );
 
-  rxeq_sync u_ready_sync (
-    .clk  (pclk),
-    .reset(1'b0),
-    .d    (core_ready),
-    .q    (ready_sync)
-  );
-
-  always_ff @(posedge pclk) begin
-    ready_seen <= ready_sync;
-  end
-
-  // core_down is set by rst_n itself so that no pulse is missed. It clears
-  // on the rising edge of the synchronized ready bit, because the level can
-  // still show the core running for two edges after rst_n falls.
+  // core_down records a core reset for the bank. rst_n clears ready_hold
+  // asynchronously, so that no pulse is missed, also while pclk is at rest;
+  // the core's ready bit is low from the fall of rst_n until e1+17, so
+  // ready_hold stays low until the core has left that same reset. ready_hold
+  // is the first stage of a three-stage synchronizer. Its last stage gives
+  // core_down, so every register and port of the bank sees one synchronized
+  // value: set at the second pclk edge after rst_n falls, clear at the third
+  // after e1+17.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      core_down <= 1'b1;
-    end else if (ready_sync && !ready_seen) begin
-      core_down <= 1'b0;
+      ready_hold <= 1'b0;
+    end else begin
+      ready_hold <= core_ready;
     end
   end
+
+  always_ff @(posedge pclk) begin
+    ready_meta <= ready_hold;
+    ready_sync <= ready_meta;
+  end
+
+  // A short core reset can end before the bank sees core_down, so the request
+  // may rise only at an edge that follows one at which the core was running,
+  // with no fall of rst_n since. The core then cannot leave a reset and take
+  // a request before the bank has seen that reset, because it is held in
+  // reset for at least 17 clk cycles, longer than a pclk cycle. Only req
+  // reads this flop; the core synchronizes req.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_enable <= 1'b0;
+    end else begin
+      request_enable <= core_ready;
+    end
+  end
+
+  assign core_down = ~ready_sync;
 
   // Address decode
   assign access = apb_sel & apb_enable;
@@ -199,11 +216,11 @@ module rxeq_apb
         req <= 1'b0;
       end else if (!cmd_busy) begin
         cmd_busy <= 1'b1;
-        req <= ~ack_sync;
+        req <= ~ack_sync & request_enable;
         cmd_apply <= apb_wdata[0];
         cmd_load <= apb_wdata[1];
         cmd_snapshot <= apb_wdata[2];
-      end else if (!ack_sync) begin
+      end else if (!ack_sync && request_enable) begin
         req <= 1'b1;
       end
     end

@@ -21,7 +21,6 @@ module rxeq_control
   input  logic [2:0] ctrl_k_dfe,
   input  logic [2:0] ctrl_k_lvl,
   output logic ack,
-  output logic ready,
 
   // Parameters in use, for the snapshot
   input  logic [NTAPS-1:0][COEF_W-1:0] coef,
@@ -72,7 +71,6 @@ module rxeq_control
     if (reset) begin
       req_seen_low <= 1'b0;
       ack <= 1'b0;
-      ready <= 1'b0;
     end else begin
       if (!req_sync) begin
         req_seen_low <= 1'b1;
@@ -82,7 +80,6 @@ module rxeq_control
       end else if (!req_sync) begin
         ack <= 1'b0;
       end
-      ready <= 1'b1;
     end
   end
 
@@ -111,15 +108,13 @@ module rxeq_control
   assign tag_adapt = apply ? ctrl_adapt : adapt;
   assign tag_gen = apply ? gen + 2'd1 : gen;
 
-  // Snapshot of the values before this edge
+  // Snapshot of the values before this edge. The core reset leaves these
+  // registers alone: the APB bank may copy them at a pclk edge just after
+  // rst_n falls, before it sees the reset, and they must not change then.
+  // They change only at a landing outside reset, while the bank waits for the
+  // acknowledge.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      snap_pam8 <= 1'b0;
-      snap_adapt <= 1'b0;
-      snap_coef <= '0;
-      snap_dfe <= '0;
-      snap_level <= '0;
-    end else if (landing && cmd_snapshot) begin
+    if (!reset && landing && cmd_snapshot) begin
       snap_pam8 <= pam8;
       snap_adapt <= adapt;
       snap_coef <= coef;

@@ -106,7 +106,8 @@ module rxeq_top
   rxeq_core_reset u_core_reset (
     .clk  (clk),
     .rst_n(rst_n),
-    .reset(reset)
+    .reset(reset),
+    .ready(core_ready)
   );
 
   // Pin, history and window
@@ -264,7 +265,6 @@ module rxeq_top
     .ctrl_k_dfe  (ctrl_k_dfe),
     .ctrl_k_lvl  (ctrl_k_lvl),
     .ack         (ack),
-    .ready       (core_ready),
     .coef        (coef),
     .dfe         (dfe),
     .level       (level),

@@ -62,7 +62,7 @@ names kept (splitnets, rename -wire).
 
 - Scan: every DFFHQNx<n>/DFFLQNx<n> becomes SDFHx<n>/SDFLx<n> (odb), SE on scan_en,
   SI tied to the flop's own QN until the chains are stitched. DFFASRHQN (asynchronous
-  reset synchronizers, core_down) stay.
+  reset synchronizers, the core's ready bit, the bank's ready_hold and request_enable) stay.
 - Tile: core = die from the scan-swapped cell area at TILE_UTIL (0.58), near square, height
   a whole number of row pairs (0.54 um), width a multiple of 0.432 um (sites and M5 tracks).
   All signal pins on the north edge, M5 tracks clear of the M5 straps, west to east:
