@@ -1,0 +1,78 @@
+Core reset flag and the tile's input budget
+===========================================
+
+The machine was replaced again, so both levels are built from synthesis.
+Two changes went into this build: the APB bank's record of a core reset
+(core_down) is synchronized, and the tile is closed at a minimum input
+delay of 40 ps on the pins that the top's registers drive.
+
+core_down
+---------
+
+The bank cleared core_down on a rising edge of its synchronized copy of the
+core's ready bit, and that synchronizer was not cleared by ``rst_n``. Three
+faults followed, each found by a directed run written from the
+specification (``reset_directed`` in ``tb/README.rst``) and seen to fail on
+the RTL of commit 4913dfa:
+
+* a second short core reset while the first one's rising edge was still in
+  the synchronizer cleared core_down with the core in reset; the next CMD
+  raised a request that the core never accepted, and ``apb_ready`` stayed
+  low (``reset_twice``: ``APB write 0x014 ... not complete 30 pclk cycles
+  after its first access edge``);
+* a core reset with ``pclk`` at rest left no edge to detect, so CORE_READY
+  read 0 for good (``pclk_rest``: ``core_down never clears``), and so did
+  a power-up with ``pclk`` started late from some power-up states
+  (``pclk_late``, seed 11);
+* core_down was set asynchronously and read by ``apb_ready``,
+  ``apb_slverr``, ``req``, ``cmd_busy`` and 210 snapshot flops without a
+  synchronizer. A zero-delay run cannot show this; the crossing entry is
+  the check.
+
+Now ``rst_n`` clears the first stage of a three-stage synchronizer of the
+ready bit, and the ready bit itself is low from the fall of ``rst_n``
+(``rxeq_core_reset``); core_down is the inverse of the last stage. The
+first build of that change failed one more directed trial: a reset of two
+or three ``clk`` cycles that falls about 19 ns before a CMD's first
+access-phase edge ends before the bank sees it, the core took the request,
+and the CMD still ended with ``apb_slverr`` (``reset_cmd_edges``:
+``after recovery the core is not in its reset state``). The bank now
+raises the request only at an edge that follows one at which the core was
+running, with no fall of ``rst_n`` since (``request_enable``); the core is
+held in reset for 17 ``clk`` cycles, longer than a ``pclk`` cycle, so it
+cannot take a request before the bank has seen its reset. The core's
+snapshot registers are no longer reset by the core reset, because the bank
+may copy them at an edge just after ``rst_n`` falls, before it sees the
+reset.
+
+The bank now sees core_down at the third ``pclk`` edge after ``rst_n``
+falls, two edges later than the asynchronous flag. The model and the
+``core_reset`` case follow (a pending APPLY hit between p1 and p1+1 ends
+at p1+3, and the case's first reset is 40 lines long so that its CMD after
+the release still fails at once). The other cases are unchanged.
+
+Tile input budget
+-----------------
+
+The tile's inputs from the top's registers had a minimum input delay of
+0, so hold repair put two HB4xp67 delay cells behind most of them, which
+cost setup across the hierarchy (``clean_signoff.rst``, "Flat timing: the
+gap to the model"). They now carry 40 ps: the top's registers are clocked
+at the tiles' registers' mean arrival, and their clock-to-output and the
+buffered wire come before any change reaches a pin. The clock stage also
+runs with SLVT cells barred.
+
+======================================= ============== ==============
+tile, routed and extracted              commit 42c407f commit 96b5133
+======================================= ============== ==============
+hold delay cells (clock stage)          887            508
+setup at SS, ECO                        +1.8 ps        +21.5 ps
+hold at SS / FF, ECO                    +27.2 / +9.5   +26.2 / +8.7
+SLVT cells in the clock network         46             0
+cell area                               3,213.4 um2    3,187.0 um2
+======================================= ============== ==============
+
+The first sign-off of this tile failed hold in shift mode (-8.6 ps at SS,
+49 endpoints from ``cfg_err_lvl`` pins), because the shift SDC still had
+the 0 ps minimum. With the same budget in both modes the run with
+``--record`` gave SIGNOFF PASS (26 checks, setup +26.8 ps, hold +8.7 ps).

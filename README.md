@@ -64,20 +64,20 @@ routed figures use parasitics extracted by OpenRCX.
 
 ## Status
 
-The tile is signed off: SIGNOFF PASS at commit 42c407f (27 checks
-passed), with its own checks `scan_tile`, `fourstate`, `targets_tile`
-and `own_faults` passing, built from synthesis on a new machine. The
-hold repair now uses the kit's delay cells, which took the tile from
-2,168 BUFx2 hold buffers to 887 delay cells, cleared the crowding at its
-north-west corner where the detailed route had stalled, and brought its
-routed utilization from 62.0% to 60.4%. The top is signed off: SIGNOFF
-PASS on its ECO of commit 0a33563 (30 checks passed, setup +0.007 ps at
-SS), in `flow/signoff.sh top`, which compared the record renewed by a
-run with `--record` just before. Its own checks `scan_top`, `targets_top` and `ir_sum` pass; flat
-timing across the hierarchy fails (-52.5 ps of setup at SS into the
-tiles, -18.3 ps of hold on `adc_data` ports) and is listed in
-`signoff/pending`. No single `make signoff` from a clean checkout has
-yet run both levels end to end. The RTL is frozen at commit 1a4e439 (below).
+The RTL changed at commit f9df929: the APB bank's core_down flag is now
+synchronized into `pclk`, cleared only by the reset that set it, and
+recorded while `pclk` is at rest, and the bank raises a command's request
+only after an edge at which the core was running (specification, "Core
+reset seen from the APB side"). The top bench's directed run
+`reset_directed` fails on the RTL before it and passes on it. Both levels
+are being built again from synthesis on a new machine, with the tile
+closed at a 40 ps minimum input delay on the pins that the top's
+registers drive (commit 96b5133). The tile of that commit is signed off:
+SIGNOFF PASS (26 checks, run with `--record`). The top of these commits
+is not yet signed off; the sign-off of the top at commit 0a33563 below
+was made on the RTL and tile before them and no longer stands for the
+design. The figures in the table above are those of commit 0a33563 and
+its tile of commit 42c407f unless a row names this build.
 
 Closed: the specification, interface and design review; the RTL of tile
 and top at NTAPS = 16; the bit-exact model, its cases and studies; both
@@ -132,12 +132,12 @@ Open, with the pending rows in `signoff/pending`:
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
   `tb/fourstate.sh gaps +lines=700`, which `make signoff` does not run.
 
-### RTL freeze
+### RTL changes after the freeze
 
-The RTL is frozen at commit 1a4e439, the last commit that touched `rtl/`.
-From here on an RTL change needs a reason from a report, a review finding
-or a failing test, written in its commit message. No RTL change has been
-made since.
+The RTL was frozen at commit 1a4e439. It changed once since, at commit
+f9df929, for the core reset's crossing into the APB bank, under the
+failing directed run `reset_directed` (its commit message gives the
+faults and the runs).
 
 ## Layout of the repository
 
