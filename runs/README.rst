@@ -57,6 +57,7 @@ tile, delay cells for hold      42c407f  ECO       +1.8      0         +9.5     
 top, spine 36, route stage      42c407f  route     -14.6(19) n/a       -12.5     0         0           4,924 (see clean_signoff)
 top, spine 36, ECO              42c407f  ECO       -2.0      -2.5      +6.1      n/a       0           4,933 (see clean_signoff; SIGNOFF FAIL)
 top, ECO, step in own session   0a33563  ECO       0.0       0         +6.1      n/a       0           4,933 (see clean_signoff; SIGNOFF PASS)
+tile, 40 ps input minimum       96b5133  ECO       +21.5     0         +8.7      0         0           3,187 (see core_down_rebuild; SIGNOFF PASS)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -150,3 +151,5 @@ violation, its hold cells in a band along the north edge), ``top_route_map.png``
 blue, the cells grey to red by how full each square micron is, clock
 cells cyan, hold buffers magenta and the detailed router's violations
 yellow to white.
+* ``core_down_rebuild.rst``: the core reset's crossing into the APB bank,
+  the tile's 40 ps input minimum, and both levels built again.

@@ -76,3 +76,10 @@ The first sign-off of this tile failed hold in shift mode (-8.6 ps at SS,
 49 endpoints from ``cfg_err_lvl`` pins), because the shift SDC still had
 the 0 ps minimum. With the same budget in both modes the run with
 ``--record`` gave SIGNOFF PASS (26 checks, setup +26.8 ps, hold +8.7 ps).
+Then ``flow/signoff.sh tile`` compared the renewed record: SIGNOFF PASS,
+27 checks with ``record``, and ``scan_tile``, ``fourstate``,
+``targets_tile`` and ``own_faults`` pass
+(``runs/excerpts/tile_signoff_96b5133.txt``). A first pass of it had
+failed ``fourstate``, because Icarus does not parse the directed run's
+array initializers (``'{default: 0}``); the bench now clears those
+counters in code.
