@@ -83,3 +83,51 @@ Then ``flow/signoff.sh tile`` compared the renewed record: SIGNOFF PASS,
 failed ``fourstate``, because Icarus does not parse the directed run's
 array initializers (``'{default: 0}``); the bench now clears those
 counters in code.
+
+Top
+---
+
+The top of commit f9df929 was built on the tile's views with
+``make NUM_THREADS=11 top-gds`` (23:50 to 02:17). An edit of a comment in
+``flow/scan_swap.tcl`` while the tile was being built had changed the
+tile's floorplan stamp, so this make built the tile again from its
+floorplan first, with the same figures.
+
+======================================= ============== ==============
+top                                     0a33563 (1)    f9df929
+======================================= ============== ==============
+setup at SS, clock stage after repair   n/a            -41.4 ps (2)
+setup at SS, second global route        -12.8 ps (2)   -10.4 ps (2)
+setup at SS, route stage                -14.6 ps       +0.6 ps
+hold at SS / FF, route stage            -9.9 / n/a     +6.0 / +2.6
+setup at SS, ECO                        0.0 ps         +0.8 ps
+hold at SS / FF, ECO                    +12.5 / +6.1   +19.5 / +6.6
+cells after the ECO                     35,511         35,912
+SLVT share, ECO                         7.4%           6.7%
+SLVT cells in the clock network         95 before ECO  0
+flat setup at SS (TNS)                  -52.5 (-4,851) -44.4 (-194.6)
+flat hold at SS / FF                    -18.3 / -8.3   +2.7 / +4.8
+flat core skew at SS / FF               96.8 / 61.3    83.8 / 47.4
+======================================= ============== ==============
+
+(1) the route stage of commit 42c407f with the ECO of commit 0a33563.
+(2) against the implementation constraints, 40 ps more setup
+uncertainty than the functional SDC.
+
+The ECO inserted 36 hold buffers and ten delay buffers on early port
+registers, routed 92 nets again and reached no violation after two repair
+passes (303, 33, 0). Its threshold step swapped no cell.
+
+Flat timing now misses only on a few paths into tile 14, at the east
+end, whose worst ones still pass a HB4xp67 delay cell behind the pin:
+the top's wire from ``cfg_err_lvl[13]`` reaches that pin with 273 ps of
+slew after about 600 um, and the delay cell then takes 123 ps. The tile
+keeps 508 delay cells where 40 ps of minimum arrival does not cover its
+own clock's insertion delay.
+
+The first sign-off run of this top failed ``crossings``: synthesis had
+merged ``request_enable`` into ``ready_hold`` (the same clear and the same
+D input), so the first stage of the ready bit's synchronizer also feeds
+``req``, and the entry for a separate ``request_enable`` matched nothing.
+The entries now describe the merged flop, with the ready bit's crossing
+under scheme "other" and its reason.
