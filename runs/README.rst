@@ -58,6 +58,9 @@ top, spine 36, route stage      42c407f  route     -14.6(19) n/a       -12.5    
 top, spine 36, ECO              42c407f  ECO       -2.0      -2.5      +6.1      n/a       0           4,933 (see clean_signoff; SIGNOFF FAIL)
 top, ECO, step in own session   0a33563  ECO       0.0       0         +6.1      n/a       0           4,933 (see clean_signoff; SIGNOFF PASS)
 tile, 40 ps input minimum       96b5133  ECO       +21.5     0         +8.7      0         0           3,187 (see core_down_rebuild; SIGNOFF PASS)
+top, synchronized core_down     f9df929  global    -10.4(20) -228.8    +1.0      0         n/a         4,960 (see core_down_rebuild)
+top, synchronized core_down     f9df929  route     +0.6      0         +2.6      0         0           4,960 (see core_down_rebuild)
+top, synchronized core_down     f9df929  ECO       +0.8      0         +6.6      n/a       0           4,965 (see core_down_rebuild; SIGNOFF PASS)
 =============================== ======== ========= ========= ========= ========= ========= =========== ===================================
 
 (1) after the first pass of the detailed router, which was stopped in its
@@ -106,6 +109,8 @@ where the BUFx2 hold buffers stood at 89.7% of the area; the ECO's
 rounds went to 146, 250 and 1,586, and the run was stopped.
 (19) -54.6 ps (TNS -7,834.2 ps) against the implementation constraints,
 so about -14.6 ps against the functional SDC, before the ECO stage.
+(20) after the route stage's repair and second global route, against the
+implementation constraints; TNS against them too.
 
 The first two rows ran on RTL from the working tree near e279c39, while the
 tile inputs were still being changed. The fourth and fifth rows are the

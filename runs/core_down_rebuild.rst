@@ -131,3 +131,12 @@ D input), so the first stage of the ready bit's synchronizer also feeds
 ``req``, and the entry for a separate ``request_enable`` matched nothing.
 The entries now describe the merged flop, with the ready bit's crossing
 under scheme "other" and its reason.
+
+With the entries mended, the signoff command ran with ``--record``
+(02:34 to 03:15, ten jobs): SIGNOFF PASS, 29 checks, its 16 figures
+written to ``runs/signoff.csv`` (cell area 4,964.7 um2, wire 804,249 um,
+setup +0.8 ps, hold +6.6 ps, 265.1 mW). Then ``flow/signoff.sh top``
+compared them (03:15 to 03:52): SIGNOFF PASS, 30 checks with ``record``;
+``scan_top``, ``targets_top`` and ``ir_sum`` (2.06% and 2.12% of the
+supply) pass, ``flat_timing`` fails as listed, so the summary is OPEN
+(``runs/excerpts/top_signoff_f9df929.txt``).

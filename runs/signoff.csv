@@ -15,16 +15,16 @@ rxeq_tile,wire_length_um,107982
 rxeq_top,bench_decision_latency_cycles,13
 rxeq_top,bench_ted_latency_cycles,16
 rxeq_top,bench_words_per_cycle,1
-rxeq_top,cell_area_um2,4932.88
+rxeq_top,cell_area_um2,4964.69
 rxeq_top,core_area_um2,132695
 rxeq_top,die_area_um2,133060
 rxeq_top,excepted_endpoints,9285
 rxeq_top,exceptions,20
-rxeq_top,hold_slack_ns,0.002703
+rxeq_top,hold_slack_ns,0.006585
 rxeq_top,max_delays_ns,9.85333
 rxeq_top,period_ns,0.853333
-rxeq_top,power_mw,266.119
-rxeq_top,setup_slack_ns,7e-06
-rxeq_top,synth_cells,28479
-rxeq_top,timed_endpoints,36675
-rxeq_top,wire_length_um,809962
+rxeq_top,power_mw,265.141
+rxeq_top,setup_slack_ns,0.000785
+rxeq_top,synth_cells,28503
+rxeq_top,timed_endpoints,36669
+rxeq_top,wire_length_um,804249

@@ -11,126 +11,122 @@ LMS adapts the taps, the DFE tap and the eight tracked levels. The block is
 
 ![tile routed](runs/pictures/tile_route_map.png)
 
-Cell map of the tile after its ECO (commit 42c407f,
+Cell map of the tile after its ECO (commit 96b5133,
 `flow/layout_map.tcl`): cells grey to red by how full each square micron
-is, clock cells in cyan, hold cells (HB4xp67 delay cells) in magenta, in
-a band along the input pins of the north edge. It routed with no
+is, clock cells in cyan, hold cells (HB4xp67 delay cells) in magenta,
+most of them along the input pins of the north edge. It routed with no
 violation and has SIGNOFF PASS.
 
 ![top after its ECO](runs/pictures/top_eco_map.png)
 
-The top after its ECO (commit 42c407f), drawn the same way: the sixteen
-tiles in dark blue, the top's cells in the 36 um spine between the two
-rows, clock cells in cyan and hold buffers in magenta. Its detailed
-route reached no violation at iteration 6 of the route stage and again
-after the ECO.
+The top after its ECO (commit f9df929, on that tile's views), drawn the
+same way: the sixteen tiles in dark blue, the top's cells in the 36 um
+spine between the two rows, clock cells in cyan and hold buffers in
+magenta. Its detailed route reached no violation at iteration 6 of the
+route stage and again after the ECO.
 
 ## Targets and results
 
-The machine was replaced again before the session of commit 42c407f,
-and both levels are built again from the committed files
-(`runs/clean_signoff.rst`, last sections). Tile figures come from the
-tile of commit 42c407f (hold repair with delay cells), built from
-synthesis to its views and signed off on twelve threads: SIGNOFF PASS.
-Top figures come from the
-top of commit 42c407f (36 um spine, the new power grid, on that tile's
-views), built from synthesis through its route stage on eleven threads,
-with its ECO, GDS and sign-off run again with the files of commit
-0a33563 (ECO 10:45 to 11:34, sign-off 14:13 to 14:44 on 2026-12-24);
-figures of earlier tops name their commit.
-Timing is at SS with 5% OCV;
+The machine was replaced before this build, and both levels were built
+from synthesis on it from the committed files (`runs/core_down_rebuild.rst`).
+Tile figures come from the tile of commit 96b5133 (a 40 ps minimum input
+delay on the pins that the top's registers drive, no SLVT cell in its
+clock network), built on eleven threads from its floorplan. Top figures
+come from the top of commit f9df929 (the synchronized core_down) on that
+tile's views, built on eleven threads from synthesis to GDS with its ECO
+(2026-12-24 23:50 to 2026-12-25 02:17), and signed off by the signoff command with `--record` (02:34 to 03:15)
+and again in `flow/signoff.sh top` (03:15 to 03:52), which compared the
+renewed record.
+Figures of earlier builds name their commit. Timing is at SS with 5% OCV;
 routed figures use parasitics extracted by OpenRCX.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 853.333 ps | tile +1.8 ps routed (sign-off +7.6 ps); top 0.0 ps after its ECO of commit 0a33563 (sign-off **+0.007 ps**, `slack` passed; -2.0 ps after the ECO of commit 42c407f); **-52.5 ps** flat across the hierarchy, from the top's configuration registers into the tiles' input delay cells (`flat_timing`); the top of commit ab3db41 read -33.6 ps | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +27.2 ps SS, +9.5 ps FF routed (sign-off +9.5 ps); top +12.5 ps SS, +6.1 ps FF after its ECO of commit 0a33563 (route stage -9.9 ps at SS), and the sign-off's hold passes (+2.7 ps); flat, -18.3 ps at SS and -8.3 ps at FF on `adc_data` ports counted from the hierarchy's mean arrival (`flat_timing`) | same |
-| core skew across the hierarchy | at most 100 ps | 96.8 ps at SS and 61.3 ps at FF over all 36,620 registers, flat (ECO of commit 0a33563); the top's own registers 77.1 ps at SS | `build/signoff/flat/top_func_SS.skew.txt`, `runs/clean_signoff.rst` |
+| core clock, setup at SS with 5% OCV | 853.333 ps | tile +21.5 ps routed (sign-off +26.8 ps); top +0.8 ps after its ECO (sign-off +0.8 ps, `slack` passed); **-44.4 ps** flat across the hierarchy (TNS -194.6 ps), from the top's configuration registers into tile 14's input delay cells (`flat_timing`; -52.5 ps, TNS -4,850.6 ps, on the build of commit 0a33563) | `build/tile/8_eco.timing.txt`, `build/top/8_eco.timing.txt` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +26.2 ps SS, +8.7 ps FF routed (sign-off +8.7 ps); top +19.5 ps SS, +6.6 ps FF after its ECO (sign-off +6.6 ps); flat +2.7 ps at SS and +4.8 ps at FF, both modes (`flat_timing`) | same |
+| core skew across the hierarchy | at most 100 ps | 83.8 ps at SS and 47.4 ps at FF over all registers, flat | `build/signoff/flat/top_func_SS.skew.txt` |
 | throughput | 1 word per cycle | 1.0 | bench `workload_pam8` |
 | decision latency | at most 14 cycles | 13 | bench, every run |
 | timing-error latency | at most 17 cycles | 16 | bench, every run |
-| bit-exact against the model, both modes, LMS from presets in 40,000 cycles | every word | 11 top runs and 4 tile runs pass, RTL and the tile's netlist | sign-off `bench`, `gatesim` |
-| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,479 top, 386,500 in all (synthesis, NTAPS = 16); 23,259 per tile routed; top 35,509 after its ECO (commit 42c407f) | synthesis, `runs/ntaps.rst` |
-| SLVT share | at most 35% | tile 6.4% routed; top 7.4% after its ECO of commit 0a33563 (clock network all LVT at the top) | routing, ECO |
-| tile utilization | 58% at start | 58% at the floorplan, 58% placed, 60.4% routed (73.008 x 73.440 um; `targets_tile` passed) | floorplan, routing |
+| bit-exact against the model, both modes, LMS from presets in 40,000 cycles on the bench's lane (specification, "Adaptation") | every word | 11 top cases and 4 tile cases pass, RTL and netlists; the directed run `reset_directed` passes | sign-off `bench`, `gatesim` |
+| cells | about 22,000 per tile, 367,000 in all | 22,378 per tile, 28,503 top, 386,551 in all (synthesis, NTAPS = 16); 23,036 per tile routed; top 35,912 after its ECO | synthesis, `runs/ntaps.rst` |
+| SLVT share | at most 35% | tile 6.3% routed; top 6.7% after its ECO; no SLVT cell in either clock network | routing, ECO |
+| tile utilization | 58% at start | 58% at the floorplan, 59.9% routed (73.008 x 73.440 um; `targets_tile` passed) | floorplan, routing |
 | channels between tiles | at most 10 um | 8.21 um | floorplan check |
-| outline | about 4:1 | 676.9 x 196.6 um, 3.44:1 (36 um spine, commit 1eba24e), routed at commit 42c407f; 676.9 x 188.5 um (3.59:1) on the tops before | floorplan |
+| outline | about 4:1 | 676.9 x 196.6 um, 3.44:1 (36 um spine) | floorplan |
 | layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top routed on M2 to M7 | `flow/check_floorplan.tcl`, route logs |
-| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.55% VDD, 0.51% VSS (sign-off `ir`, fed every 5.4 um by the top's M6); top 1.52% VDD, 1.61% VSS (sign-off `ir` passed, ECO of commit 42c407f, the grid of commit 74d2a06 fed by the bumps as 16 um pads); 18.6% and 6.2% on the top of commit ab3db41 before that grid (`runs/top_power_grid.rst`) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.3% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 (sign-off of commit 42c407f); top 27 of 30, 18 of 20 | sign-off `mutants` |
-| scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`, tile of commit 42c407f); top: 9 chains stitched (4,584 top flops, 16 lockup latches) | `tb/scan_shift.sh` |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** on the tile of commit 42c407f (`runs/excerpts/tile_signoff_42c407f.txt`); top: **SIGNOFF PASS** on its ECO of commit 0a33563 (30 checks passed, `record` included, in `flow/signoff.sh top` after the run with `--record` that renewed `runs/signoff.csv`; `runs/excerpts/top_signoff_0a33563.txt`); the own check `flat_timing` fails (listed), so the summary of `flow/signoff.sh` is OPEN | `build/signoff/*/report.json`, `runs/excerpts/` |
+| static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.54% VDD, 0.51% VSS (sign-off `ir`); top 1.51% VDD, 1.60% VSS (sign-off `ir`, the bumps as 16 um pads); `ir_sum` 2.06% VDD and 2.12% VSS of the supply for both levels (at most 3%) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 100% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
+| scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`); top: 9 chains of 445 to 4,348 flops, 37,046 scan flops on them, shift clean (`scan_top`) | `tb/scan_shift.sh` |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (commit 96b5133, 27 checks with `record`; `runs/excerpts/tile_signoff_96b5133.txt`); top: **SIGNOFF PASS** (commit f9df929, 30 checks with `record`, in `flow/signoff.sh top` after the run with `--record`; `runs/excerpts/top_signoff_f9df929.txt`); the own check `flat_timing` fails (listed), so the summary of `flow/signoff.sh` is OPEN | `build/signoff/*/report.json`, `runs/excerpts/` |
 
 ## Status
 
-The RTL changed at commit f9df929: the APB bank's core_down flag is now
-synchronized into `pclk`, cleared only by the reset that set it, and
-recorded while `pclk` is at rest, and the bank raises a command's request
-only after an edge at which the core was running (specification, "Core
-reset seen from the APB side"). The top bench's directed run
-`reset_directed` fails on the RTL before it and passes on it. Both levels
-are being built again from synthesis on a new machine, with the tile
-closed at a 40 ps minimum input delay on the pins that the top's
-registers drive (commit 96b5133). The tile of that commit is signed off:
-SIGNOFF PASS (26 checks, run with `--record`). The top of these commits
-is not yet signed off; the sign-off of the top at commit 0a33563 below
-was made on the RTL and tile before them and no longer stands for the
-design. The figures in the table above are those of commit 0a33563 and
-its tile of commit 42c407f unless a row names this build.
+Both levels are signed off on this build. The tile of commit 96b5133:
+SIGNOFF PASS (27 checks), with `scan_tile`, `fourstate`, `targets_tile`
+and `own_faults` passing. The top of commit f9df929 on that tile's
+views: SIGNOFF PASS (30 checks, `record` included), with `scan_top`,
+`targets_top` and `ir_sum` passing. `flow/signoff.sh` ran each level's
+phase in turn on the same build (tile 00:51 to 01:23, top 03:15 to 03:52
+on 2026-12-25), and its summary is OPEN on the one listed miss, flat
+timing across the hierarchy (-44.4 ps of setup at SS, TNS -194.6 ps;
+hold passes flat). The RTL changed at commit f9df929 (below): the APB
+bank's core_down flag is synchronized into `pclk`, cleared only by the
+reset that set it and recorded while `pclk` is at rest, and the bank
+raises a command's request only after an edge at which the core was
+running (specification, "Core reset seen from the APB side"). The top
+bench's directed run `reset_directed` fails on the RTL before it and
+passes on it.
 
 Closed: the specification, interface and design review; the RTL of tile
-and top at NTAPS = 16; the bit-exact model, its cases and studies; both
-benches with coverage and mutants above their bars; the SDC of both levels
-and modes; the tile from synthesis to GDS and its abstract (LEF and a
-Liberty model for SS, TT and FF, each written from the routed tile in a
-session of its own); the tile's sign-off (SIGNOFF PASS, commit 42c407f) and its own checks
-`scan_tile`, `fourstate`, `targets_tile` and `own_faults`; the top's
-scan chains (`scan_top` passed), clock trunk and clock tree, its
-floorplan and routed targets (`targets_top` passed on the ECO of commit
-0a33563); the top's sign-off (SIGNOFF PASS on its ECO of commit 0a33563,
-with `--record`: routing, DRC, LVS, static drop, slack, slew and the rest
-clean; `ir_sum` at 2.07% and 2.12% of the supply against 3% on the ECO
-of commit 42c407f); the project's own sign-off scripts, each seen to fail on a bad
-input (`make own-faults`); and CI (`make ci`, which runs coverage too;
-its last dry run, with an empty HOME, passed at commit 747fdcb in about
-30 minutes on three threads).
+and top at NTAPS = 16, with the core reset's crossing into the APB bank
+mended at commit f9df929; the bit-exact model, its cases and studies;
+both benches with coverage and mutants above their bars, and the top
+bench's directed run `reset_directed` for the core reset and `pclk` at
+rest; the SDC of both levels and modes; the tile from synthesis to GDS
+and its abstract (LEF and a Liberty model for SS, TT and FF, each
+written from the routed tile in a session of its own); the tile's
+sign-off (SIGNOFF PASS, commit 96b5133) and its own checks `scan_tile`,
+`fourstate`, `targets_tile` and `own_faults`; the top's scan chains
+(`scan_top`), clock trunk and clock tree, its floorplan and routed
+targets (`targets_top`); the top's sign-off (SIGNOFF PASS, commit
+f9df929: crossings, routing, DRC, LVS, static drop, slack, slew and the
+rest clean) and `ir_sum`; the project's
+own sign-off scripts, each seen to fail on a bad input (`make
+own-faults`); and CI (`make ci`, which runs coverage too; its last dry
+run, with an empty HOME, passed at commit a38e645 in about 50 minutes
+on three threads beside the top's route).
 
 Open, with the pending rows in `signoff/pending`:
 
-* **Flat timing** (`flat_timing`): -52.5 ps of setup at SS flat across
-  the hierarchy, while the top alone passes on the tile's timing model.
-  The tiles' inputs pass two HB4xp67 delay cells before their first
-  register (hold at the pins is the tile's job, input delay -min 0),
-  which see up to 281 ps of slew from the top's wire where the tile was
-  closed with BUFx4 driving its pins, and the top's registers on these
-  paths are clocked after the tiles' registers they feed. Sizing up the
-  drivers into the tile pins (`RXEQ_ECO_TILE_PIN_SLEW`, off) read
-  -26.2 ps in a trial without routing again. The fix of the cause
-  changes the interface (a minimum input delay at the tiles' pins, a pin
-  slew limit the tile is closed at) and rebuilds both levels
-  (`runs/clean_signoff.rst`, last sections). Flat hold misses by 18.3 ps
-  at SS on `adc_data` ports, whose input delay the script counts from
-  the hierarchy's mean arrival; the signoff command passes hold.
-* **Top setup margin**: the signed-off top has +0.007 ps of setup at SS.
-* **Clock-tree dummy loads in SLVT in the tile**: the tile's clock stage
-  left 46 dummy loads (`clkload*`) in SLVT; the specification keeps clock
-  buffers LVT. The top's ECO turns its own 95 into LVT; the tile, signed
-  off at commit 42c407f, keeps them until it is built again (barring
-  SLVT cells during the clock stage is the planned fix). No check judges
-  it.
-* **The top on the 36 um spine** (commit 42c407f, built from synthesis
-  on the signed-off tile's views, eleven threads, 03:14 to 05:28 from
-  floorplan to GDS): placement +0.2 ps at SS; second global route
-  -12.8 ps against the implementation constraints (40 ps more setup
-  uncertainty than the functional SDC), no overflow; routed clean;
-  after its ECO -2.0 ps at SS, hold +12.6 ps at SS and +6.1 ps at FF
-  (`runs/clean_signoff.rst`, last section). `make` resumes at the first
-  stage whose inputs changed.
+* **Flat timing** (`flat_timing`): -44.4 ps of setup at SS flat across
+  the hierarchy (TNS -194.6 ps), while the top alone passes on the
+  tile's timing model; hold, the shift mode and FF pass. The 40 ps input
+  minimum took the tile from 887 delay cells to 508 and the flat TNS
+  from -4,850.6 ps to -194.6 ps, but the worst paths still end in a
+  HB4xp67 delay cell behind a tile pin, here in tile 14 at the east end,
+  whose input the top's buffered wire reaches with up to 273 ps of slew
+  (the tile was closed with BUFx4 driving its pins). A slew limit at the
+  tile pins, carried in the tile's model, or the ECO's driver sizing
+  into the pins (`RXEQ_ECO_TILE_PIN_SLEW`, off) are the next steps.
+* **Top setup margin**: the top has +0.8 ps of setup at SS after its
+  ECO.
+* **The bank's ready synchronizer after synthesis**: `request_enable`
+  has the same clear and D input as `ready_hold`, the first stage of
+  core_down's synchronizer, and synthesis merges the two, so that this
+  stage also gates the rise of `req`. The design is safe so (the
+  crossing entry gives the reason), but the signoff command's
+  `crossings` check then takes the ready bit's crossing on its reason
+  (scheme "other") rather than proving the synchronizer's structure.
+  Keeping the two flops apart needs an RTL change and a new top.
 * Mutant survivors that no test can catch are listed in `tb/README.rst`.
 * The short four-state run covers reset, configuration and the first
   decisions (200 lines of `lms_pam8`); the gaps of finding L1 need
   `tb/fourstate.sh gaps +lines=700`, which `make signoff` does not run.
+* No single `make signoff` from a clean checkout has run both levels end
+  to end; this build ran `make top-gds` and then `flow/signoff.sh` for
+  each level.
 
 ### RTL changes after the freeze
 
