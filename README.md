@@ -34,9 +34,9 @@ delay on the pins that the top's registers drive, no SLVT cell in its
 clock network), built on eleven threads from its floorplan. Top figures
 come from the top of commit f9df929 (the synchronized core_down) on that
 tile's views, built on eleven threads from synthesis to GDS with its ECO
-(2026-12-24 23:50 to 2026-12-25 02:17), and signed off by the signoff command with `--record` (02:34 to 03:15)
-and again in `flow/signoff.sh top` (03:15 to 03:52), which compared the
-renewed record.
+(2026-12-24 23:50 to 2026-12-25 02:17), and signed off by the signoff
+command with `--record` (02:34 to 03:15) and again in `flow/signoff.sh
+top` (03:15 to 03:52), which compared the renewed record.
 Figures of earlier builds name their commit. Timing is at SS with 5% OCV;
 routed figures use parasitics extracted by OpenRCX.
 
@@ -63,7 +63,9 @@ routed figures use parasitics extracted by OpenRCX.
 
 ## Status
 
-Both levels are signed off on this build. The tile of commit 96b5133:
+Both levels have SIGNOFF PASS on this build, but the design is not yet
+signed off as a whole: the own check `flat_timing` fails, and no single
+`make signoff` from a clean checkout has run. The tile of commit 96b5133:
 SIGNOFF PASS (27 checks), with `scan_tile`, `fourstate`, `targets_tile`
 and `own_faults` passing. The top of commit f9df929 on that tile's
 views: SIGNOFF PASS (30 checks, `record` included), with `scan_top`,
@@ -95,8 +97,8 @@ f9df929: crossings, routing, DRC, LVS, static drop, slack, slew and the
 rest clean) and `ir_sum`; the project's
 own sign-off scripts, each seen to fail on a bad input (`make
 own-faults`); and CI (`make ci`, which runs coverage too; its last dry
-run, with an empty HOME, passed at commit a38e645 in about 50 minutes
-on three threads beside the top's route).
+run, with an empty HOME, passed at commit d43487c in about 26 minutes
+on six threads).
 
 Open, with the pending rows in `signoff/pending`:
 
