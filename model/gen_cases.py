@@ -515,8 +515,22 @@ def case_registers():
     case.set_registers(True, False)
     case.command(CMD_APPLY)
     case.read_snapshot(full=False)
+
+    # APPLY without LOAD keeps the integrators: other presets wait in the bank,
+    # and the SNAPSHOT after the APPLY and every later decision show the old ones
+    kept = default_presets(True)
+    waiting = ([c + 9 if c < 0 else c - 11 for c in kept[0]], kept[1] - 21,
+               [v - 23 for v in kept[2]])
+    case.set_presets(*waiting)
+    case.set_registers(True, False, gain=G_PAM8 + 3)
+    case.command(CMD_APPLY)
+    after_apply = case.command(CMD_SNAPSHOT)
+    case.read_snapshot()
     case.valid[:] = case.rng.integers(0, 4, size=case.lines) > 0
     case.simulate()
+    values = after_apply.command.snapshot_values
+    assert (values["coef"], values["dfe"], values["levels"]) == kept
+    assert all(a != b for a, b in zip(kept[0] + [kept[1]] + kept[2], waiting[0] + [waiting[1]] + waiting[2]))
     errors = [op for op in case.ops if op.kind in (1, 2) and op.addr in unmapped and not op.slverr]
     assert not errors
     case.note = "%d accesses, %d unmapped addresses" % (len(case.ops), len(unmapped))

@@ -25,6 +25,9 @@ expect_fail scan_skip tb/scan_shift.sh -o "$out/scan_skip" tile "$out/rxeq_tile_
 expect_fail scan_en_timing tb/scan_shift.sh -o "$out/scan_timing" tile +scan_en_offset_ps=1000
 # four-state: dec_valid loses its reset
 expect_fail fourstate tb/fourstate.sh -o "$out/fourstate" -f tests/faults/fourstate_dec_valid_reset.patch
+# top bench: the CMD LOAD bit taken from PWDATA bit 0, which the registers case must catch
+expect_fail bench_cmd_load tests/faults/bench_fault.sh -o "$out/bench_cmd_load" \
+  tests/faults/bench_cmd_load_bit.patch registers
 # flat timing: clk at 700 ps
 expect_fail flat_timing env RXEQ_FLAT_LEVEL=tile RXEQ_FLAT_MODE=func RXEQ_FLAT_CORNER=SS \
   RXEQ_FLAT_SDC=tests/faults/flat_tight_tile.sdc RXEQ_FLAT_OUT="$out/flat" sta -no_init -threads 4 -exit flow/flat_timing.tcl
