@@ -27,8 +27,13 @@ route stage and again after the ECO.
 
 ## Targets and results
 
-The machine was replaced before this build, and both levels were built
-from synthesis on it from the committed files (`runs/core_down_rebuild.rst`).
+The layout figures come from the build of 2026-12-24/25, for which both
+levels were built from synthesis from the committed files on a new machine
+(`runs/core_down_rebuild.rst`). The machine was replaced again before the
+session of 2026-12-26, which changed only the top bench's `registers` case
+and its fault run (commit daf4226, no RTL change); it rebuilt the tile to its
+views from the committed files, with the same timing (+21.5 ps setup, hold
++26.2/+8.7 ps), and did not rebuild the top.
 Tile figures come from the tile of commit 96b5133 (a 40 ps minimum input
 delay on the pins that the top's registers drive, no SLVT cell in its
 clock network), built on eleven threads from its floorplan. Top figures
@@ -57,7 +62,7 @@ routed figures use parasitics extracted by OpenRCX.
 | layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | tile routed on M2 to M5 (sign-off `routing`: no net above M5); top routed on M2 to M7 | `flow/check_floorplan.tcl`, route logs |
 | static IR drop | at most 3% per rail (tile 1%, top 2%) | tile 0.54% VDD, 0.51% VSS (sign-off `ir`); top 1.51% VDD, 1.60% VSS (sign-off `ir`, the bumps as 16 um pads); `ir_sum` 2.06% VDD and 2.12% VSS of the supply for both levels (at most 3%) | `build/signoff/rxeq_tile`, `build/signoff/rxeq_top` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 100% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 27 of 30, 18 of 20 (also at commit daf4226, with the extended `registers` case) | sign-off `mutants` |
 | scan | full scan, chains to the west edge | tile: one chain of 2,029 flops shifts clean (`scan_tile`); top: 9 chains of 445 to 4,348 flops, 37,046 scan flops on them, shift clean (`scan_top`) | `tb/scan_shift.sh` |
 | sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (commit 96b5133, 27 checks with `record`; `runs/excerpts/tile_signoff_96b5133.txt`); top: **SIGNOFF PASS** (commit f9df929, 30 checks with `record`, in `flow/signoff.sh top` after the run with `--record`; `runs/excerpts/top_signoff_f9df929.txt`); the own check `flat_timing` fails (listed), so the summary of `flow/signoff.sh` is OPEN | `build/signoff/*/report.json`, `runs/excerpts/` |
 
@@ -81,6 +86,17 @@ running (specification, "Core reset seen from the APB side"). The top
 bench's directed run `reset_directed` fails on the RTL before it and
 passes on it.
 
+The top bench's `registers` case checks that an APPLY without LOAD leaves
+the integrators alone: other presets wait in the bank, and the SNAPSHOT
+after the APPLY and the decisions after it must show the presets loaded
+before (commit daf4226). A fault that takes the LOAD bit from PWDATA bit 0
+passed every test before; the case now fails on it with 902 line and 25
+APB mismatches, and `tests/faults/run.sh` runs that fault
+(`tests/faults/bench_fault.sh`). At that commit the signoff command's
+lock, design, bench, coverage and mutant checks of the top pass (SIGNOFF
+PARTIAL, as `--only` leaves the rest out); the top's full SIGNOFF PASS
+above was run with the bench of commit f9df929.
+
 Closed: the specification, interface and design review; the RTL of tile
 and top at NTAPS = 16, with the core reset's crossing into the APB bank
 mended at commit f9df929; the bit-exact model, its cases and studies;
@@ -96,9 +112,11 @@ targets (`targets_top`); the top's sign-off (SIGNOFF PASS, commit
 f9df929: crossings, routing, DRC, LVS, static drop, slack, slew and the
 rest clean) and `ir_sum`; the project's
 own sign-off scripts, each seen to fail on a bad input (`make
-own-faults`); and CI (`make ci`, which runs coverage too; its last dry
-run, with an empty HOME, passed at commit d43487c in about 26 minutes
-on six threads).
+own-faults`, last run at commit daf4226 on the rebuilt tile, with the
+top bench's fault `bench_cmd_load` caught); and CI (`make ci`, which runs
+coverage too; its last dry run, with an empty HOME, passed at commit
+daf4226 in about 29 minutes on six threads). Excerpts of this session's
+runs: `runs/excerpts/top_function_daf4226.txt`.
 
 Open, with the pending rows in `signoff/pending`:
 
