@@ -68,7 +68,7 @@ routed figures use parasitics extracted by OpenRCX.
 
 ## Status
 
-Both levels have SIGNOFF PASS on this build, but the design is not yet
+Both levels have SIGNOFF PASS on the build of 2026-12-24/25, but the design is not yet
 signed off as a whole: the own check `flat_timing` fails, and no single
 `make signoff` from a clean checkout has run. The tile of commit 96b5133:
 SIGNOFF PASS (27 checks), with `scan_tile`, `fourstate`, `targets_tile`
